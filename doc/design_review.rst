@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. design_review.rst : review findings and where they are covered
+.. ===========================================================================
+
+=====================
+Design review record
+=====================
+
+1 Plan review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each finding below was fixed in the plan, and the specification follows the
+fixed plan. The following table gives each finding, its severity, the fix and
+the test or run that covers it. Bench runs are named by their plusargs
+(``test=workload`` is the run of ``tb/qlc_ldpc_tb.sv`` with ``+test=workload``).
+
+=====  ===============================  ========  ===================================  ======================================
+#      Failing case                     Severity  Fix                                  Covered by
+=====  ===============================  ========  ===================================  ======================================
+R1     Pages half a layer apart leave   high      Pages of an engine in lockstep, A    ``test=workload`` (FIGURE
+       a 36-cycle ramp, 3,020 cycles              on even and B on odd cycles, odd     iteration_cycles), and the layer
+       per iteration                              7-cycle latency puts each write on   trace of ``tests/engine_tb.sv``
+                                                  the free cycle
+R2     The early stop checked a vector  high      Stop test at the end of the 16       ``test=staggered`` and the model's
+       that is not the one sent                   layers from pass-1 parities and      syndrome check of every converged
+                                                  pass-2 changes, freeze, no           word in every run
+                                                  demapper pass after the last
+                                                  iteration
+R3     The kit's SRAM models OR writes  high      Own model of each macro type with    ``tests/sram_tb.sv`` (complement
+       and drive X                                overwrite and a defined read port    overwrite and read-back)
+R4     An 8-cell stage at the           medium    224-bit read-hold and                ``test=random`` bit-exact comparison
+       posterior macros destroys the              write-assembly registers per page    after demapper passes, and
+       other 24 cells                                                                  ``tests/demapper_tb.sv``
+R5     A commit could wait forever and  high      One shadow bank per bin buffer,      ``test=commit`` and
+       stripes were not bound to a                writes refused during a copy,        ``test=apb_reset``
+       table                                      table words without reset,
+                                                  generation in the status beat
+R6     Shift mode with scan_en at 1     high      The flow's constraints leave         sign-off timing in mode ``shift``
+       gives no hold repair and no                scan_en and scan_mode free, every    at FF, and the scan shift
+       port delays                                port keeps a delay in shift          simulation
+R7     Synchronous resets did not       high      Reset forces the root gates open     ``test=core_reset``,
+       reach gated registers                      and is stretched, ready signals      ``test=pulse``, ``test=apb_reset``
+                                                  masked by the internal reset,        and the four-state simulation
+                                                  table sent again
+R8     A missing or late tlast          medium    A stripe closes at 384 beats or      ``test=malformed``
+       misaligned every later result              at tlast, flags, one packet of
+                                                  the same shape for every stripe
+R9     The 16-lane option broke the     medium    Halves on consecutive cycles, a      ``tests/engine_tb.sv`` at
+       7-cycle latency                            one-stage rotator                    ``LANES`` = 16 and 32
+R10    32 lanes will not place near     medium    Both lane counts synthesised and     the trial synthesis and placement
+       48,000 cells                               placed, the nearer one chosen        records in ``runs/``
+R11    Port registers on gated          medium    Every register on a clk_core port    sign-off check ``clocks``
+       branches fail the port skew                path on the free-running clock
+       check
+R12    The SRAM clock advance was set   low       Advance set at the fast corner,      sign-off hold at FF
+       at the wrong corner                        odd LLR read-to-write latency
+=====  ===============================  ========  ===================================  ======================================
+
+2 Later findings
+================
+
+The following table lists faults found in the plan after the review, during
+design work.
+
+=====  ===============================  ========  ===================================  ======================================
+#      Failing case                     Severity  Fix                                  Covered by
+=====  ===============================  ========  ===================================  ======================================
+R13    A full-rank 512 x 512 parity     medium    The generator requires rank 511      ``scripts/gen_code.py`` checks,
+       part cannot be built from                  and that every data syndrome lies    and ``--plant rank`` fails;
+       weight-4 circulant permutation             in the parity part's column space.   the model's encoder sets
+       matrices: every scalar column              The encoder sets one named parity    ``FREE_PARITY_BIT`` to 0 and checks
+       has four ones, so the 512 rows             bit to 0                             every syndrome
+       sum to zero and the rank is at
+       most 511
+=====  ===============================  ========  ===================================  ======================================

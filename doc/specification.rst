@@ -1,0 +1,537 @@
+.. ===========================================================================
+.. specification.rst : qlc_ldpc block specification
+.. ===========================================================================
+
+=============================
+qlc_ldpc block specification
+=============================
+
+1 Design
+========
+
+``qlc_ldpc`` is a joint soft detector and layered LDPC decoder for one QLC
+wordline stripe of 4,608 cells. The stripe holds one codeword of each of its
+four pages. The block is hardened as one flat macro on ASAP7 at 1.2 GHz
+(833 ps) with ten single-port SRAMs. Two copies serve the controller's 16
+channels, and only reads that the hard decoder gave up on reach it.
+
+A stripe arrives as 5-bit read bins on a 64-bit AXI4-Stream input and is
+written to one of two bin buffers. The demapper turns each cell's bin into four
+4-bit page LLRs and initialises the four posterior memories. Two min-sum
+engines then run the 16 layers of the code on all four pages, engine 0 on pages
+0 and 1 and engine 1 on pages 2 and 3. A demapper pass follows, which computes
+the LLRs again with the other pages' extrinsic information and updates the
+posteriors. This repeats until every page has converged or the iteration limit
+is reached. A converged page is frozen and keeps its checked word. Hard
+decisions and a status word for each page then leave on a 128-bit
+AXI4-Stream output, and the interrupt is raised. The next stripe is received
+into the other bin buffer during the decode.
+
+The ports, registers and stream formats are specified in the interface
+document. This document specifies the arithmetic, which the reference model
+follows bit for bit, the code, the units and their internal interfaces, the
+memories, the schedule, the clocks and resets, the floorplan and the timing
+budgets.
+
+2 Code
+======
+
+2.1 Structure
+-------------
+
+The code is quasi-cyclic with circulant size 32, 16 layers and 144 block
+columns, so N = 4,608. Every block column has exactly four circulants, and
+every layer has 36, which gives 576 circulants. Block columns 0 to 127 carry
+the 4,096 data bits and block columns 128 to 143 the 512 parity bits.
+
+The circulant of layer ``l`` and block column ``c`` has shift ``s``. Check row
+``i`` (0 to 31) of layer ``l`` is connected to bit ``32c + ((i + s) mod 32)``.
+
+The base matrix is written by ``scripts/gen_code.py`` with a fixed seed into
+``rtl/qlc_code_pkg.sv``. The generated file is committed and is frozen at RTL
+freeze. The generator checks the following properties and exits non-zero when
+any fails.
+
+* Every column has weight 4 and every layer has 36 circulants.
+* No 4-cycle: for any two columns ``j`` and ``k`` that share layers ``a`` and
+  ``b``, ``s(a,j) - s(a,k) + s(b,k) - s(b,j)`` is not 0 mod 32.
+* No block column has circulants in three consecutive layers, counted
+  cyclically from layer 15 to layer 0.
+* The parity part has rank 511 over GF(2), and the data part's syndrome of
+  every data word lies in the parity part's column space.
+* The last circulant of every block column in layer order has shift 0.
+* The processing order of every layer gives no scoreboard stall at 32 and at
+  16 lanes (section 7.3).
+
+2.2 Rank of the parity part
+---------------------------
+
+A 512 x 512 parity part of full rank cannot be built from circulant
+permutation matrices with column weight 4. Every scalar column of H has four
+ones, so the sum of all 512 rows is zero on every column, and the rank of the
+parity part is at most 511. The generator therefore requires rank 511. Because
+the row sum is zero on the data part too, every syndrome ``H_d d`` has even
+weight and lies in the parity part's column space. The encoder solves
+``H_p p = H_d d`` with the one free parity bit set to 0. The free bit is named
+in the generated file (``FREE_PARITY_BIT``). The decoder does not use it.
+
+2.3 Normalised shifts and delta shifts
+--------------------------------------
+
+Posterior words are stored in the order of the last layer that wrote them. The
+engine reads a word, rotates it by the delta shift, which is the difference
+between the circulant's shift and the shift of the column's previous
+circulant in processing order, and writes it back without rotating it again.
+Shifts are normalised so that the last circulant of each column in layer order
+has shift 0. Every posterior word is therefore in natural order at the end of
+each iteration, where the demapper and the result egress read it, and the
+delta of a column's first circulant in an iteration equals its shift.
+
+Rotation by ``d`` means that lane ``i`` of the rotated word takes lane
+``(i + d) mod 32`` of the stored word.
+
+2.4 Processing order
+--------------------
+
+Layers are processed in the order 0 to 15. Within layer ``l`` the 36
+circulants are processed in one order for both passes, with the columns that
+layer ``l + 1`` shares placed first, the columns that layer ``l - 1`` shares
+placed last, and the rest between them in column order. Because no column is in
+three consecutive layers, the two groups are disjoint. Pass 2 of layer ``l``
+then writes the shared columns first, and pass 1 of layer ``l + 1`` reads them
+last.
+
+2.5 Generated package
+---------------------
+
+``qlc_code_pkg`` holds the following items.
+
+============================  =====================================================
+Item                          Meaning
+============================  =====================================================
+``LAYERS``                    16
+``COLUMNS``                   144
+``CIRCULANT``                 32
+``DEGREE``                    36, circulants in each layer
+``ENTRIES``                   576
+``FREE_PARITY_BIT``           the parity bit that the encoder sets to 0
+``code_entry(index)``         entry ``index = 36 * layer + position`` in
+                              processing order: ``{column[7:0], shift[4:0],
+                              delta[4:0]}``
+============================  =====================================================
+
+3 Arithmetic
+============
+
+3.1 Number formats
+------------------
+
+The number formats are listed in the following table. Every signed value is
+two's complement unless it is marked sign-magnitude.
+
+===================  ============================================================
+Quantity             Format
+===================  ============================================================
+Read bin             5 bits: hard level ``h`` in bits 4 to 1, soft bit in bit 0
+Metric               6 bits unsigned, 32 bins x 3 candidate levels
+Page LLR ``L``       4 bits signed, -7 to +7
+Posterior ``P``      7 bits signed, -63 to +63
+Extrinsic ``E``      -31 to +31
+Check message ``R``  5 bits sign-magnitude, magnitude 0 to 14
+Check-node state     min1 (4), min2 (4), index of min1 (6), sign parity (1)
+===================  ============================================================
+
+A positive LLR or posterior favours bit value 0. The hard decision of a
+posterior is 1 when it is negative and 0 otherwise, so a posterior of 0 decides
+0. The sign of a value is 1 when it is negative.
+
+``sat(x, m)`` limits ``x`` to the range ``-m`` to ``+m``.
+
+3.2 Levels and pages
+--------------------
+
+A cell holds one of 16 levels ``v``. The four page bits of a level are the bits
+of its reflected Gray code ``g = v xor (v >> 1)``: page ``p`` holds bit ``p``
+of ``g``.
+
+3.3 Demapper
+------------
+
+For a cell with read bin ``b`` and hard level ``h = b[4:1]``, the centre
+candidate is ``c = min(max(h, 1), 14)`` and the three candidate levels are
+``c - 1``, ``c`` and ``c + 1``. The metric table gives ``M(b, k)`` for
+candidate ``k`` (0, 1 and 2 for levels ``c - 1``, ``c`` and ``c + 1``). A
+smaller metric means a more likely level.
+
+In a pass after the first, the extrinsic information of page ``q`` is
+``E_q = sat(P_q - L_q, 31)``, where ``P_q`` and ``L_q`` are the cell's
+posterior and LLR of page ``q`` before the pass. In the first pass of a stripe
+every ``E_q`` is 0. The cost of page ``q`` for candidate level ``v`` is
+``max(E_q, 0)`` when page ``q``'s bit of ``v`` is 1 and ``max(-E_q, 0)`` when
+it is 0.
+
+For page ``p`` the score of candidate ``v`` is ``D_p(v) = M(b, k) + sum of
+cost_q(v) over the three pages q other than p``. Let ``m1`` be the smallest
+score over candidates whose page-``p`` bit is 1 and ``m0`` the smallest over
+those whose bit is 0. The new LLR is ``L'_p = sat(m1 - m0, 7)``. When no
+candidate has page-``p`` bit 1, ``L'_p = +7``, and when none has bit 0,
+``L'_p = -7``.
+
+In the first pass the demapper writes ``P_p = L'_p`` and ``L_p = L'_p`` for
+every page. In a later pass it writes ``P_p = sat(P_p - L_p + L'_p, 63)`` and
+``L_p = L'_p`` for every page that is not frozen. A frozen page's posterior and
+LLR are read, used for the other pages' extrinsic information, and not
+written.
+
+3.4 Layered min-sum
+-------------------
+
+Each layer is processed in two passes over its 36 circulants. The check row
+``i`` of layer ``l`` sees, through circulant ``k`` of the layer, the posterior
+``P_k,i`` of its connected bit.
+
+Pass 1 reads every ``P_k,i`` and forms ``Q_k,i = P_k,i - R_old_k,i``, an 8-bit
+value that is not saturated. It updates the row's state from
+``m = min(|Q_k,i|, 15)`` in processing order. When ``m < min1``, min2 takes
+min1, min1 takes ``m`` and the index takes ``k``. Otherwise, when
+``m < min2``, min2 takes ``m``. The sign parity is the exclusive OR of the
+signs of all 36 ``Q_k,i``. The state starts each layer at min1 = min2 = 15,
+index 0 and parity 0.
+
+Pass 2 reads every ``P_k,i`` again and forms the same ``Q_k,i``. The new check
+message has the magnitude ``max(min2 - 1, 0)`` when ``k`` is the index and
+``max(min1 - 1, 0)`` otherwise, and the sign ``parity xor sign(Q_k,i)``. Pass
+2 writes ``P'_k,i = sat(Q_k,i + R_new_k,i, 63)``, stores the row's final state
+for the next iteration, and stores ``sign(Q_k,i)`` as the edge sign.
+
+``R_old`` is the message that the same edge sent in the previous iteration.
+It is rebuilt from the layer's stored state and the stored edge sign by the
+pass-2 rule, and is 0 in the first iteration of a stripe. Ties in the minimum
+search do not change any message, because a row with two equal smallest
+magnitudes has min1 equal to min2.
+
+3.5 Stop test and freeze
+------------------------
+
+During an iteration each page records two things: the parity of every check row
+over the hard decisions of the posteriors read in pass 1, and whether any
+pass-2 write changed a hard decision. At the end of the 16 layers a page has
+converged when every check row of every layer had parity 0 and no pass-2 write
+changed a hard decision. Its hard decisions were then constant through the
+iteration, so they form a codeword.
+
+A converged page is frozen for the rest of the stripe. Its engine skips its
+operations in both passes, and the demapper does not write its posterior or
+LLRs. The decode ends when every page has converged or the iteration count has
+reached the limit, without a further demapper pass, and the words sent are
+those checked.
+
+A page's iteration count in its status beat is the iteration in which it
+converged, counted from 1, or the limit when it did not converge.
+
+4 Data layouts
+==============
+
+4.1 Cells
+---------
+
+Cell ``n`` (0 to 4,607) is bit ``n`` of each page's codeword. Its block column
+is ``n / 32`` and its lane ``n mod 32``.
+
+4.2 Memory words
+----------------
+
+The word layouts are listed in the following table.
+
+==============  ==========  ===========================================================
+Memory          Word        Contents
+==============  ==========  ===========================================================
+Bin buffer      ``w``       cell ``24w + i`` (i = 0 to 23) in bits ``5i + 4 : 5i``;
+                            bits 127 to 120 are 0; words 0 to 191
+Posterior       ``c``       lane ``j`` of block column ``c`` in bits ``7j + 6 : 7j``,
+                            in the order of the last layer that wrote it; bits 255 to
+                            224 are 0; words 0 to 143
+LLR             ``w``       LLR of page ``p`` for cell ``16w + i`` in bits
+                            ``64p + 4i + 3 : 64p + 4i``; words 0 to 255 in
+                            ``u_llr_main``, words 256 to 287 at addresses 0 to 31
+                            of ``u_llr_tail``
+Edge            engine's    edge signs and check-node states of the engine's two
+                own         pages, in a layout that the engine chooses
+==============  ==========  ===========================================================
+
+5 Units
+=======
+
+5.1 Unit list
+-------------
+
+The RTL is one module per file under ``rtl/``. The units are listed in the
+following table. Counts are from the first synthesis (``runs/``).
+
+=====================  =============================================================
+Module                 Function
+=====================  =============================================================
+``qlc_ldpc``           top: units, memory port selection, clock gates, resets
+``bin_ingress``        AXI4-Stream input, two beats into one bin word, buffers
+``metric_shadow``      one copy of the metric table for each bin buffer
+``demapper``           8 cells a cycle, LLRs and posteriors
+``minsum_engine``      ``LANES`` lanes, rotator, page alternation, edge memory
+``engine_lane``        Q, R_old, R_new, check-node update and P' for two pages
+``rotator``            224-bit cyclic rotation by 0 to 31 lanes
+``code_table``         code entries in processing order
+``decode_control``     stripes, passes, layers, iterations, scoreboard, freeze,
+                       status
+``result_egress``      hard decisions and status beats, AXI4-Stream output
+``apb_regs``           APB4 registers, metric table, crossings to the core
+``post_port``          selects the owner of one posterior macro's port
+``reset_sync``         reset synchroniser and stretch
+``sram_256x256``,      SRAM wrappers
+``sram_256x128``,
+``sram_64x256``
+``clock_gate``         integrated clock gate wrapper
+``sync_cell``          two-stage synchroniser wrapper
+=====================  =============================================================
+
+5.2 Conventions
+---------------
+
+Every register has a synchronous reset or none, because the ASAP7 scan
+flip-flops have no asynchronous reset. Internal resets are active low and named
+``rst_n``. Memory ports follow the macro: a read issued at edge ``t`` (chip
+enable high, write enable low) gives its data after edge ``t + 1``, and a
+write takes its data at its edge. A unit that owns a memory port drives chip
+enable low whenever it does not access it.
+
+5.3 Internal interfaces
+-----------------------
+
+The internal interfaces between units are these. Widths are in bits.
+
+**bin_ingress to decode_control and metric_shadow**
+
+===================  =====  ===================================================
+Signal               Dir    Meaning
+===================  =====  ===================================================
+``buf_full[1:0]``    out    buffer holds a closed stripe
+``buf_empty[1:0]``   out    buffer is neither filling nor full
+``buf_desc0/1[26:0]`` out   ``{missing_tlast, early_tlast, beats[8:0],
+                            stripe[15:0]}``, valid while full
+``buf_release[1:0]`` in     one-cycle pulse, the buffer is free again
+``fill_hold``        in     do not accept the first beat of a stripe
+``bank_valid[1:0]``  in     the buffer's table bank is loaded
+``bin_wr_*``         out    write port: ``en``, ``buf``, ``addr[7:0]``,
+                            ``data[127:0]``
+===================  =====  ===================================================
+
+A stripe starts in the buffer named by the fill pointer, which toggles after
+every stripe. Its first beat is accepted only when that buffer is empty, its
+bank is valid and ``fill_hold`` is low. decode_control takes full buffers in
+the same order.
+
+**metric_shadow**
+
+It loads the committed table, under the core side's synchronised request, into
+the bank of every empty buffer, raises ``fill_hold`` while a request is pending,
+and acknowledges once it has loaded at least one bank. A core reset clears
+both valid bits. ``need_table`` is high while no bank is valid. It gives the
+demapper the bank of the buffer being decoded (576 bits, bin ``b`` at bits
+``18b + 17 : 18b``, metric ``k`` at ``18b + 6k + 5 : 18b + 6k``) and its
+generation.
+
+**decode_control to demapper**
+
+=====================  =====  ============================================
+Signal                 Dir    Meaning
+=====================  =====  ============================================
+``dm_start``           out    one-cycle pulse, start a pass over all cells
+``dm_first``           out    the pass is the stripe's first
+``dm_frozen[3:0]``     out    pages that must not be written
+``dm_done``            in     one-cycle pulse, the last write has been made
+=====================  =====  ============================================
+
+The demapper reads the bin buffer that decode_control names through the top,
+reads and writes the four posterior macros through their ``post_port``, and
+owns both LLR macros.
+
+**decode_control to result_egress**
+
+=======================  =====  ==========================================
+Signal                   Dir    Meaning
+=======================  =====  ==========================================
+``eg_start``             out    one-cycle pulse, send one result packet
+``eg_status[3:0]``       out    the four status beats' fields (section 4 of
+                                the interface document), stable until done
+``eg_decoded``           out    the stripe was decoded; when low, the data
+                                beats are zero and no memory is read
+``eg_done``              in     one-cycle pulse, the last beat was accepted
+=======================  =====  ==========================================
+
+**post_port**
+
+Each posterior macro has one ``post_port`` with three requesters, the engine
+that owns the page, the demapper and the result egress. ``owner[1:0]`` comes
+from a register of decode_control (0 engine, 1 demapper, 2 egress) and changes
+only while all three are idle. The read data goes to all three.
+
+**decode_control and the engines**
+
+decode_control sequences both engines in lockstep, holds the code table and the
+scoreboard, and collects each page's layer parities and hard-decision changes.
+Both engines run the same code entry in the same cycle.
+
+**Clock gate enables**
+
+decode_control drives the enables of the two engine gates, the demapper gate and
+the egress gate from registers placed beside the gates. bin_ingress drives the
+ingress gate enable. Every enable is forced high while the core reset is
+asserted.
+
+6 Memories
+==========
+
+Every memory is a single-port ASAP7 fakeram behind a wrapper. The ten macros
+are listed in the following table.
+
+===================  ==================  =====  ===============================
+Instance             Macro               Count  Contents
+===================  ==================  =====  ===============================
+``u_post[0..3]``     fakeram7_256x256    4      posteriors of one page
+``u_edge[0..1]``     fakeram7_256x256    2      one engine's edge signs and
+                                                check-node states
+``u_bins[0..1]``     fakeram_256x128     2      one stripe each, 192 words
+``u_llr_main``       fakeram7_256x256    1      LLR words 0 to 255
+``u_llr_tail``       fakeram7_64x256     1      LLR words 256 to 287
+===================  ==================  =====  ===============================
+
+The kit's behavioural models OR the write data into the old word and drive X
+on the read port while the chip enable is low, and fakeram7_64x256 has none.
+The project's own models (``tb/models/``) overwrite the word, and keep the
+read data until the next read. The macros have no write mask, so every word is
+written whole. Their Liberty is typical only, so timing carries a 10% derate on
+them.
+
+7 Schedule and throughput
+=========================
+
+7.1 Stripe sequence
+-------------------
+
+decode_control takes the oldest full buffer. A stripe of fewer than 384 beats
+is not decoded, and its result packet is sent at once. A full stripe runs the
+first demapper pass, then iterations of 16 layers on all pages, each followed
+by a demapper pass unless the decode ends. The result packet is sent, the
+buffer is released and the next full buffer is taken. The iteration limit is
+sampled when a stripe's decode starts.
+
+7.2 Engine schedule
+-------------------
+
+An engine issues one operation a cycle. Its two pages run in lockstep, in the
+same layer, pass and circulant, page A (the even page) on even cycles and page
+B on odd cycles. At 32 lanes an operation handles one circulant of one page. A
+pass-2 operation reads its page's posterior macro and writes it 7 cycles later,
+on the cycle that the macro's own page does not use. A page's first pass-2 read
+comes two cycles after its last pass-1 read. When one page is frozen the other
+runs alone at its own issue slots.
+
+At 16 lanes a circulant takes two operations, one for each half of the rows,
+issued on consecutive cycles of the page (A0, A1, B0, B1). The word is read
+once, rotated in one stage, and written 7 cycles after its read, on a slot
+that the page does not use.
+
+7.3 Scoreboard
+--------------
+
+A scoreboard on the block column stalls a read of a column whose write is still
+in flight. The processing order (section 2.4) is chosen so that it never
+stalls with the generated code. The generator checks this at both lane counts.
+
+7.4 Iteration budget
+--------------------
+
+The iteration budget at 32 lanes is derived in the following table.
+
+=============================================================  ======
+Item                                                           Cycles
+=============================================================  ======
+Engine operations, 16 layers x 2 passes x 36 circulants x 2    2,304
+Demapper pass, 4,608 cells / 8                                 576
+Engine drain, demapper latency and hand-over                   40
+Total (specification's limit 3,000)                            2,920
+=============================================================  ======
+
+At 16 lanes the engine operations take 4,608 cycles and the total is about
+5,224.
+
+7.5 Fixed latencies
+-------------------
+
+An engine's posterior read to the write of the updated posterior takes 7
+cycles. The demapper's read of a cell to the write of its LLRs and posterior
+takes at most 12 cycles, including the wait for the rest of the cell's SRAM
+word.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The clocks and modes are listed in the following table.
+
+==============  ========  =======  ==========================================
+Clock port      func      shift    Domain
+==============  ========  =======  ==========================================
+``clk_core``    833 ps    10 ns    everything but the APB registers
+``clk_apb``     10 ns     10 ns    the APB side of ``apb_regs``
+==============  ========  =======  ==========================================
+
+The two clocks are asynchronous. In sign-off's shift mode ``scan_en`` and
+``scan_mode`` are 1 by case analysis. The flow's own constraints leave both
+free, so that the chain hops behind the clock gates are timed and get hold
+repair.
+
+8.2 Resets
+----------
+
+``rst_core_n`` and ``rst_apb_n`` are active low and asserted asynchronously.
+Each enters its domain through a two-stage synchroniser, bypassed while
+``scan_mode`` is 1. The core reset forces every root clock gate open and is
+stretched to four cycles after its synchronised input ends, so gated registers
+see it however short the pulse at the port.
+
+8.3 Clock gates
+---------------
+
+Clock gates sit near the root of the core tree, one for each engine, the
+demapper, the result egress and the bin ingress. The control, the stream
+handshake registers, the synchronisers and the table shadow stay on the
+free-running clock. Every register that drives or samples a ``clk_core`` port
+is on the free-running clock.
+
+8.4 Crossings
+-------------
+
+Every crossing between the domains is one of these kinds.
+
+* A level, or the request and acknowledge of a four-phase handshake, passes a
+  two-stage synchroniser (``sync_cell``).
+* A data word (the metric table with its generation, the configuration word) is
+  held stable by the APB side from its request until the acknowledge returns,
+  and is captured in the core under the synchronised request.
+* A reset of one domain returns only that domain's request or acknowledge to 0.
+  The other side then completes its four-phase cycle.
+
+The crossings are listed in the following table.
+
+=======================  ===========  ======================================
+Signal                   Direction    Kind
+=======================  ===========  ======================================
+``cfg_req``              APB to core  request, with the configuration word
+``table_req``            APB to core  request, with the table and generation
+``cfg_ack``              core to APB  acknowledge
+``table_ack``            core to APB  acknowledge
+``cfg_valid``            core to APB  level: the core holds a configuration
+``need_table``           core to APB  level: no bank is valid
+``irq_pending``          core to APB  level
+=======================  ===========  ======================================
