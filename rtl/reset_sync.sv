@@ -1,0 +1,42 @@
+// ============================================================================
+// reset_sync.sv : reset synchroniser with release stretch
+// ============================================================================
+
+module reset_sync #(
+  parameter int STRETCH = 4
+) (
+  input  logic clk,
+  input  logic scan_mode,
+  input  logic rst_in_n,
+  output logic rst_n
+);
+
+  localparam int COUNT_BITS = $clog2(STRETCH + 1);
+
+  logic                  synced_n;
+  logic [COUNT_BITS-1:0] count;
+  logic                  released;
+
+  sync_cell u_sync (
+    .clk (clk),
+    .d   (rst_in_n),
+    .q   (synced_n)
+  );
+
+  // Release stretch
+  // The count restarts whenever the synchronised input is low, so the
+  // internal reset ends STRETCH cycles after the input's last low sample.
+  always_ff @(posedge clk) begin
+    if (!synced_n) begin
+      count    <= '0;
+      released <= 1'b0;
+    end else if (!released) begin
+      count    <= count + 1'b1;
+      released <= (count == COUNT_BITS'(STRETCH - 1));
+    end
+  end
+
+  // Scan bypass
+  assign rst_n = scan_mode ? rst_in_n : released;
+
+endmodule
