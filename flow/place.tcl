@@ -1,0 +1,38 @@
+# ============================================================================
+# place.tcl : placement, scan chains and repair at the placement stage
+# ============================================================================
+
+set stage    place
+set previous floorplan
+source flow/open.tcl
+
+# ----------------------------------------------------------------------------
+# First placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -density $place_density
+source flow/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Timed placement
+# ----------------------------------------------------------------------------
+
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Legalise and repair
+# ----------------------------------------------------------------------------
+
+detailed_placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+source flow/report.tcl
+write_db  $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v

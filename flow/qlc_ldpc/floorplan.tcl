@@ -1,0 +1,198 @@
+# ============================================================================
+# floorplan.tcl : qlc_ldpc outline, macro rows, pins and power grid
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc to_dbu {microns} { expr {round($microns * $::dbu)} }
+proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# The core is sized for the starting utilisation, counted as cell and macro
+# area of the synthesised netlist over the core, in a 3:2 rectangle.
+set cell_um2  0.0
+set macro_um2 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_um2 [expr {$macro_um2 + $area}]
+    } else {
+        set cell_um2 [expr {$cell_um2 + $area}]
+    }
+}
+set core_um2    [expr {($cell_um2 + $macro_um2) / $utilisation}]
+set row_height  0.270
+set site_width  0.054
+set tall        [expr {[[[ord::get_db] findMaster fakeram7_256x256] getHeight] / double($dbu)}]
+set least_band  20.0
+set core_height [snap [expr {max(sqrt($core_um2 / $aspect), 2 * ($tall + $macro_halo_y) + $least_band)}] $row_height]
+set core_width  [snap [expr {$core_um2 / $core_height}] $site_width]
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+    $cell_um2 $macro_um2 $core_width $core_height]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+                     [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# Two rows of macros along the north and south edges, with the demapper in the
+# band between them. Each engine owns a vertical channel, faced by its two
+# posterior macros in the north row and by its edge macro and one LLR macro in
+# the south row. The bin buffers sit on the west edge beside the input pins.
+# In R0 the macro pins lie on M4 along the west edge, so a macro whose pins
+# face east is mirrored (MY). Columns and rows are listed west to east.
+set macro_plan {
+    u_bins     0 bins    north MY
+    u_bins     1 bins    south MY
+    u_post     0 engine0 north MY
+    u_edge     0 engine0 south MY
+    u_post     1 tail0   north R0
+    u_llr_main - tail0   south R0
+    u_post     2 engine1 north MY
+    u_llr_tail - engine1 south MY
+    u_post     3 tail1   north R0
+    u_edge     1 tail1   south R0
+}
+
+proc find_macro {unit index} {
+    set pattern [expr {$index eq "-" ? "(^|\[./\])${unit}(\[./\]|$)" : "(^|\[./\])${unit}\\W{0,2}${index}(\\W|$)"}]
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} {
+        error "floorplan: $unit $index matches [llength $found] macros: [lmap inst $found {$inst getName}]"
+    }
+    return [lindex $found 0]
+}
+
+set wide   [expr {double([[[find_macro u_post 0] getMaster] getWidth]) / $dbu}]
+set narrow [expr {double([[[find_macro u_bins 0] getMaster] getWidth]) / $dbu}]
+
+# The back-to-back pair in the middle stands one halo apart, so that no row
+# piece is left between them. The rest of the width is shared out by the
+# logic that each channel holds.
+set pair_gap  [snap $macro_halo_x $site_width]
+set free      [expr {$core_width - $narrow - 4 * $wide - $pair_gap}]
+set ingress   [snap [expr {0.17 * $free}] $site_width]
+set channel   [snap [expr {0.345 * $free}] $site_width]
+set west      $core_margin
+set columns [dict create \
+    bins    $west \
+    engine0 [expr {$west + $narrow + $ingress}] \
+    tail0   [expr {$west + $narrow + $ingress + $wide + $channel}] \
+    engine1 [expr {$west + $narrow + $ingress + 2 * $wide + $channel + $pair_gap}] \
+    tail1   [expr {$west + $narrow + $ingress + 3 * $wide + 2 * $channel + $pair_gap}]]
+
+# Rows are flush with the core edges, because a short row beside a macro gets
+# no tap. Macro origins lie on the M4 track pitch, so their pins meet tracks.
+set track_pitch 0.048
+set north_top   [expr {$core_margin + $core_height}]
+set south_top   [expr {$core_margin + $tall}]
+
+foreach {unit index column row orient} $macro_plan {
+    set inst   [find_macro $unit $index]
+    set master [$inst getMaster]
+    set width  [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set x [snap [dict get $columns $column] $site_width]
+    if {$row eq "north"} {
+        set y [snap [expr {$north_top - $height}] $track_pitch]
+    } else {
+        set y [snap [expr {$south_top - $height}] $track_pitch]
+    }
+    $inst setOrient $orient
+    $inst setLocation [to_dbu $x] [to_dbu $y]
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * [to_dbu $x] - [$box xMin]}] [expr {2 * [to_dbu $y] - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+    puts [format "macro %-28s %-3s at %8.3f %8.3f" [$inst getName] $orient $x $y]
+}
+
+# ----------------------------------------------------------------------------
+# Taps and keep-outs
+# ----------------------------------------------------------------------------
+
+# Rows are cut back from every macro by the halo, which keeps cells off the
+# pin edges and leaves room for the pin escapes.
+tapcell -distance $tap_distance \
+    -tapcell_master $tap_cell \
+    -endcap_master  $tap_cell \
+    -halo_width_x   $macro_halo_x \
+    -halo_width_y   $macro_halo_y
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Inputs, clocks, resets and scan controls enter on the west edge between the
+# two bin buffers. Results, the interrupt and the scan outputs leave the middle
+# of the east edge.
+set west_pins {}
+set east_pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    if {[string match {res_*} $name] || $name eq "irq" || [string match {scan_out*} $name]} {
+        lappend east_pins $name
+    } else {
+        lappend west_pins $name
+    }
+}
+# Each group is centred on the band and spread at three M4 tracks a pin, which
+# reaches past the band only where the band is too short.
+set middle [expr {$core_margin + $core_height / 2.0}]
+foreach {side pins} [list left $west_pins right $east_pins] {
+    set half [expr {max($core_height / 2.0 - $tall - $macro_halo_y, 1.5 * $track_pitch * [llength $pins])}]
+    set_io_pin_constraint -pin_names $pins -region $side:[expr {$middle - $half}]-[expr {$middle + $half}]
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M1 and M2 rails feed the rows. M5 straps cross the macros' M4 supply bars,
+# M6 and M7 carry the current up to a mesh on M8 and M9, and the block's
+# supply pins are the M9 straps.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+define_pdn_grid -name core -pins $supply_layer
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4
+add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.000 -pitch 21.6 -offset 5.4
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# Vias between M6 and M7 get a wider cut pitch, as the default arrays break
+# the V6 spacing rule of the kit.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# The default M8 to M9 arrays break the kit's wire rules, hence the cut pitch.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name macros -macro -cells $macro_cells -halo [list $macro_halo_x $macro_halo_y $macro_halo_x $macro_halo_y]
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+place_pins -hor_layers $pin_layer -ver_layers M5
