@@ -71,11 +71,13 @@ one result packet, in the order in which the stripes arrived.
 2.2 Ready
 ---------
 
-``bin_tready`` is low while the core is in reset, while the stripe's buffer is
-not yet free (both buffers hold stripes), while the metric table bank of the
-buffer that the next stripe will fill is not valid, and for the cycles of a
-table copy before the first beat of a stripe. It can be low between any two
-beats of a stripe only while the core is in reset. ``bin_tvalid`` may rise at
+``bin_tready`` is low while the core is in reset, while the buffer that the
+next stripe will fill still holds a stripe, and while that buffer's metric
+table bank is not valid. It can be low between two beats of one stripe only
+while the core is in reset. ``bin_tready`` is driven straight from a register,
+so it can stay high for one cycle after the beat that closes a stripe even when
+the next buffer is not free. A beat accepted in that cycle waits inside the
+block and starts the next stripe as soon as its buffer is free. ``bin_tvalid`` may rise at
 any time, and the beat is held by the sender until accepted, as AXI4-Stream
 requires.
 
@@ -132,8 +134,8 @@ is lost.
 5.1 Map
 -------
 
-The registers are 32 bits wide at word addresses. ``apb_pstrb`` is ignored, and
-every write writes the whole register. The register map is listed in the
+The registers are 32 bits wide at word addresses. ``apb_paddr[1:0]`` and
+``apb_pstrb`` are ignored, and every write writes the whole register. The register map is listed in the
 following table.
 
 ======  ===============  ======  ==========  ===================================
@@ -184,8 +186,7 @@ next stripe whose decode starts after the transfer.
 ----------------
 
 A write of 1 to ``COMMIT`` increments ``GENERATION`` and sends the table to the
-core. ``COMMIT_BUSY`` is high from the write until the core's acknowledge has
-returned. The core loads the table into the bank of every buffer that holds no
+core. ``COMMIT_BUSY`` is high from the write until the handshake has completed. The core loads the table into the bank of every buffer that holds no
 stripe and is not being filled, and acknowledges once one bank is loaded. A
 commit therefore applies to the first stripe that starts after it, and lands
 within one decode. A stripe already started, or waiting in a buffer, keeps the

@@ -317,23 +317,24 @@ Signal               Dir    Meaning
 ``buf_desc0/1[26:0]`` out   ``{missing_tlast, early_tlast, beats[8:0],
                             stripe[15:0]}``, valid while full
 ``buf_release[1:0]`` in     one-cycle pulse, the buffer is free again
-``fill_hold``        in     do not accept the first beat of a stripe
 ``bank_valid[1:0]``  in     the buffer's table bank is loaded
 ``bin_wr_*``         out    write port: ``en``, ``buf``, ``addr[7:0]``,
                             ``data[127:0]``
 ===================  =====  ===================================================
 
 A stripe starts in the buffer named by the fill pointer, which toggles after
-every stripe. Its first beat is accepted only when that buffer is empty, its
-bank is valid and ``fill_hold`` is low. decode_control takes full buffers in
-the same order.
+every stripe. Its first beat is written only when that buffer is empty and its
+bank is valid. decode_control takes full buffers in the same order.
 
 **metric_shadow**
 
 It loads the committed table, under the core side's synchronised request, into
-the bank of every empty buffer, raises ``fill_hold`` while a request is pending,
-and acknowledges once it has loaded at least one bank. A core reset clears
-both valid bits. ``need_table`` is high while no bank is valid. It gives the
+the bank of every empty buffer in one cycle, and acknowledges once it has
+loaded at least one bank. A bank whose buffer still holds a stripe keeps the
+old table for that stripe and is marked stale. It copies the newest bank as
+soon as its buffer is empty, so every stripe that starts after the commit
+decodes with the new table. A stripe that starts in the cycle of a load or a
+copy also gets the new table. A core reset clears both valid bits. ``need_table`` is high while no bank is valid. It gives the
 demapper the bank of the buffer being decoded (576 bits, bin ``b`` at bits
 ``18b + 17 : 18b``, metric ``k`` at ``18b + 6k + 5 : 18b + 6k``) and its
 generation.
@@ -497,8 +498,11 @@ repair.
 ``rst_core_n`` and ``rst_apb_n`` are active low and asserted asynchronously.
 Each enters its domain through a two-stage synchroniser, bypassed while
 ``scan_mode`` is 1. The core reset forces every root clock gate open and is
-stretched to four cycles after its synchronised input ends, so gated registers
-see it however short the pulse at the port.
+stretched to five cycles after its synchronised input ends. The gates open one
+cycle after the internal reset is asserted, so gated registers see at least
+four reset edges however short the pulse at the port. The APB reset is
+stretched by four cycles, so that an acknowledge still in flight from the core
+settles before the APB side can raise a new request.
 
 8.3 Clock gates
 ---------------

@@ -58,7 +58,7 @@ module qlc_ldpc #(
   logic core_rst_n;
   logic apb_rst_n;
 
-  reset_sync #(.STRETCH(4)) u_core_reset (
+  reset_sync #(.STRETCH(5)) u_core_reset (
     .clk       (clk_core),
     .scan_mode (scan_mode),
     .rst_in_n  (rst_core_n),

@@ -1,0 +1,59 @@
+{
+  "top": "qlc_ldpc",
+  "files": [
+    "rtl/qlc_code_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x256.sv",
+    "rtl/sram_256x128.sv",
+    "rtl/sram_64x256.sv",
+    "rtl/post_port.sv",
+    "rtl/bin_ingress.sv",
+    "rtl/metric_shadow.sv",
+    "rtl/apb_regs.sv",
+    "rtl/result_egress.sv",
+    "rtl/demap_cell.sv",
+    "rtl/demapper.sv",
+    "rtl/rotator.sv",
+    "rtl/engine_lane.sv",
+    "rtl/minsum_engine.sv",
+    "rtl/code_table.sv",
+    "rtl/decode_control.sv",
+    "rtl/qlc_ldpc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.8333, "target_ns": 0.8333},
+    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "qlc_ldpc_tb",
+    "files": ["tb/qlc_model_pkg.sv", "tb/qlc_ldpc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=random",
+      "+test=workload",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=commit",
+      "+test=apb_reset",
+      "+test=core_reset",
+      "+test=pulse",
+      "+test=limit1",
+      "+test=staggered"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/qlc_model_pkg.sv",
+  "macros": ["fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/qlc_ldpc/setup.tcl", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["LDPC Decoding: VLSI Architectures and Implementations"]}
+}

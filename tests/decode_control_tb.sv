@@ -1,0 +1,422 @@
+// ============================================================================
+// decode_control_tb.sv : decode control with both engines, unit testbench
+// ============================================================================
+
+module decode_control_tb;
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  parameter  int LANES           = 32;
+  parameter  int DEMAP_CYCLES    = 588;
+  localparam int POST_WORDS      = 144;
+  localparam int LIMIT           = 4;
+  localparam int REPORT_LIMIT    = 8;
+  localparam int BUDGET          = (LANES == 32) ? 2920 : 5224;
+
+  // ==========================================================================
+  // Clock, reset and gated engine clocks
+  // ==========================================================================
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+  int   errors = 0;
+
+  always #417 clk = !clk;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  logic [1:0] cg_engine;
+  logic       cg_demapper;
+  logic       cg_egress;
+  logic [1:0] gate_open;
+  logic [1:0] engine_clk;
+
+  // Latch-based gate, as the clock_gate wrapper behaves
+  always_latch begin
+    if (!clk)
+      gate_open = cg_engine;
+  end
+
+  assign engine_clk[0] = clk & gate_open[0];
+  assign engine_clk[1] = clk & gate_open[1];
+
+  // ==========================================================================
+  // Unit under test and engines
+  // ==========================================================================
+
+  logic [1:0]       buf_full = 2'b00;
+  logic [26:0]      buf_desc0 = '0;
+  logic [26:0]      buf_desc1 = '0;
+  logic [1:0]       buf_release;
+  logic             decode_buffer;
+  logic [7:0]       table_generation = 8'h5a;
+  logic [4:0]       iter_limit = 5'(LIMIT);
+  logic             dm_start;
+  logic             dm_first;
+  logic [3:0]       dm_frozen;
+  logic             dm_done = 1'b0;
+  logic             eg_start;
+  logic [3:0][43:0] eg_status;
+  logic             eg_decoded;
+  logic             eg_done = 1'b0;
+  logic [3:0][1:0]  post_owner;
+  logic             eng_slot;
+  logic             eng_page;
+  logic             eng_half;
+  logic             eng_pass;
+  logic [3:0]       eng_layer;
+  logic [5:0]       eng_position;
+  logic [7:0]       eng_column;
+  logic [4:0]       eng_delta;
+  logic             eng_first_iteration;
+  logic [3:0]       eng_active;
+  logic [3:0]       page_parity_fail;
+  logic [3:0]       page_decision_flip;
+
+  decode_control #(
+    .LANES (LANES)
+  ) u_control (.*);
+
+  logic [3:0]         post_ce;
+  logic [3:0]         post_we;
+  logic [3:0][7:0]    post_addr;
+  logic [3:0][223:0]  post_wdata;
+  logic [3:0][223:0]  post_rdata;
+  logic [1:0]         edge_ce;
+  logic [1:0]         edge_we;
+  logic [1:0][7:0]    edge_addr;
+  logic [1:0][255:0]  edge_wdata;
+  logic [1:0][255:0]  edge_rdata;
+
+  for (genvar e = 0; e < 2; e++) begin : g_engine
+    minsum_engine #(
+      .LANES (LANES)
+    ) u_engine (
+      .clk                 (engine_clk[e]),
+      .rst_n               (rst_n),
+      .cmd_slot            (eng_slot),
+      .cmd_page            (eng_page),
+      .cmd_half            (eng_half),
+      .cmd_pass            (eng_pass),
+      .cmd_layer           (eng_layer),
+      .cmd_position        (eng_position),
+      .cmd_column          (eng_column),
+      .cmd_delta           (eng_delta),
+      .cmd_first_iteration (eng_first_iteration),
+      .page_active         (eng_active[2*e +: 2]),
+      .parity_fail         (page_parity_fail[2*e +: 2]),
+      .decision_flip       (page_decision_flip[2*e +: 2]),
+      .post_a_ce           (post_ce[2*e]),
+      .post_a_we           (post_we[2*e]),
+      .post_a_addr         (post_addr[2*e]),
+      .post_a_wdata        (post_wdata[2*e]),
+      .post_a_rdata        (post_rdata[2*e]),
+      .post_b_ce           (post_ce[2*e+1]),
+      .post_b_we           (post_we[2*e+1]),
+      .post_b_addr         (post_addr[2*e+1]),
+      .post_b_wdata        (post_wdata[2*e+1]),
+      .post_b_rdata        (post_rdata[2*e+1]),
+      .edge_ce             (edge_ce[e]),
+      .edge_we             (edge_we[e]),
+      .edge_addr           (edge_addr[e]),
+      .edge_wdata          (edge_wdata[e]),
+      .edge_rdata          (edge_rdata[e])
+    );
+  end
+
+  // ==========================================================================
+  // Behavioural memories
+  // ==========================================================================
+
+  logic [223:0] post_memory [4][256];
+  logic [255:0] edge_memory [2][256];
+
+  function automatic logic [255:0] noise();
+    logic [255:0] value;
+    for (int k = 0; k < 8; k++)
+      value[32*k +: 32] = $urandom;
+    return value;
+  endfunction
+
+  always @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (post_ce[p] && post_we[p])
+        post_memory[p][post_addr[p]] <= post_wdata[p];
+      post_rdata[p] <= (post_ce[p] && !post_we[p]) ? post_memory[p][post_addr[p]] : noise();
+    end
+    for (int e = 0; e < 2; e++) begin
+      if (edge_ce[e] && edge_we[e])
+        edge_memory[e][edge_addr[e]] <= edge_wdata[e];
+      edge_rdata[e] <= (edge_ce[e] && !edge_we[e]) ? edge_memory[e][edge_addr[e]] : noise();
+    end
+  end
+
+  // ==========================================================================
+  // Demapper and egress stand-ins
+  // ==========================================================================
+
+  // The demapper pass leaves the posteriors as they are; its length is the
+  // specification's 576 cycles and 12 of latency.
+  int  demap_count = 0;
+  bit  demap_busy = 1'b0;
+  int  demap_passes = 0;
+  bit  demap_first_seen [$];
+  logic [3:0] demap_frozen_seen [$];
+
+  always @(posedge clk) begin
+    dm_done <= 1'b0;
+    if (dm_start) begin
+      demap_busy  <= 1'b1;
+      demap_count <= 1;
+      demap_passes++;
+      demap_first_seen.push_back(dm_first);
+      demap_frozen_seen.push_back(dm_frozen);
+    end else if (demap_busy) begin
+      demap_count <= demap_count + 1;
+      if (demap_count == DEMAP_CYCLES - 1) begin
+        dm_done    <= 1'b1;
+        demap_busy <= 1'b0;
+      end
+    end
+  end
+
+  int  egress_count = 0;
+  bit  egress_busy = 1'b0;
+  logic [3:0][43:0] status_seen [$];
+  bit  decoded_seen [$];
+
+  always @(posedge clk) begin
+    eg_done <= 1'b0;
+    if (eg_start) begin
+      egress_busy  <= 1'b1;
+      egress_count <= 1;
+      status_seen.push_back(eg_status);
+      decoded_seen.push_back(eg_decoded);
+    end else if (egress_busy) begin
+      egress_count <= egress_count + 1;
+      if (egress_count == 131) begin
+        eg_done     <= 1'b1;
+        egress_busy <= 1'b0;
+      end
+    end
+  end
+
+  // Released buffers empty at once
+  always @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (buf_release[b])
+        buf_full[b] <= 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Monitors
+  // ==========================================================================
+
+  int first_commands [$];
+  int held_cycles = 0;
+
+  always @(posedge clk) begin
+    if (u_control.running && !u_control.issue)
+      held_cycles++;
+    if (eng_slot && eng_layer == 4'd0 && !eng_pass && eng_position == 6'd0 && !eng_page && !eng_half)
+      first_commands.push_back(cycle);
+
+    for (int p = 0; p < 4; p++) begin
+      if (post_ce[p] && (post_owner[p] != 2'd0 || !gate_open[p/2])) begin
+        if (errors < REPORT_LIMIT)
+          $error("engine port %0d used with owner %0d, gate %0d", p, post_owner[p], gate_open[p/2]);
+        errors++;
+      end
+    end
+    if ((dm_start || demap_busy) && (post_owner[0] != 2'd1 || !cg_demapper)) begin
+      if (errors < REPORT_LIMIT)
+        $error("demapper pass with owner %0d and gate %0d", post_owner[0], cg_demapper);
+      errors++;
+    end
+    if (egress_busy && eg_decoded && (post_owner[0] != 2'd2 || !cg_egress)) begin
+      if (errors < REPORT_LIMIT)
+        $error("egress with owner %0d and gate %0d", post_owner[0], cg_egress);
+      errors++;
+    end
+  end
+
+  // ==========================================================================
+  // Model of the decode without demapper passes
+  // ==========================================================================
+
+  qlc_model_pkg::qlc_model model;
+  bit [3:0] model_converged;
+  int       model_iterations [4];
+
+  task automatic run_model(input int limit);
+    bit [3:0] parity_failed;
+    bit [3:0] decision_changed;
+    model_converged = '0;
+    for (int p = 0; p < 4; p++)
+      model_iterations[p] = limit;
+    for (int iteration = 1; iteration <= limit; iteration++) begin
+      parity_failed    = '0;
+      decision_changed = '0;
+      for (int layer = 0; layer < 16; layer++) begin
+        for (int p = 0; p < 4; p++) begin
+          if (!model_converged[p])
+            model.decode_layer(p, layer, iteration == 1, parity_failed[p], decision_changed[p]);
+        end
+      end
+      for (int p = 0; p < 4; p++) begin
+        if (!model_converged[p] && !parity_failed[p] && !decision_changed[p]) begin
+          model_converged[p]  = 1'b1;
+          model_iterations[p] = iteration;
+        end
+      end
+      if (&model_converged)
+        break;
+    end
+  endtask
+
+  // ==========================================================================
+  // Stimulus and checks
+  // ==========================================================================
+
+  function automatic logic [26:0] descriptor(input int stripe, input int beats, input bit early,
+                                             input bit missing);
+    return {missing, early, 9'(beats), 16'(stripe)};
+  endfunction
+
+  initial begin
+    bit [63:0] seed;
+    bit [63:0] value;
+    int        level;
+    int        period;
+    int        period_max;
+    logic [43:0] status;
+
+    model = new();
+    seed = 64'h0123_4567_89ab_cdef;
+
+    // Page 0 clean, page 1 lightly noisy, pages 2 and 3 heavy noise
+    for (int n = 0; n < qlc_model_pkg::CELLS; n++) begin
+      for (int p = 0; p < 4; p++) begin
+        value = qlc_model_pkg::next_random(seed);
+        case (p)
+          0: level = 20;
+          1: level = (value[9:0] < 10'd20) ? -3 : 12 + int'(value[15:10]) % 10;
+          default: level = int'(value[5:0]) % 41 - 18;
+        endcase
+        model.posterior[p][n] = level;
+        post_memory[p][n / 32][7*(n % 32) +: 7] = 7'(level);
+      end
+    end
+    for (int e = 0; e < 2; e++) begin
+      for (int w = 0; w < 256; w++)
+        edge_memory[e][w] = noise();
+    end
+
+    repeat (3) @(posedge clk);
+    rst_n <= 1'b1;
+    repeat (3) @(posedge clk);
+    if (cg_engine != 2'b00 || cg_demapper || cg_egress) begin
+      $error("clock gates open while idle: %b %b %b", cg_engine, cg_demapper, cg_egress);
+      errors++;
+    end
+
+    // A full stripe, then a short one behind it
+    buf_desc0 <= descriptor(7, 384, 1'b0, 1'b1);
+    buf_desc1 <= descriptor(8, 100, 1'b1, 1'b0);
+    buf_full  <= 2'b11;
+
+    wait (status_seen.size() == 2);
+    for (int k = 0; k < 200 && buf_full != 2'b00; k++)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+
+    run_model(LIMIT);
+
+    // Iteration period
+    period_max = 0;
+    for (int i = 1; i < first_commands.size(); i++) begin
+      period = first_commands[i] - first_commands[i-1];
+      if (period > period_max)
+        period_max = period;
+    end
+    $display("FIGURE iteration_cycles_%0d %0d", LANES, period_max);
+    $display("FIGURE scoreboard_hold_cycles_%0d %0d", LANES, held_cycles);
+    if (first_commands.size() < 2 || period_max > BUDGET) begin
+      $error("iteration takes %0d cycles over %0d iterations, budget %0d", period_max, first_commands.size(),
+             BUDGET);
+      errors++;
+    end
+
+    // Status of the decoded stripe
+    for (int p = 0; p < 4; p++) begin
+      status = status_seen[0][p];
+      $display("page %0d status %h: converged %0d iterations %0d (model %0d %0d)", p, status, status[28],
+               status[33:29], model_converged[p], model_iterations[p]);
+      if (status[26:0] != descriptor(7, 384, 1'b0, 1'b1) || !status[27] || status[35:34] != 2'(p)
+          || status[43:36] != 8'h5a || status[28] != model_converged[p]
+          || int'(status[33:29]) != model_iterations[p]) begin
+        $error("page %0d status %h wrong", p, status);
+        errors++;
+      end
+    end
+    if (!decoded_seen[0]) begin
+      $error("full stripe not decoded");
+      errors++;
+    end
+
+    // Short stripe
+    for (int p = 0; p < 4; p++) begin
+      status = status_seen[1][p];
+      if (status[26:0] != descriptor(8, 100, 1'b1, 1'b0) || status[27] || status[28] || status[33:29] != 5'd0
+          || status[35:34] != 2'(p)) begin
+        $error("short stripe page %0d status %h wrong", p, status);
+        errors++;
+      end
+    end
+    if (decoded_seen[1]) begin
+      $error("short stripe decoded");
+      errors++;
+    end
+
+    // Demapper passes: one first pass, then one between iterations
+    if (demap_passes != first_commands.size() || !demap_first_seen[0]) begin
+      $error("%0d demapper passes for %0d iterations", demap_passes, first_commands.size());
+      errors++;
+    end
+    for (int i = 1; i < demap_frozen_seen.size(); i++)
+      $display("demapper pass %0d frozen %b", i, demap_frozen_seen[i]);
+
+    // Posteriors against the model
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < qlc_model_pkg::CELLS; n++) begin
+        if (int'($signed(post_memory[p][n / 32][7*(n % 32) +: 7])) != model.posterior[p][n]) begin
+          if (errors < REPORT_LIMIT)
+            $error("page %0d cell %0d is %0d, model %0d", p, n, $signed(post_memory[p][n / 32][7*(n % 32) +: 7]),
+                   model.posterior[p][n]);
+          errors++;
+        end
+      end
+    end
+
+    if (buf_full != 2'b00) begin
+      $error("buffers not released: %b", buf_full);
+      errors++;
+    end
+
+    $display("decode_control_tb L%0d: %0d iterations, %0d errors", LANES, first_commands.size(), errors);
+    if (errors != 0)
+      $fatal(1, "FAIL: %0d errors", errors);
+    $display("PASS");
+    $finish;
+  end
+
+  initial begin
+    #2000000000;
+    $fatal(1, "FAIL: time-out");
+  end
+
+endmodule
