@@ -1,0 +1,59 @@
+# ============================================================================
+# Makefile : qlc_ldpc build, checks and layout stages
+# ============================================================================
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include tools/sim.mk
+include flow/flow.mk
+
+SIGNOFF        ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PYTHON         ?= python3
+
+# ----------------------------------------------------------------------------
+# Code table
+# ----------------------------------------------------------------------------
+
+# The committed package must equal the generator's output, and every planted
+# fault must make the generator's checks fail.
+CODE_FAULTS := four_cycle shift weight order rank
+
+.PHONY: code
+code:
+	@mkdir -p $(BUILD)/code
+	$(PYTHON) scripts/gen_code.py --output $(BUILD)/code/qlc_code_pkg.sv
+	cmp $(BUILD)/code/qlc_code_pkg.sv rtl/qlc_code_pkg.sv
+	@for fault in $(CODE_FAULTS); do \
+	    if $(PYTHON) scripts/gen_code.py --plant $$fault > $(BUILD)/code/plant_$$fault.log; then \
+	        echo "code check missed the planted fault $$fault"; exit 1; \
+	    else echo "planted fault $$fault: $$(head -1 $(BUILD)/code/plant_$$fault.log)"; fi; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Each partial run gets its own folder, since a run empties its folder.
+.PHONY: signoff-function signoff-early signoff lock
+lock:
+	$(SIGNOFF) lock
+
+signoff-function:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+
+signoff-early: $(BUILD_DIR)/placed.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def --out $(BUILD)/signoff/early
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+TEST_TARGETS := code unit signoff-function place check_floorplan eqcheck signoff-early
+
+.PHONY: test print-test-targets
+test: $(TEST_TARGETS)
+
+print-test-targets:
+	@echo $(TEST_TARGETS)

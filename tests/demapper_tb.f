@@ -1,0 +1,3 @@
+rtl/demap_cell.sv
+rtl/demapper.sv
+tests/demapper_tb.sv
