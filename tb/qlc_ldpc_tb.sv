@@ -1,0 +1,1641 @@
+// ============================================================================
+// qlc_ldpc_tb.sv : self-checking top-level testbench of qlc_ldpc
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module qlc_ldpc_tb;
+
+  import qlc_model_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam bit [11:0] ADDR_ID         = 12'h000;
+  localparam bit [11:0] ADDR_CTRL       = 12'h004;
+  localparam bit [11:0] ADDR_STATUS     = 12'h008;
+  localparam bit [11:0] ADDR_IRQ_STATUS = 12'h00C;
+  localparam bit [11:0] ADDR_COMMIT     = 12'h010;
+  localparam bit [11:0] ADDR_METRIC     = 12'h080;
+  localparam bit [11:0] ADDR_UNUSED     = 12'h040;
+
+  localparam bit [31:0] ID_VALUE   = 32'h514C_4401;
+  localparam bit [31:0] CTRL_RESET = 32'h0000_0010;
+
+  localparam int STATUS_CFG_BUSY     = 0;
+  localparam int STATUS_COMMIT_BUSY  = 1;
+  localparam int STATUS_CORE_READY   = 2;
+  localparam int STATUS_TABLE_LOADED = 3;
+
+  // ==========================================================================
+  // Ports and device
+  // ==========================================================================
+
+  logic         clk_core;
+  logic         clk_apb;
+  logic         rst_core_n;
+  logic         rst_apb_n;
+  logic         bin_tvalid;
+  logic         bin_tready;
+  logic [63:0]  bin_tdata;
+  logic         bin_tlast;
+  logic         res_tvalid;
+  logic         res_tready;
+  logic [127:0] res_tdata;
+  logic         res_tlast;
+  logic         res_tuser;
+  logic         irq;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [11:0]  apb_paddr;
+  logic [31:0]  apb_pwdata;
+  logic [3:0]   apb_pstrb;
+  logic [2:0]   apb_pprot;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_en;
+  logic         scan_mode;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  qlc_ldpc dut (
+    .clk_core    (clk_core),
+    .clk_apb     (clk_apb),
+    .rst_core_n  (rst_core_n),
+    .rst_apb_n   (rst_apb_n),
+    .bin_tvalid  (bin_tvalid),
+    .bin_tready  (bin_tready),
+    .bin_tdata   (bin_tdata),
+    .bin_tlast   (bin_tlast),
+    .res_tvalid  (res_tvalid),
+    .res_tready  (res_tready),
+    .res_tdata   (res_tdata),
+    .res_tlast   (res_tlast),
+    .res_tuser   (res_tuser),
+    .irq         (irq),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_pstrb   (apb_pstrb),
+    .apb_pprot   (apb_pprot),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  qlc_model  model;
+  string     test_name;
+  int        errors;
+  bit        verbose;
+  bit [63:0] seed;
+  longint    core_cycle;
+  real       period_ns;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // The core clock splits its period in whole picoseconds. The APB clock
+  // starts at an odd phase so that the two clocks drift against each other.
+  initial begin
+    string text;
+    int    high_ps;
+    int    low_ps;
+
+    clk_core  = 1'b0;
+    period_ns = 0.8333;
+    if ($value$plusargs("period_ns=%s", text))
+      period_ns = text.atoreal();
+    high_ps = int'($floor(period_ns * 500.0 + 0.5));
+    low_ps  = int'($floor(period_ns * 1000.0 + 0.5)) - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      clk_core = 1'b1;
+      #(real'(high_ps) / 1000.0);
+      clk_core = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_apb = 1'b0;
+    #3.217;
+    forever begin
+      #5.0;
+      clk_apb = 1'b1;
+      #5.0;
+      clk_apb = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Table versions and buffers
+  // ==========================================================================
+
+  class table_version;
+    metric_t metric [BINS][CANDIDATES];
+    int      generation;
+  endclass
+
+  table_version versions [$];
+
+  // APB side: the words as written, the generation and the loaded flag
+  metric_t apb_metric [BINS][CANDIDATES];
+  int      apb_generation;
+  bit      apb_table_loaded;
+  bit      apb_irq_enable;
+
+  // The tables a new stripe can be bound to, one bit a version. A stripe
+  // that starts after a commit is acknowledged takes the new table, in
+  // either buffer, and two bits remain where the ports cannot tell whether
+  // a commit landed.
+  bit [63:0] current_tables;
+  bit        buffer_busy [2];
+  longint    buffer_release_cycle [2];
+
+  bit        commit_open;
+  int        commit_version;
+  bit        commit_busy_at_start [2];
+  bit        commit_changed [2];
+  int        determinate_generations;
+  int        ambiguous_generations;
+
+  // ==========================================================================
+  // Iteration limit epochs
+  // ==========================================================================
+
+  // A limit written at epoch_from is certain in the core from epoch_certain
+  // (-1 while unconfirmed). A stripe whose decode may start while two
+  // values can be in force is checked against both.
+  longint epoch_from [$];
+  longint epoch_certain [$];
+  int     epoch_value [$];
+
+  // ==========================================================================
+  // Stripes
+  // ==========================================================================
+
+  class stripe_record;
+    stripe_info_t info;
+    bin_t         reads [CELLS];
+    int           buffer;
+    bit [63:0]    table_mask;
+    longint       close_cycle;
+    longint       first_result_cycle;
+    bit           stalled;
+  endclass
+
+  class stripe_data;
+    bin_t  reads [CELLS];
+    word_t pages [PAGES];
+  endclass
+
+  stripe_record filling;
+  stripe_record closed [$];
+  int           stripe_number;
+  int           fill_pointer;
+  int           stripes_closed;
+  int           beats_accepted;
+
+  function automatic int open_beats();
+    if (filling == null)
+      return -1;
+    return int'(filling.info.beats);
+  endfunction
+
+  // ==========================================================================
+  // Bin driver
+  // ==========================================================================
+
+  typedef struct {
+    bit [63:0] data;
+    bit        last;
+    int        idle;
+  } input_beat_t;
+
+  input_beat_t input_queue [$];
+  bit          offering;
+  int          idle_count;
+  bit          flush_request;
+
+  // ==========================================================================
+  // Result sink
+  // ==========================================================================
+
+  // 0: always ready, 1: random, 2: random with long stalls
+  int     ready_mode;
+  int     ready_percent;
+  int     stall_left;
+  beat_t  packet_data [$];
+  bit     packet_user [$];
+  bit     packet_last [$];
+  int     packets_done;
+  longint packet_end_cycle [$];
+  int     result_beats;
+
+  // ==========================================================================
+  // Reset models
+  // ==========================================================================
+
+  // The ports see a reset only after the two-stage synchroniser, and the
+  // core reset is stretched past the synchronised input. The models below
+  // mark the cycles that are certainly in reset, one cycle short at each
+  // end. A transfer is forbidden where the two cycles before were in reset,
+  // so that a ready from a register and one from logic are judged alike.
+  // irq is a register cleared by the reset, so it is given one cycle more.
+  bit       core_sync1;
+  bit       core_sync2;
+  int       core_stretch;
+  bit [3:0] core_history;
+  bit       core_forbid;
+  bit       core_masking;
+  bit       core_forget;
+  bit       irq_forbid;
+  int       core_quiet;
+  bit       core_started;
+  bit       apb_sync1;
+  bit       apb_sync2;
+  bit [2:0] apb_history;
+  bit       apb_forbid;
+  int       apb_quiet;
+
+  // ==========================================================================
+  // Interrupt model
+  // ==========================================================================
+
+  // 0, 1 or 2 for unknown
+  int     irq_pending;
+  int     irq_enable;
+  longint irq_set_cycle;
+  bit     irq_clear_open;
+  bit     irq_clear_overlap;
+
+  // ==========================================================================
+  // Packet statistics
+  // ==========================================================================
+
+  // Pages that converged, and packets whose pages stopped in different
+  // iterations, as the device reported them
+  int pages_converged;
+  int staggered_packets;
+
+  // ==========================================================================
+  // Bench procedures
+  // ==========================================================================
+
+  // The procedures are methods of one object, because the simulator would
+  // otherwise inline every task at every call into a single process too
+  // large to compile in reasonable time.
+  class bench;
+
+    // ========================================================================
+    // Reporting
+    // ========================================================================
+
+    task automatic fail(input string message);
+      errors++;
+      $error("%s: core cycle %0d: %s", test_name, core_cycle, message);
+    endtask
+
+    // ========================================================================
+    // Table versions
+    // ========================================================================
+
+    function automatic int add_version(input int generation);
+      table_version version;
+      version = new();
+      for (int b = 0; b < BINS; b++)
+        for (int k = 0; k < CANDIDATES; k++)
+          version.metric[b][k] = apb_metric[b][k];
+      version.generation = generation;
+      versions.push_back(version);
+      if (versions.size() > 64)
+        $fatal(1, "more than 64 table versions");
+      return versions.size() - 1;
+    endfunction
+
+    function automatic bit [63:0] version_bit(input int index);
+      bit [63:0] mask;
+      mask        = '0;
+      mask[index] = 1'b1;
+      return mask;
+    endfunction
+
+    // ========================================================================
+    // Limit epochs
+    // ========================================================================
+
+    function automatic void open_limit_epoch(input int value);
+      epoch_from.push_back(core_cycle);
+      epoch_certain.push_back(-1);
+      epoch_value.push_back(value);
+    endfunction
+
+    function automatic void confirm_limit_epochs();
+      for (int i = 0; i < epoch_certain.size(); i++)
+        if (epoch_certain[i] < 0)
+          epoch_certain[i] = core_cycle;
+    endfunction
+
+    function automatic bit [MAX_ITERATIONS:0] limit_candidates(input longint first, input longint last);
+      bit [MAX_ITERATIONS:0] mask;
+      longint                finish;
+      mask = '0;
+      for (int i = 0; i < epoch_value.size(); i++) begin
+        finish = 64'h7FFF_FFFF_FFFF_FFFF;
+        if (i + 1 < epoch_value.size() && epoch_certain[i + 1] >= 0)
+          finish = epoch_certain[i + 1];
+        if (epoch_from[i] <= last && finish >= first)
+          mask[epoch_value[i]] = 1'b1;
+      end
+      return mask;
+    endfunction
+
+    // ========================================================================
+    // Bin driver
+    // ========================================================================
+
+    task automatic push_beats(input bin_t reads [CELLS], input int count, input bit last_at_end,
+                              input int idle_percent);
+      input_beat_t beat;
+      bit [63:0]   random;
+      for (int k = 0; k < count; k++) begin
+        random    = next_random(seed);
+        beat.data = model.bin_beat(reads, k % STRIPE_BEATS, random[3:0]);
+        beat.last = last_at_end && k == count - 1;
+        beat.idle = (random[15:8] % 100) < idle_percent ? int'(random[19:16]) : 0;
+        input_queue.push_back(beat);
+      end
+    endtask
+
+    // ========================================================================
+    // Interrupt model
+    // ========================================================================
+
+    // Both known and set, either known clear, or else unknown
+    function automatic int and3(input int a, input int b);
+      if (a == 0 || b == 0)
+        return 0;
+      if (a == 1 && b == 1)
+        return 1;
+      return 2;
+    endfunction
+
+    // ========================================================================
+    // Core reset of the bench's view
+    // ========================================================================
+
+    task automatic forget_core_state();
+      if (packet_data.size() > 0 && closed.size() > 0)
+        evaluate_packet(closed[0], packet_data.size());
+      packet_data.delete();
+      packet_user.delete();
+      packet_last.delete();
+      closed.delete();
+      filling        = null;
+      stripe_number  = 0;
+      fill_pointer   = 0;
+      buffer_busy[0] = 1'b0;
+      buffer_busy[1] = 1'b0;
+      irq_pending    = 0;
+      irq_enable     = apb_irq_enable ? 2 : 0;
+      if (apb_table_loaded) begin
+        current_tables = version_bit(add_version(apb_generation));
+      end else begin
+        current_tables = '0;
+      end
+      if (commit_open) begin
+        commit_busy_at_start[0] = 1'b0;
+        commit_busy_at_start[1] = 1'b0;
+        commit_changed[0]       = 1'b0;
+        commit_changed[1]       = 1'b0;
+      end
+    endtask
+
+    // ========================================================================
+    // Input monitor
+    // ========================================================================
+
+    task automatic accept_bin_beat(input bit [63:0] data, input bit last);
+      int beat;
+      beats_accepted++;
+      if (filling == null) begin
+        filling                    = new();
+        filling.info               = '0;
+        filling.info.stripe        = 16'(stripe_number);
+        filling.buffer             = fill_pointer;
+        filling.first_result_cycle = -1;
+        filling.table_mask         = current_tables;
+        if (commit_open) begin
+          filling.table_mask |= version_bit(commit_version);
+          commit_changed[fill_pointer] = 1'b1;
+        end
+        if (verbose)
+          $display("%0d: stripe %0d starts in buffer %0d", core_cycle, stripe_number, fill_pointer);
+        if (filling.table_mask == 0)
+          fail($sformatf("stripe %0d accepted with no table committed", stripe_number));
+        buffer_busy[fill_pointer] = 1'b1;
+      end
+      beat = int'(filling.info.beats);
+      for (int j = 0; j < CELLS_PER_BEAT; j++)
+        filling.reads[CELLS_PER_BEAT * beat + j] = data[5*j +: 5];
+      filling.info.beats = filling.info.beats + 9'd1;
+
+      if (last || filling.info.beats == 9'(STRIPE_BEATS)) begin
+        filling.info.early_tlast   = last && filling.info.beats != 9'(STRIPE_BEATS);
+        filling.info.missing_tlast = !last;
+        filling.close_cycle        = core_cycle;
+        if (verbose)
+          $display("%0d: stripe %0d closed in buffer %0d, %0d beats, early %0d missing %0d, tables %h",
+                   core_cycle, filling.info.stripe, filling.buffer, filling.info.beats, filling.info.early_tlast,
+                   filling.info.missing_tlast, filling.table_mask);
+        closed.push_back(filling);
+        filling       = null;
+        stripe_number = (stripe_number + 1) % 65536;
+        fill_pointer  = 1 - fill_pointer;
+        stripes_closed++;
+      end
+    endtask
+
+    // ========================================================================
+    // Packet check
+    // ========================================================================
+
+    function automatic string describe_beat(input int beat);
+      int page;
+      int offset;
+      page   = beat / PAGE_BEATS;
+      offset = beat % PAGE_BEATS;
+      if (offset == DATA_BEATS)
+        return $sformatf("page %0d status beat", page);
+      return $sformatf("page %0d data beat %0d", page, offset);
+    endfunction
+
+    function automatic string describe_status(input beat_t beat);
+      return $sformatf("stripe %0d beats %0d early %0d missing %0d decoded %0d converged %0d iterations %0d page %0d generation %0d",
+                       beat[15:0], beat[24:16], beat[25], beat[26], beat[27], beat[28], beat[33:29], beat[35:34],
+                       beat[43:36]);
+    endfunction
+
+    // Compares the first count beats of the packet in hand with every
+    // candidate table and limit, and reports against the closest one.
+    task automatic evaluate_packet(input stripe_record stripe, input int count);
+      beat_t                 expected [PACKET_BEATS];
+      bit [PACKET_BEATS-1:0] user;
+      bit [PACKET_BEATS-1:0] last;
+      bit [PAGES-1:0]        converged;
+      word_t                 hard [PAGES];
+      bit [MAX_ITERATIONS:0] limits;
+      stripe_info_t          info;
+      int                    mismatches;
+      int                    best_mismatches;
+      int                    best_first;
+      beat_t                 best_expected;
+      bit                    best_user;
+      bit                    best_last;
+      int                    first;
+      int                    candidates;
+
+      limits = limit_candidates(stripe.close_cycle,
+                                stripe.first_result_cycle >= 0 ? stripe.first_result_cycle : core_cycle);
+      if (stripe.info.beats != 9'(STRIPE_BEATS))
+        limits = 17'b1_0000_0000_0000_0000;
+      candidates      = 0;
+      best_mismatches = PACKET_BEATS + 1;
+      best_first      = -1;
+
+      for (int version = 0; version < versions.size(); version++) begin
+        if (!stripe.table_mask[version])
+          continue;
+        for (int limit = 1; limit <= MAX_ITERATIONS; limit++) begin
+          if (!limits[limit])
+            continue;
+          candidates++;
+          info            = stripe.info;
+          info.generation = 8'(versions[version].generation);
+          model.expect_packet(info, stripe.reads, versions[version].metric, limit, expected, user, last,
+                              converged, hard);
+
+          // every word that the model calls converged must be a codeword
+          for (int p = 0; p < PAGES; p++)
+            if (converged[p] && model.failed_checks(hard[p]) != 0)
+              fail($sformatf("model: stripe %0d page %0d converged with %0d failed checks",
+                             stripe.info.stripe, p, model.failed_checks(hard[p])));
+
+          mismatches = 0;
+          first      = -1;
+          for (int b = 0; b < count; b++)
+            if (packet_data[b] !== expected[b] || packet_user[b] !== user[b] || packet_last[b] !== last[b]) begin
+              mismatches++;
+              if (first < 0)
+                first = b;
+            end
+          if (mismatches < best_mismatches) begin
+            best_mismatches = mismatches;
+            best_first      = first;
+            if (first >= 0) begin
+              best_expected = expected[first];
+              best_user     = user[first];
+              best_last     = last[first];
+            end
+          end
+          if (mismatches == 0)
+            break;
+        end
+        if (best_mismatches == 0)
+          break;
+      end
+
+      if (candidates == 0) begin
+        fail($sformatf("stripe %0d has no table to check against", stripe.info.stripe));
+      end else if (best_mismatches != 0) begin
+        fail($sformatf("stripe %0d packet: %0d of %0d beats differ, first at beat %0d (%s)",
+                       stripe.info.stripe, best_mismatches, count, best_first, describe_beat(best_first)));
+        $display("  expected tuser %0d tlast %0d data %h", best_user, best_last, best_expected);
+        $display("  got      tuser %0d tlast %0d data %h", packet_user[best_first], packet_last[best_first],
+                 packet_data[best_first]);
+        if (best_first % PAGE_BEATS == DATA_BEATS) begin
+          $display("  expected %s", describe_status(best_expected));
+          $display("  got      %s", describe_status(packet_data[best_first]));
+        end else if (count > DATA_BEATS) begin
+          $display("  got page 0 %s", describe_status(packet_data[DATA_BEATS]));
+        end
+        for (int version = 0; version < versions.size(); version++)
+          if (stripe.table_mask[version])
+            $display("  candidate table version %0d, generation %0d", version, versions[version].generation);
+        $display("  candidate limits %b, stripe closed at cycle %0d, first result at %0d", limits,
+                 stripe.close_cycle, stripe.first_result_cycle);
+      end
+      if ($countones(stripe.table_mask) > 1)
+        ambiguous_generations++;
+      else
+        determinate_generations++;
+      if (count == PACKET_BEATS)
+        count_convergence();
+    endtask
+
+    function automatic void count_convergence();
+      beat_t status;
+      int    lowest;
+      int    highest;
+      lowest  = MAX_ITERATIONS + 1;
+      highest = 0;
+      for (int p = 0; p < PAGES; p++) begin
+        status = packet_data[PAGE_BEATS*p + DATA_BEATS];
+        if (status[27]) begin
+          pages_converged += int'(status[28]);
+          if (int'(status[33:29]) < lowest)
+            lowest = int'(status[33:29]);
+          if (int'(status[33:29]) > highest)
+            highest = int'(status[33:29]);
+        end
+      end
+      if (highest > lowest)
+        staggered_packets++;
+    endfunction
+
+    // ========================================================================
+    // APB master
+    // ========================================================================
+
+    task automatic apb_transfer(input bit write, input bit [11:0] address, input bit [31:0] write_data,
+                                output bit [31:0] read_data, output bit error);
+      bit [63:0] random;
+      int        waits;
+      bit        quiet;
+
+      random = next_random(seed);
+      @(posedge clk_apb);
+      apb_psel    <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite  <= write;
+      apb_paddr   <= address;
+      apb_pwdata  <= write_data;
+      apb_pstrb   <= random[3:0];
+      apb_pprot   <= random[6:4];
+      @(posedge clk_apb);
+      apb_penable <= 1'b1;
+      @(posedge clk_apb);
+      quiet = apb_quiet > 2;
+      waits = 0;
+      while (apb_pready !== 1'b1) begin
+        if (quiet)
+          fail($sformatf("APB %s of 0x%03h has a wait state", write ? "write" : "read", address));
+        quiet = 1'b0;
+        waits++;
+        if (waits > 200) begin
+          fail($sformatf("APB %s of 0x%03h never completes", write ? "write" : "read", address));
+          break;
+        end
+        @(posedge clk_apb);
+      end
+      read_data = apb_prdata;
+      error     = apb_pslverr === 1'b1;
+      if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+        fail($sformatf("APB %s of 0x%03h returns unknown bits", write ? "write" : "read", address));
+      apb_psel    <= 1'b0;
+      apb_penable <= 1'b0;
+      apb_pwdata  <= 32'(next_random(seed));
+    endtask
+
+    task automatic apb_write(input bit [11:0] address, input bit [31:0] data, output bit error);
+      bit [31:0] ignored;
+      apb_transfer(1'b1, address, data, ignored, error);
+    endtask
+
+    task automatic apb_read(input bit [11:0] address, output bit [31:0] data, output bit error);
+      apb_transfer(1'b0, address, 32'h0, data, error);
+    endtask
+
+    task automatic write_expect(input bit [11:0] address, input bit [31:0] data, input bit expected_error);
+      bit error;
+      apb_write(address, data, error);
+      if (error != expected_error)
+        fail($sformatf("write of 0x%08h to 0x%03h: pslverr %0d, expected %0d", data, address, error,
+                       expected_error));
+    endtask
+
+    task automatic read_expect(input bit [11:0] address, input bit [31:0] mask, input bit [31:0] expected,
+                               input bit expected_error);
+      bit [31:0] data;
+      bit        error;
+      apb_read(address, data, error);
+      if (error != expected_error || (data & mask) != (expected & mask))
+        fail($sformatf("read of 0x%03h: 0x%08h pslverr %0d, expected 0x%08h (mask 0x%08h) pslverr %0d", address,
+                       data, error, expected, mask, expected_error));
+    endtask
+
+    // IRQ_STATUS.DONE shows the core's pending bit, which an APB reset does
+    // not change. The bit is compared only while the pending bit is known and
+    // has been stable for longer than the synchroniser delay.
+    task automatic check_irq_status();
+      bit [31:0] data;
+      bit        error;
+      longint    set_before;
+      int        pending;
+      set_before = irq_set_cycle;
+      pending    = irq_pending;
+      apb_read(ADDR_IRQ_STATUS, data, error);
+      if (error)
+        fail("IRQ_STATUS read answered with pslverr");
+      if (pending != 2 && !irq_clear_open && irq_set_cycle == set_before && core_cycle > irq_set_cycle + 40 &&
+          data != 32'(pending))
+        fail($sformatf("IRQ_STATUS is 0x%08h, the core's pending bit is %0d", data, pending));
+    endtask
+
+    task automatic read_status(output bit [31:0] status);
+      bit error;
+      apb_read(ADDR_STATUS, status, error);
+      if (error)
+        fail("STATUS read answered with pslverr");
+    endtask
+
+    // ========================================================================
+    // Register helpers
+    // ========================================================================
+
+    function automatic bit [31:0] metric_word(input int b);
+      return {10'h0, apb_metric[b][2], 2'b0, apb_metric[b][1], 2'b0, apb_metric[b][0]};
+    endfunction
+
+    task automatic write_table(input metric_t metric [BINS][CANDIDATES]);
+      bit [31:0] word;
+      bit [63:0] random;
+      bit        error;
+      for (int b = 0; b < BINS; b++) begin
+        random = next_random(seed);
+        word   = {random[9:0], metric[b][2], random[11:10], metric[b][1], random[13:12], metric[b][0]};
+        apb_write(ADDR_METRIC + 12'(4 * b), word, error);
+        if (error)
+          fail($sformatf("METRIC[%0d] write refused outside a commit", b));
+        else
+          for (int k = 0; k < CANDIDATES; k++)
+            apb_metric[b][k] = metric[b][k];
+      end
+    endtask
+
+    task automatic check_table_words();
+      for (int b = 0; b < BINS; b++)
+        read_expect(ADDR_METRIC + 12'(4 * b), 32'hFFFF_FFFF, metric_word(b), 1'b0);
+    endtask
+
+    task automatic wait_config();
+      bit [31:0] status;
+      for (int tries = 0; tries < 400; tries++) begin
+        read_status(status);
+        if (!status[STATUS_CFG_BUSY] && status[STATUS_CORE_READY]) begin
+          confirm_limit_epochs();
+          irq_enable = apb_irq_enable ? 1 : 0;
+          if (irq_clear_open) begin
+            irq_clear_open = 1'b0;
+            if (irq_clear_overlap)
+              irq_pending = 2;
+            else if (irq_pending == 2)
+              irq_pending = 0;
+          end
+          return;
+        end
+      end
+      fail("configuration never reaches the core (CFG_BUSY or CORE_READY)");
+    endtask
+
+    task automatic set_ctrl(input int limit, input bit irq_enable_value);
+      bit [31:0] word;
+      bit [63:0] random;
+      int        stored;
+      random = next_random(seed);
+      word   = {random[31:9], irq_enable_value, random[39:37], 5'(limit)};
+      stored = limit < 1 ? 1 : (limit > MAX_ITERATIONS ? MAX_ITERATIONS : limit);
+      write_expect(ADDR_CTRL, word, 1'b0);
+      if (apb_irq_enable != irq_enable_value)
+        irq_enable = 2;
+      apb_irq_enable = irq_enable_value;
+      open_limit_epoch(stored);
+      wait_config();
+      read_expect(ADDR_CTRL, 32'hFFFF_FFFF, {23'h0, irq_enable_value, 3'b0, 5'(stored)}, 1'b0);
+    endtask
+
+    // Opens the commit window at the write and resolves it once COMMIT_BUSY
+    // is seen low.
+    task automatic start_commit(output bit refused);
+      bit error;
+      apb_write(ADDR_COMMIT, 32'h1, error);
+      refused = error;
+      if (error)
+        return;
+      apb_generation          = (apb_generation + 1) % 256;
+      apb_table_loaded        = 1'b1;
+      commit_version          = add_version(apb_generation);
+      commit_open             = 1'b1;
+      if (verbose)
+        $display("%0d: commit of version %0d, generation %0d, buffers busy %0d %0d", core_cycle, commit_version,
+                 apb_generation, buffer_busy[0], buffer_busy[1]);
+      for (int k = 0; k < 2; k++) begin
+        commit_busy_at_start[k] = buffer_busy[k];
+        commit_changed[k]       = core_cycle - buffer_release_cycle[k] < 8;
+      end
+    endtask
+
+    // A commit is acknowledged only once it has loaded a free buffer, so an
+    // acknowledge while both buffers held stripes throughout is a fault.
+    task automatic resolve_commit(input bit landed_for_sure);
+      bit free_seen;
+      free_seen = 1'b0;
+      for (int k = 0; k < 2; k++)
+        free_seen |= commit_changed[k] || !commit_busy_at_start[k];
+      if (landed_for_sure && !free_seen)
+        fail("commit acknowledged while both buffers held stripes throughout");
+      if (verbose)
+        $display("%0d: commit of version %0d resolved, landed %0d", core_cycle, commit_version, landed_for_sure);
+      if (landed_for_sure)
+        current_tables = version_bit(commit_version);
+      else
+        current_tables |= version_bit(commit_version);
+      commit_open = 1'b0;
+    endtask
+
+    task automatic wait_commit();
+      bit [31:0] status;
+      for (int tries = 0; tries < 20000; tries++) begin
+        read_status(status);
+        if (!status[STATUS_COMMIT_BUSY]) begin
+          resolve_commit(1'b1);
+          if (status[15:8] != 8'(apb_generation) || !status[STATUS_TABLE_LOADED])
+            fail($sformatf("STATUS after commit: generation %0d loaded %0d, expected %0d and 1", status[15:8],
+                           status[STATUS_TABLE_LOADED], apb_generation));
+          return;
+        end
+      end
+      fail("commit never completes");
+      commit_open = 1'b0;
+    endtask
+
+    task automatic commit_table(input metric_t metric [BINS][CANDIDATES]);
+      bit refused;
+      write_table(metric);
+      start_commit(refused);
+      if (refused)
+        fail("COMMIT refused with no commit in flight");
+      wait_commit();
+    endtask
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    task automatic apb_reset(input int cycles);
+      @(posedge clk_apb);
+      #3.3;
+      rst_apb_n = 1'b0;
+      repeat (cycles) @(posedge clk_apb);
+      #4.1;
+      rst_apb_n = 1'b1;
+    endtask
+
+    // APB side after its own reset: registers at reset values, configuration
+    // sent again
+    task automatic after_apb_reset();
+      apb_generation   = 0;
+      apb_table_loaded = 1'b0;
+      apb_irq_enable   = 1'b0;
+      irq_enable       = 2;
+      if (commit_open)
+        resolve_commit(1'b0);
+      open_limit_epoch(MAX_ITERATIONS);
+    endtask
+
+    task automatic check_apb_reset_values();
+      bit [31:0] status;
+      read_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, 1'b0);
+      read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, 1'b0);
+      check_irq_status();
+      read_status(status);
+      if (status[15:8] != 8'd0 || status[STATUS_TABLE_LOADED] || status[STATUS_COMMIT_BUSY])
+        fail($sformatf("STATUS after APB reset is 0x%08h: generation, TABLE_LOADED or COMMIT_BUSY not clear",
+                       status));
+    endtask
+
+    // ========================================================================
+    // Stimulus
+    // ========================================================================
+
+    function automatic stripe_data make_stripe(input real sigma, input real page0_bias);
+      stripe_data stripe;
+      bit [3:0]   levels [CELLS];
+      real        sigmas [LEVELS];
+      real        offsets [LEVELS];
+      stripe = new();
+      for (int p = 0; p < PAGES; p++)
+        stripe.pages[p] = model.encode(random_data(seed));
+      for (int v = 0; v < LEVELS; v++) begin
+        sigmas[v]  = sigma;
+        offsets[v] = (v % 2 == 0) ? page0_bias : -page0_bias;
+      end
+      model.map_levels(stripe.pages, levels);
+      model.read_cells(levels, offsets, sigmas, seed, stripe.reads);
+      return stripe;
+    endfunction
+
+    task automatic send_stripe(input stripe_data stripe, input int idle_percent);
+      push_beats(stripe.reads, STRIPE_BEATS, 1'b1, idle_percent);
+    endtask
+
+    function automatic real random_sigma(input real low, input real high);
+      return low + (high - low) * uniform(seed);
+    endfunction
+
+    task automatic noise_table(input real sigma, input real scale, output metric_t metric [BINS][CANDIDATES]);
+      model.noise_metrics(sigma, scale, metric);
+    endtask
+
+    task automatic wait_cycles(input int cycles);
+      repeat (cycles) @(posedge clk_core);
+    endtask
+
+    // Waits until every queued beat is sent and every closed stripe has its
+    // packet
+    task automatic drain(input longint limit_cycles);
+      longint start;
+      start = core_cycle;
+      while (input_queue.size() > 0 || offering || closed.size() > 0 || filling != null) begin
+        @(posedge clk_core);
+        if (core_cycle - start > limit_cycles) begin
+          fail($sformatf("drain timed out: %0d beats queued, %0d packets outstanding, %s stripe open",
+                         input_queue.size(), closed.size(), filling == null ? "no" : "a"));
+          return;
+        end
+      end
+    endtask
+
+    task automatic wait_closed(input int count);
+      while (stripes_closed < count)
+        @(posedge clk_core);
+    endtask
+
+    task automatic wait_packets(input int count);
+      while (packets_done < count)
+        @(posedge clk_core);
+    endtask
+
+    // ========================================================================
+    // Start and end of a run
+    // ========================================================================
+
+    task automatic startup(input int limit, input bit irq_enable_value);
+      metric_t metric [BINS][CANDIDATES];
+
+      rst_core_n = 1'b0;
+      rst_apb_n  = 1'b0;
+      wait_cycles(24);
+      @(posedge clk_apb);
+      #2.0;
+      rst_apb_n = 1'b1;
+      wait_cycles(7);
+      #(period_ns * 0.4);
+      rst_core_n = 1'b1;
+      wait_cycles(4);
+
+      // registers at reset
+      check_apb_reset_values();
+      read_expect(ADDR_COMMIT, 32'hFFFF_FFFF, 32'h0, 1'b0);
+      read_expect(ADDR_UNUSED, 32'hFFFF_FFFF, 32'h0, 1'b1);
+      write_expect(ADDR_UNUSED, 32'hFFFF_FFFF, 1'b1);
+      write_expect(ADDR_ID, 32'h0, 1'b0);
+      write_expect(ADDR_STATUS, 32'hFFFF_FFFF, 1'b0);
+      read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, 1'b0);
+      write_expect(ADDR_METRIC + 12'h080, 32'h0, 1'b1);
+
+      // no table yet, so no beat may be accepted
+      push_beats(make_stripe(0.2, 0.0).reads, 1, 1'b1, 0);
+      wait_cycles(300);
+      if (beats_accepted != 0)
+        fail("a bin beat was accepted before any table was committed");
+
+      set_ctrl(limit, irq_enable_value);
+      noise_table(0.2, 1.0, metric);
+      commit_table(metric);
+      check_table_words();
+    endtask
+
+    task automatic finish_run();
+      drain(2_000_000);
+      wait_cycles(300);
+      if (packet_data.size() != 0)
+        fail($sformatf("%0d result beats after the last packet", packet_data.size()));
+      $display("%s: %0d stripes, %0d packets, %0d result beats, %0d pages converged, %0d staggered, %0d core cycles",
+               test_name, stripes_closed, packets_done, result_beats, pages_converged, staggered_packets, core_cycle);
+      $display("%s: tables checked %0d determinate, %0d with two candidates", test_name, determinate_generations,
+               ambiguous_generations);
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL");
+      $finish;
+    endtask
+
+    // ========================================================================
+    // Tests
+    // ========================================================================
+
+    task automatic test_random();
+      int count;
+      count = 4;
+      void'($value$plusargs("stripes=%d", count));
+      startup(16, 1'b0);
+      ready_mode    = 1;
+      ready_percent = 90;
+      for (int i = 0; i < count; i++)
+        send_stripe(make_stripe(random_sigma(0.15, 0.20), 0.0), 20);
+      drain(2_000_000);
+      if (pages_converged < 2 * count)
+        fail($sformatf("only %0d pages converged in %0d stripes", pages_converged, count));
+    endtask
+
+    // Back-to-back stripes that never converge, at the full iteration limit
+    task automatic test_workload();
+      int     count;
+      int     first;
+      longint span;
+      count = 4;
+      void'($value$plusargs("stripes=%d", count));
+      startup(16, 1'b1);
+      ready_mode = 0;
+      wait_packets(1);
+      first = packets_done;
+      for (int i = 0; i < count; i++)
+        send_stripe(make_stripe(0.8, 0.0), 0);
+      drain(4_000_000);
+      if (packets_done - first < 2) begin
+        fail("too few packets to measure the iteration time");
+        return;
+      end
+      span = packet_end_cycle[packets_done - 1] - packet_end_cycle[first];
+      $display("%s: packet ends every %0d cycles over packets 2 to %0d", test_name,
+               span / (packets_done - first - 1), packets_done - first);
+      $display("FIGURE iteration_cycles %0d", (span + 8 * (packets_done - first - 1)) /
+               (16 * (packets_done - first - 1)));
+    endtask
+
+    task automatic test_backpressure();
+      startup(16, 1'b0);
+      ready_mode    = 2;
+      ready_percent = 50;
+      for (int i = 0; i < 3; i++)
+        send_stripe(make_stripe(random_sigma(0.16, 0.20), 0.0), 30);
+      while (result_beats < 140)
+        @(posedge clk_core);
+      stall_left = 3000;
+      drain(2_000_000);
+    endtask
+
+    task automatic test_malformed();
+      stripe_data stripe;
+      startup(16, 1'b0);
+      ready_mode    = 1;
+      ready_percent = 80;
+
+      send_stripe(make_stripe(0.18, 0.0), 10);
+      push_beats(make_stripe(0.18, 0.0).reads, 100, 1'b1, 10);
+      push_beats(make_stripe(0.18, 0.0).reads, 1, 1'b1, 0);
+
+      // long: 384 beats close without tlast, the 40 after form a short stripe
+      push_beats(make_stripe(0.18, 0.0).reads, STRIPE_BEATS + 40, 1'b1, 10);
+
+      // missing tlast, then a normal stripe
+      push_beats(make_stripe(0.18, 0.0).reads, STRIPE_BEATS, 1'b0, 10);
+      send_stripe(make_stripe(0.18, 0.0), 10);
+
+      // one beat short, then a normal stripe
+      push_beats(make_stripe(0.18, 0.0).reads, STRIPE_BEATS - 1, 1'b1, 10);
+      send_stripe(make_stripe(0.18, 0.0), 10);
+      drain(2_000_000);
+      if (stripes_closed != 10)
+        fail($sformatf("%0d stripes closed, expected 10", stripes_closed));
+    endtask
+
+    // Commits with idle buffers, with both buffers full, and during a
+    // stripe's input, under continuous traffic
+    task automatic test_commit();
+      metric_t   metric [BINS][CANDIDATES];
+      bit [31:0] status;
+      bit        refused;
+      bit        error;
+      int        done;
+      int        generation;
+
+      startup(6, 1'b0);
+      ready_mode = 0;
+
+      noise_table(0.2, 0.7, metric);
+      commit_table(metric);
+      for (int i = 0; i < 8; i++)
+        send_stripe(make_stripe(0.19, 0.0), 0);
+
+      // both buffers hold stripes, so the commit waits for a release
+      while (!(closed.size() == 2 && packet_data.size() == 0))
+        @(posedge clk_core);
+      model.random_metrics(seed, metric);
+      write_table(metric);
+      done       = packets_done;
+      generation = apb_generation + 1;
+      start_commit(refused);
+      if (refused)
+        fail("COMMIT refused with no commit in flight");
+      apb_write(ADDR_METRIC + 12'(4 * 5), 32'h003F_3F3F, error);
+      if (!error)
+        for (int k = 0; k < CANDIDATES; k++)
+          apb_metric[5][k] = 6'h3F;
+      apb_write(ADDR_COMMIT, 32'h1, refused);
+      read_status(status);
+      if (packets_done == done) begin
+        if (!status[STATUS_COMMIT_BUSY] || status[15:8] != 8'(generation))
+          fail($sformatf("STATUS 0x%08h during a waiting commit, expected COMMIT_BUSY and generation %0d", status,
+                         generation));
+        if (!error)
+          fail("METRIC write accepted during a commit");
+        if (!refused)
+          fail("COMMIT accepted during a commit");
+      end else begin
+        $display("%s: a packet ended during the commit checks, pslverr not judged", test_name);
+      end
+      wait_commit();
+      check_table_words();
+
+      // commit while a stripe is being received
+      while (open_beats() < 50)
+        @(posedge clk_core);
+      noise_table(0.2, 1.4, metric);
+      write_table(metric);
+      start_commit(refused);
+      wait_commit();
+      check_table_words();
+      drain(4_000_000);
+
+      // one more stripe after the traffic
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      drain(1_000_000);
+    endtask
+
+    task automatic test_apb_reset();
+      metric_t metric [BINS][CANDIDATES];
+      bit      refused;
+
+      startup(8, 1'b0);
+      ready_mode = 0;
+
+      // reset during a commit copy into idle buffers
+      noise_table(0.2, 0.8, metric);
+      write_table(metric);
+      start_commit(refused);
+      apb_reset(3);
+      read_expect(ADDR_CTRL, 32'hFFFF_FFFF, CTRL_RESET, 1'b0);
+      after_apb_reset();
+      check_apb_reset_values();
+      check_table_words();
+      wait_config();
+      set_ctrl(8, 1'b0);
+      for (int i = 0; i < 4; i++)
+        send_stripe(make_stripe(0.19, 0.0), 0);
+
+      // reset during a commit that waits for a buffer
+      while (!(closed.size() == 2 && packet_data.size() == 0))
+        @(posedge clk_core);
+      noise_table(0.2, 1.2, metric);
+      write_table(metric);
+      start_commit(refused);
+      wait_cycles(40);
+      apb_reset(2);
+      read_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, 1'b0);
+      after_apb_reset();
+      check_apb_reset_values();
+      check_table_words();
+      wait_config();
+
+      // reset during traffic alone
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      while (filling == null)
+        @(posedge clk_core);
+      apb_reset(4);
+      check_irq_status();
+      after_apb_reset();
+      check_apb_reset_values();
+      wait_config();
+
+      set_ctrl(8, 1'b0);
+      noise_table(0.2, 1.0, metric);
+      commit_table(metric);
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      drain(4_000_000);
+    endtask
+
+    // Core reset at a chosen point: the driver drops its beats, a new stripe
+    // is offered from inside the reset, and the APB is read in the first
+    // cycle after it.
+    task automatic core_reset_with_access(input int cycles, input real sigma);
+      bit [31:0] status;
+      @(posedge clk_core);
+      #(period_ns * 0.37);
+      rst_core_n = 1'b0;
+      flush_request = 1'b1;
+      while (!core_forbid)
+        @(posedge clk_core);
+      send_stripe(make_stripe(sigma, 0.0), 0);
+      repeat (cycles) @(posedge clk_core);
+      #(period_ns * 0.61);
+      rst_core_n = 1'b1;
+      read_status(status);
+      wait_config();
+    endtask
+
+    task automatic test_core_reset();
+      startup(16, 1'b1);
+      ready_mode = 0;
+
+      // mid-stripe input
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      while (open_beats() < 100)
+        @(posedge clk_core);
+      core_reset_with_access(8, 0.19);
+      drain(1_000_000);
+
+      // mid-decode, with a second stripe waiting
+      send_stripe(make_stripe(0.21, 0.0), 0);
+      send_stripe(make_stripe(0.21, 0.0), 0);
+      wait_closed(stripes_closed + 2);
+      wait_cycles(3000);
+      core_reset_with_access(6, 0.19);
+      drain(1_000_000);
+
+      // mid-result, with a slow sink
+      ready_mode    = 1;
+      ready_percent = 20;
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      while (packet_data.size() < 40)
+        @(posedge clk_core);
+      core_reset_with_access(5, 0.19);
+      ready_mode = 0;
+      drain(1_000_000);
+    endtask
+
+    task automatic core_pulse();
+      @(posedge clk_core);
+      #(period_ns * 0.3);
+      rst_core_n = 1'b0;
+      #(period_ns);
+      rst_core_n = 1'b1;
+      repeat (4) @(posedge clk_core);
+      if (!core_forbid)
+        fail("model error: a one-cycle pulse opened no reset window");
+    endtask
+
+    task automatic test_pulse();
+      startup(16, 1'b0);
+      ready_mode = 0;
+
+      // mid-decode
+      send_stripe(make_stripe(0.21, 0.0), 0);
+      send_stripe(make_stripe(0.21, 0.0), 0);
+      wait_closed(stripes_closed + 2);
+      wait_cycles(2000);
+      core_pulse();
+      wait_config();
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      drain(1_000_000);
+
+      // mid-result
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      while (packet_data.size() < 20)
+        @(posedge clk_core);
+      core_pulse();
+      wait_config();
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      drain(1_000_000);
+
+      // APB pulse
+      set_ctrl(12, 1'b1);
+      @(posedge clk_apb);
+      #3.0;
+      rst_apb_n = 1'b0;
+      #10.0;
+      rst_apb_n = 1'b1;
+      after_apb_reset();
+      check_apb_reset_values();
+      wait_config();
+      send_stripe(make_stripe(0.19, 0.0), 0);
+      drain(1_000_000);
+    endtask
+
+    task automatic test_limit1();
+      startup(1, 1'b0);
+      ready_mode = 0;
+      for (int i = 0; i < 2; i++)
+        send_stripe(make_stripe(0.19, 0.0), 0);
+      drain(1_000_000);
+
+      set_ctrl(0, 1'b0);
+      set_ctrl(17, 1'b0);
+      set_ctrl(31, 1'b1);
+
+      // a limit written during a decode
+      set_ctrl(2, 1'b0);
+      send_stripe(make_stripe(0.21, 0.0), 0);
+      wait_closed(stripes_closed + 1);
+      wait_cycles(200);
+      set_ctrl(3, 1'b0);
+      send_stripe(make_stripe(0.21, 0.0), 0);
+      drain(1_000_000);
+    endtask
+
+    // Pages that stop in different iterations, a page that never converges
+    // beside frozen ones, and the interrupt cleared after every packet
+    task automatic test_staggered();
+      bit [31:0] data;
+      bit        error;
+      int        done;
+      startup(16, 1'b1);
+      ready_mode = 0;
+      wait_packets(1);
+      for (int i = 0; i < 3; i++) begin
+        done = packets_done;
+        if (i == 1)
+          send_stripe(make_stripe(0.17, 0.3), 0);
+        else
+          send_stripe(make_stripe(0.20, 0.0), 0);
+        wait_packets(done + 1);
+        wait_cycles(6);
+        if (irq !== 1'b1)
+          fail("irq not raised after a packet");
+        wait_cycles(60);
+        read_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, 1'b0);
+        write_expect(ADDR_IRQ_STATUS, 32'h0, 1'b0);
+        read_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1, 1'b0);
+        irq_clear_open    = 1'b1;
+        irq_clear_overlap = 1'b0;
+        irq_pending       = 2;
+        write_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 1'b0);
+        wait_config();
+        wait_cycles(60);
+        if (irq !== 1'b0)
+          fail("irq still high after IRQ_STATUS.DONE was cleared");
+        read_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, 1'b0);
+      end
+      drain(1_000_000);
+      if (staggered_packets < 2)
+        fail($sformatf("only %0d packets had pages stopping in different iterations", staggered_packets));
+    endtask
+
+  endclass
+
+  bench tb;
+
+  // ==========================================================================
+  // Core clock process
+  // ==========================================================================
+
+  bit     stalled_before;
+  logic   trace_reset;
+  logic   trace_irq;
+  beat_t  stalled_data;
+  bit     stalled_last;
+  bit     stalled_user;
+
+  always @(posedge clk_core) begin
+    bit [63:0] random;
+    int        beat;
+    int        expected_irq;
+
+    core_cycle++;
+
+    // reset model
+    core_forbid  = core_history[0] && core_history[1];
+    core_masking = core_history[0] || core_history[1];
+    core_forget  = core_forbid && !core_history[2];
+    irq_forbid   = core_forbid && core_history[2];
+    core_sync2   = core_sync1;
+    core_sync1   = rst_core_n === 1'b1;
+    if (!core_sync2)
+      core_stretch = 0;
+    else if (core_stretch < 100)
+      core_stretch++;
+    core_history = {core_history[2:0], !core_sync2 || core_stretch <= 3};
+    if (core_masking || rst_core_n !== 1'b1)
+      core_quiet = 0;
+    else if (core_quiet < 1000)
+      core_quiet++;
+    if (core_forbid && !core_started)
+      core_started = 1'b1;
+    if (core_forget)
+      tb.forget_core_state();
+
+    if (verbose && (rst_core_n !== trace_reset || irq !== trace_irq))
+      $display("%0d: rst_core_n %b irq %b bin_tready %b res_tvalid %b forbid %b", core_cycle, rst_core_n, irq,
+               bin_tready, res_tvalid, core_forbid);
+    trace_reset = rst_core_n;
+    trace_irq   = irq;
+
+    // ports in reset
+    if (core_forbid) begin
+      if (bin_tready !== 1'b0)
+        tb.fail($sformatf("bin_tready is %b while the core is in reset", bin_tready));
+      if (res_tvalid !== 1'b0)
+        tb.fail($sformatf("res_tvalid is %b while the core is in reset", res_tvalid));
+      if (irq !== 1'b0 && irq_forbid)
+        tb.fail($sformatf("irq is %b while the core is in reset", irq));
+    end else if (core_started && core_quiet > 8) begin
+      if ($isunknown(bin_tready) || $isunknown(res_tvalid) || $isunknown(irq))
+        tb.fail("bin_tready, res_tvalid or irq unknown after reset");
+      if (filling != null)
+        if (bin_tready !== 1'b1 && !filling.stalled) begin
+          filling.stalled = 1'b1;
+          tb.fail($sformatf("bin_tready low within stripe %0d after %0d beats", filling.info.stripe,
+                            filling.info.beats));
+        end
+    end
+
+    // bin beats, judged only once the reset has acted
+    if (bin_tvalid && bin_tready === 1'b1 && core_started) begin
+      tb.accept_bin_beat(bin_tdata, bin_tlast);
+      void'(input_queue.pop_front());
+      offering = 1'b0;
+    end
+    if (flush_request) begin
+      input_queue.delete();
+      offering      = 1'b0;
+      flush_request = 1'b0;
+    end
+    if (!offering) begin
+      if (input_queue.size() > 0 && idle_count >= input_queue[0].idle) begin
+        offering   = 1'b1;
+        idle_count = 0;
+        bin_tvalid <= 1'b1;
+        bin_tdata  <= input_queue[0].data;
+        bin_tlast  <= input_queue[0].last;
+      end else begin
+        if (input_queue.size() > 0)
+          idle_count++;
+        bin_tvalid <= 1'b0;
+        bin_tdata  <= 64'(next_random(seed));
+        bin_tlast  <= 1'b0;
+      end
+    end
+
+    // result stream stability
+    if (stalled_before && !core_masking && core_started) begin
+      if (res_tvalid !== 1'b1 || res_tdata !== stalled_data || res_tlast !== stalled_last ||
+          res_tuser !== stalled_user)
+        tb.fail("result beat changed or withdrawn while res_tready was low");
+    end
+    stalled_before = res_tvalid === 1'b1 && res_tready !== 1'b1;
+    stalled_data   = res_tdata;
+    stalled_last   = res_tlast;
+    stalled_user   = res_tuser;
+
+    // result beats
+    if (res_tvalid === 1'b1 && res_tready === 1'b1 && core_started) begin
+      beat = packet_data.size();
+      result_beats++;
+      if (closed.size() == 0) begin
+        tb.fail($sformatf("result beat with no stripe closed: tuser %b tlast %b data %h", res_tuser, res_tlast,
+                       res_tdata));
+      end else begin
+        if (beat == 0)
+          closed[0].first_result_cycle = core_cycle;
+        packet_data.push_back(res_tdata);
+        packet_user.push_back(res_tuser);
+        packet_last.push_back(res_tlast);
+        if (res_tlast === 1'b1 || packet_data.size() == PACKET_BEATS) begin
+          if (packet_data.size() != PACKET_BEATS)
+            tb.fail($sformatf("stripe %0d packet ended after %0d beats", closed[0].info.stripe, packet_data.size()));
+          tb.evaluate_packet(closed[0], packet_data.size());
+          buffer_busy[closed[0].buffer]          = 1'b0;
+          buffer_release_cycle[closed[0].buffer] = core_cycle;
+          if (commit_open)
+            commit_changed[closed[0].buffer] = 1'b1;
+          void'(closed.pop_front());
+          packet_data.delete();
+          packet_user.delete();
+          packet_last.delete();
+          packets_done++;
+          if (verbose)
+            $display("%0d: packet %0d ends", core_cycle, packets_done);
+          packet_end_cycle.push_back(core_cycle);
+          irq_pending   = 1;
+          irq_set_cycle = core_cycle;
+          if (irq_clear_open)
+            irq_clear_overlap = 1'b1;
+        end
+      end
+    end
+
+    // result ready
+    random = next_random(seed);
+    if (stall_left > 0) begin
+      stall_left--;
+      res_tready <= 1'b0;
+    end else if (ready_mode == 0) begin
+      res_tready <= 1'b1;
+    end else begin
+      if (ready_mode == 2 && random[31:20] == 0)
+        stall_left = 1000 + int'(random[43:32] % 2000);
+      res_tready <= (random[7:0] % 100) < ready_percent;
+    end
+
+    // interrupt
+    expected_irq = tb.and3(irq_pending, irq_enable);
+    if (!core_masking && core_started && core_quiet > 8) begin
+      if (expected_irq == 0 && irq === 1'b1)
+        tb.fail("irq high with no pending packet or with IRQ_EN clear");
+      if (expected_irq == 1 && irq !== 1'b1 && core_cycle > irq_set_cycle + 4)
+        tb.fail("irq low although a packet ended and IRQ_EN is set");
+    end
+  end
+
+  // ==========================================================================
+  // APB clock process
+  // ==========================================================================
+
+  always @(posedge clk_apb) begin
+    apb_forbid  = apb_history[0] && apb_history[1];
+    apb_sync2   = apb_sync1;
+    apb_sync1   = rst_apb_n === 1'b1;
+    apb_history = {apb_history[1:0], !apb_sync2};
+    if (apb_history != 0 || rst_apb_n !== 1'b1)
+      apb_quiet = 0;
+    else if (apb_quiet < 1000)
+      apb_quiet++;
+    if (apb_forbid && apb_pready !== 1'b0)
+      tb.fail($sformatf("apb_pready is %b while the APB domain is in reset", apb_pready));
+  end
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  initial begin
+    int     seed_value;
+    longint watchdog_cycles;
+
+    tb                      = new();
+    errors                  = 0;
+    core_cycle              = 0;
+    seed_value              = 1;
+    rst_core_n              = 1'b0;
+    rst_apb_n               = 1'b0;
+    bin_tvalid              = 1'b0;
+    bin_tdata               = '0;
+    bin_tlast               = 1'b0;
+    res_tready              = 1'b0;
+    apb_psel                = 1'b0;
+    apb_penable             = 1'b0;
+    apb_pwrite              = 1'b0;
+    apb_paddr               = '0;
+    apb_pwdata              = '0;
+    apb_pstrb               = '0;
+    apb_pprot               = '0;
+    scan_en                 = 1'b0;
+    scan_mode               = 1'b0;
+    scan_in                 = '0;
+    core_sync1              = 1'b1;
+    core_sync2              = 1'b1;
+    core_stretch            = 100;
+    core_history            = '0;
+    core_forbid             = 1'b0;
+    core_masking            = 1'b0;
+    core_forget             = 1'b0;
+    core_quiet              = 0;
+    core_started            = 1'b0;
+    apb_sync1               = 1'b1;
+    apb_sync2               = 1'b1;
+    apb_history             = '0;
+    apb_forbid              = 1'b0;
+    apb_quiet               = 0;
+    offering                = 1'b0;
+    idle_count              = 0;
+    flush_request           = 1'b0;
+    ready_mode              = 0;
+    ready_percent           = 100;
+    stall_left              = 0;
+    packets_done            = 0;
+    result_beats            = 0;
+    stripes_closed          = 0;
+    beats_accepted          = 0;
+    stripe_number           = 0;
+    fill_pointer            = 0;
+    filling                 = null;
+    current_tables          = '0;
+    buffer_busy[0]          = 1'b0;
+    buffer_busy[1]          = 1'b0;
+    buffer_release_cycle[0] = -1000;
+    buffer_release_cycle[1] = -1000;
+    commit_open             = 1'b0;
+    determinate_generations = 0;
+    ambiguous_generations   = 0;
+    pages_converged         = 0;
+    staggered_packets       = 0;
+    apb_generation          = 0;
+    apb_table_loaded        = 1'b0;
+    apb_irq_enable          = 1'b0;
+    irq_pending             = 0;
+    irq_enable              = 0;
+    irq_set_cycle           = 0;
+    irq_clear_open          = 1'b0;
+    irq_clear_overlap       = 1'b0;
+    stalled_before          = 1'b0;
+    epoch_from.delete();
+    epoch_certain.delete();
+    epoch_value.delete();
+    epoch_from.push_back(0);
+    epoch_certain.push_back(0);
+    epoch_value.push_back(MAX_ITERATIONS);
+
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "random";
+    void'($value$plusargs("seed=%d", seed_value));
+    verbose = $test$plusargs("verbose");
+    seed  = 64'(seed_value) * 64'h9E37_79B9_7F4A_7C15 + 64'd1;
+    model = new();
+
+    case (test_name)
+      "workload": watchdog_cycles = 1_500_000;
+      "commit":   watchdog_cycles = 1_500_000;
+      "apb_reset": watchdog_cycles = 1_500_000;
+      default:    watchdog_cycles = 1_000_000;
+    endcase
+    fork
+      begin
+        tb.wait_cycles(int'(watchdog_cycles));
+        tb.fail($sformatf("watchdog after %0d core cycles", watchdog_cycles));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "random":       tb.test_random();
+      "workload":     tb.test_workload();
+      "backpressure": tb.test_backpressure();
+      "malformed":    tb.test_malformed();
+      "commit":       tb.test_commit();
+      "apb_reset":    tb.test_apb_reset();
+      "core_reset":   tb.test_core_reset();
+      "pulse":        tb.test_pulse();
+      "limit1":       tb.test_limit1();
+      "staggered":    tb.test_staggered();
+      default:        tb.fail($sformatf("unknown test %s", test_name));
+    endcase
+    tb.finish_run();
+  end
+
+endmodule
