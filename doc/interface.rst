@@ -73,11 +73,9 @@ one result packet, in the order in which the stripes arrived.
 
 ``bin_tready`` is low while the core is in reset, while the buffer that the
 next stripe will fill still holds a stripe, and while that buffer's metric
-table bank is not valid. It can be low between two beats of one stripe only
-while the core is in reset. ``bin_tready`` is driven straight from a register,
-so it can stay high for one cycle after the beat that closes a stripe even when
-the next buffer is not free. A beat accepted in that cycle waits inside the
-block and starts the next stripe as soon as its buffer is free. ``bin_tvalid`` may rise at
+table bank is not valid. It is decided a cycle ahead, so it falls in the cycle
+after the beat that closes a stripe when the next buffer is not free. It can be
+low between two beats of one stripe only while the core is in reset. ``bin_tvalid`` may rise at
 any time, and the beat is held by the sender until accepted, as AXI4-Stream
 requires.
 
@@ -147,7 +145,7 @@ Offset  Name             Access  Reset       Fields
                                              [1], ``CORE_READY`` [2],
                                              ``TABLE_LOADED`` [3],
                                              ``GENERATION`` [15:8]
-0x00C   ``IRQ_STATUS``   RW1C    0           ``DONE`` [0]
+0x00C   ``IRQ_STATUS``   RW1C    0           ``DONE`` [0], the core's pending bit
 0x010   ``COMMIT``       WO      0           write 1 to bit 0 to commit the table
 0x080   ``METRIC[b]``    RW      none        ``M(b,0)`` [5:0], ``M(b,1)`` [13:8],
 + 4b                                         ``M(b,2)`` [21:16], for bin b = 0
@@ -213,8 +211,9 @@ result packet can be accepted in the first cycle after it is offered.
 6.2 APB reset
 -------------
 
-An APB reset returns ``CTRL``, ``IRQ_STATUS`` and ``GENERATION`` to their
-reset values and clears ``TABLE_LOADED``. The metric table words have no reset
+An APB reset returns ``CTRL`` and ``GENERATION`` to their reset values and
+clears ``TABLE_LOADED``. ``IRQ_STATUS.DONE`` shows the core's pending bit,
+which an APB reset does not change. The metric table words have no reset
 and keep their values. ``apb_pready`` is low while the APB domain is in reset,
 so no transfer completes. The core keeps decoding with the configuration it
 holds, and its banks keep the tables they hold. A commit in flight is

@@ -68,43 +68,69 @@ module bin_ingress (
   logic [8:0]  count;
   logic        final_beat;  // the next beat is the stripe's 384th
   logic        fill_buf;
-  logic        pending;
-  logic        pending_last;
   logic [1:0]  full;
   logic [26:0] desc [2];
   logic [15:0] stripe;
 
+  // A buffer is busy from the edge that registers its stripe's first beat
+  // until its release.
+  logic [1:0]  busy;
+
+  assign busy[0]      = full[0] | ((active | beat_valid) & ~fill_buf);
+  assign busy[1]      = full[1] | ((active | beat_valid) & fill_buf);
   assign buf_full     = full;
-  assign buf_empty[0] = ~full[0] & ~(active & ~fill_buf);
-  assign buf_empty[1] = ~full[1] & ~(active & fill_buf);
+  assign buf_empty    = ~busy;
   assign buf_desc0    = desc[0];
   assign buf_desc1    = desc[1];
 
+  // Port-side stripe tracking
+  // Ready is decided a cycle ahead from the beats accepted at the port, so a
+  // stripe's first beat is accepted only once its buffer and bank are free.
+  // A buffer, once free, becomes busy again only through this unit.
+  logic [8:0] port_count;
+  logic       port_buf;
+  logic       port_close;
+  logic       port_free;
+  logic       other_free;
+  logic       ready_next;
+
+  assign port_close = accept & (bin_tlast | (port_count == LAST_BEAT));
+  assign port_free  = ~busy[port_buf] & bank_valid[port_buf];
+  assign other_free = ~busy[~port_buf] & bank_valid[~port_buf];
+
+  always_comb begin
+    ready_next = 1'b1;
+    if (port_count == 9'd0 && !accept)
+      ready_next = port_free;
+    if (port_close)
+      ready_next = other_free;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q    <= 1'b0;
+      port_count <= '0;
+      port_buf   <= 1'b0;
+    end else begin
+      ready_q <= ready_next;
+      if (port_close) begin
+        port_count <= '0;
+        port_buf   <= ~port_buf;
+      end else if (accept) begin
+        port_count <= port_count + 1'b1;
+      end
+    end
+  end
+
   // Beat decisions
-  // The beat accepted just after a stripe's closing beat may find its buffer
-  // still busy. It then waits in the low half register (pending) and ready
-  // stays low until the buffer and its bank are free. Once free they cannot
-  // become busy again except through this unit, which lets ready be decided
-  // a cycle ahead without looking at the port.
-  logic       start_ok;
-  logic       next_ok;
-  logic       first_beat;
-  logic       first_last;
   logic       begin_stripe;
-  logic       hold_first;
   logic       continue_beat;
   logic       close;
   logic [8:0] close_beats;
   logic       close_early;
   logic       close_missing;
-  logic       ready_next;
 
-  assign start_ok      = buf_empty[fill_buf] & bank_valid[fill_buf];
-  assign next_ok       = buf_empty[~fill_buf] & bank_valid[~fill_buf];
-  assign first_beat    = pending | (beat_valid & ~active);
-  assign first_last    = pending ? pending_last : beat_last;
-  assign begin_stripe  = first_beat & start_ok;
-  assign hold_first    = first_beat & ~start_ok & ~pending;
+  assign begin_stripe  = beat_valid & ~active;
   assign continue_beat = beat_valid & active;
 
   always_comb begin
@@ -112,7 +138,7 @@ module bin_ingress (
     close_beats   = count + 1'b1;
     close_early   = 1'b0;
     close_missing = 1'b0;
-    if (begin_stripe && first_last) begin
+    if (begin_stripe && beat_last) begin
       close       = 1'b1;
       close_beats = 9'd1;
       close_early = 1'b1;
@@ -124,38 +150,19 @@ module bin_ingress (
     end
   end
 
-  always_comb begin
-    ready_next = 1'b1;
-    if (close)
-      ready_next = next_ok;
-    if (~active & ~first_beat)
-      ready_next = start_ok;
-    if (hold_first || (pending && !start_ok))
-      ready_next = 1'b0;
-  end
-
   // State
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q      <= 1'b0;
-      active       <= 1'b0;
-      count        <= '0;
-      final_beat   <= 1'b0;
-      fill_buf     <= 1'b0;
-      pending      <= 1'b0;
-      pending_last <= 1'b0;
-      full         <= 2'b00;
-      stripe       <= '0;
+      active     <= 1'b0;
+      count      <= '0;
+      final_beat <= 1'b0;
+      fill_buf   <= 1'b0;
+      full       <= 2'b00;
+      stripe     <= '0;
     end else begin
-      ready_q <= ready_next;
-      full    <= full & ~buf_release;
+      full <= full & ~buf_release;
 
-      if (hold_first) begin
-        pending      <= 1'b1;
-        pending_last <= beat_last;
-      end
       if (begin_stripe) begin
-        pending    <= 1'b0;
         active     <= 1'b1;
         count      <= 9'd1;
         final_beat <= 1'b0;

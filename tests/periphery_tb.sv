@@ -447,8 +447,10 @@ module periphery_tb;
   int single_loads     = 0;
 
   always @(posedge clk_core) begin
-    if (core_rst_n && u_ingress.hold_first)
+    if (core_rst_n && u_ingress.port_count == 9'd0 && bin_tvalid && !bin_tready)
       held_first_beats <= held_first_beats + 1;
+    if (core_rst_n && u_ingress.port_count == 9'd0 && bin_tvalid && bin_tready && !u_ingress.port_free)
+      fail("first beat of a stripe accepted while its buffer or bank is not free");
     if (core_rst_n && |u_shadow.copy)
       bank_copies <= bank_copies + 1;
     if (core_rst_n && (u_shadow.load == 2'b01 || u_shadow.load == 2'b10))
