@@ -128,9 +128,12 @@ module result_egress (
   // Assembly register
   logic [127:0] assembly;
 
-  always_ff @(posedge clk_gated) begin
-    if (land)
-      assembly[32 * land_slice +: 32] <= signs;
+  // One enable per slice keeps every write at a constant bit range.
+  for (genvar s = 0; s < 4; s++) begin : g_slice
+    always_ff @(posedge clk_gated) begin
+      if (land && land_slice == 2'(s))
+        assembly[32 * s +: 32] <= signs;
+    end
   end
 
   always_ff @(posedge clk) begin
