@@ -237,13 +237,14 @@ module decode_control #(
   // Stage 0 counts slots, stage 1 holds the next command with its table
   // entry, and the eng_* registers carry the command issued.
 
-  logic       s0_pass;
-  logic       s0_page;
-  logic       s0_half;
-  logic [3:0] s0_layer;
-  logic [5:0] s0_position;
-  logic [9:0] s0_index;
-  logic [9:0] s0_base;
+  logic            s0_pass;
+  logic            s0_page;
+  logic            s0_half;
+  logic [3:0]      s0_layer;
+  logic [5:0]      s0_position;
+  logic [9:0]      s0_index;
+  logic [2:0][9:0] s0_index_rep;
+  logic [9:0]      s0_base;
 
   logic       s1_pass;
   logic       s1_page;
@@ -266,13 +267,14 @@ module decode_control #(
 
   always_ff @(posedge clk) begin
     if (prime) begin
-      s0_layer    <= 4'd0;
-      s0_pass     <= 1'b0;
-      s0_position <= 6'd0;
-      s0_page     <= ROWS == 1;
-      s0_half     <= ROWS == 2;
-      s0_index    <= 10'd0;
-      s0_base     <= 10'd0;
+      s0_layer     <= 4'd0;
+      s0_pass      <= 1'b0;
+      s0_position  <= 6'd0;
+      s0_page      <= ROWS == 1;
+      s0_half      <= ROWS == 2;
+      s0_index     <= 10'd0;
+      s0_index_rep <= '0;
+      s0_base      <= 10'd0;
     end else if (issue) begin
       if (ROWS == 2 && !s0_half) begin
         s0_half <= 1'b1;
@@ -283,18 +285,21 @@ module decode_control #(
         end else begin
           s0_page <= 1'b0;
           if (s0_position != 6'd35) begin
-            s0_position <= s0_position + 6'd1;
-            s0_index    <= s0_index + 10'd1;
+            s0_position  <= s0_position + 6'd1;
+            s0_index     <= s0_index + 10'd1;
+            s0_index_rep <= {3{s0_index + 10'd1}};
           end else begin
             s0_position <= 6'd0;
             if (!s0_pass) begin
-              s0_pass  <= 1'b1;
-              s0_index <= s0_base;
+              s0_pass      <= 1'b1;
+              s0_index     <= s0_base;
+              s0_index_rep <= {3{s0_base}};
             end else begin
-              s0_pass  <= 1'b0;
-              s0_layer <= s0_layer + 4'd1;
-              s0_base  <= (s0_layer == 4'd15) ? 10'd0 : s0_base + 10'd36;
-              s0_index <= (s0_layer == 4'd15) ? 10'd0 : s0_base + 10'd36;
+              s0_pass      <= 1'b0;
+              s0_layer     <= s0_layer + 4'd1;
+              s0_base      <= (s0_layer == 4'd15) ? 10'd0 : s0_base + 10'd36;
+              s0_index     <= (s0_layer == 4'd15) ? 10'd0 : s0_base + 10'd36;
+              s0_index_rep <= {3{(s0_layer == 4'd15) ? 10'd0 : s0_base + 10'd36}};
             end
           end
         end
@@ -321,10 +326,13 @@ module decode_control #(
     end
   end
 
-  code_table u_code_table (
+  // Index and copies share the table
+  code_table #(
+    .COPIES (4)
+  ) u_code_table (
     .clk     (clk),
     .advance (advance),
-    .index   (s0_index),
+    .index   ({s0_index, s0_index_rep}),
     .column  (s1_column),
     .delta   (s1_delta)
   );

@@ -7,15 +7,15 @@ module engine_lane #(
 ) (
   input  logic                 clk,
 
-  input  logic                 r_page,
-  input  logic                 r_half,
+  input  logic [1:0]           r_page,
+  input  logic [1:0]           r_half,
   input  logic [5:0]           r_position,
   input  logic                 r_first_iteration,
   input  logic [8*ROWS-1:0]    r_signs,
 
   input  logic                 q_valid,
-  input  logic                 q_page,
-  input  logic                 q_half,
+  input  logic [1:0]           q_page,
+  input  logic [1:0]           q_half,
   input  logic                 q_pass,
   input  logic                 q_first,
   input  logic [5:0]           q_position,
@@ -28,7 +28,7 @@ module engine_lane #(
   input  logic                 u_first,
   input  logic [5:0]           u_position,
 
-  input  logic [1:0]           old_load,
+  input  logic [4*ROWS-1:0]    old_load,
   input  logic [30*ROWS-1:0]   old_next,
 
   output logic [6:0]           p_new,
@@ -61,14 +61,20 @@ module engine_lane #(
     return (ROWS == 2) ? int'({position, page, half}) : int'({position, page});
   endfunction
 
+  // The slot selects and loads arrive in two copies, so that one register
+  // need not drive a whole state word. Copy 0 serves the magnitudes (bits 7
+  // to 0) and the posterior row, copy 1 the index and parity (bits 14 to 8).
+
   // --------------------------------------------------------------------------
   // Old state, swapped in at the layer change
   // --------------------------------------------------------------------------
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (old_load[s / ROWS])
-        old_state[s] <= old_next[15*s +: 15];
+      if (old_load[2*s])
+        old_state[s][7:0] <= old_next[15*s +: 8];
+      if (old_load[2*s + 1])
+        old_state[s][14:8] <= old_next[15*s + 8 +: 7];
     end
   end
 
@@ -82,7 +88,8 @@ module engine_lane #(
   logic [3:0]  rold_magnitude;
 
   always_comb begin
-    r_state = old_state[slot_of(r_page, r_half)];
+    r_state[7:0]  = old_state[slot_of(r_page[0], r_half[0])][7:0];
+    r_state[14:8] = old_state[slot_of(r_page[1], r_half[1])][14:8];
     if (r_position == r_state[13:8])
       r_magnitude = less_one(r_state[7:4]);
     else
@@ -90,7 +97,7 @@ module engine_lane #(
   end
 
   always_ff @(posedge clk) begin
-    rold_sign      <= r_state[14] ^ r_signs[sign_of(r_position[1:0], r_page, r_half)];
+    rold_sign      <= r_state[14] ^ r_signs[sign_of(r_position[1:0], r_page[1], r_half[1])];
     rold_magnitude <= r_first_iteration ? 4'd0 : r_magnitude;
   end
 
@@ -107,12 +114,13 @@ module engine_lane #(
   logic        rnew_parity;
 
   always_comb begin
-    q_p = (ROWS == 2 && q_half) ? q_posterior[7*ROWS-1 -: 7] : q_posterior[6:0];
+    q_p = (ROWS == 2 && q_half[0]) ? q_posterior[7*ROWS-1 -: 7] : q_posterior[6:0];
     if (rold_sign)
       q_sum = {q_p[6], q_p} + {4'd0, rold_magnitude};
     else
       q_sum = {q_p[6], q_p} - {4'd0, rold_magnitude};
-    q_state = build_state[slot_of(q_page, q_half)];
+    q_state[7:0]  = build_state[slot_of(q_page[0], q_half[0])][7:0];
+    q_state[14:8] = build_state[slot_of(q_page[1], q_half[1])][14:8];
   end
 
   always_ff @(posedge clk) begin
@@ -127,7 +135,7 @@ module engine_lane #(
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLOTS; s++) begin
-      if (q_valid && !q_pass && s == slot_of(q_page, q_half))
+      if (q_valid && !q_pass && s == slot_of(q_page[1], q_half[1]))
         row_parity[s] <= (q_first ? 1'b0 : row_parity[s]) ^ q_p[6];
     end
   end

@@ -65,12 +65,30 @@ module minsum_engine #(
   localparam int STATE_WRITE_SLOT = 6;
   localparam int STATE_BASE       = 144;
 
-  // Copies of the lane and wide-select controls
-  localparam int COPIES             = LANES;
-  localparam int LANES_PER_COPY     = LANES / COPIES;
-  localparam int POSITION_COPIES    = 4;
-  localparam int LANES_PER_POSITION = LANES / POSITION_COPIES;
-  localparam int WIDE_COPIES        = 8;
+  // Copies of the selects. No register may drive more than 32 gate inputs
+  // after placement, and a 2:1 select or a load enable takes up to three a
+  // bit. A copy therefore serves one 7-bit lane of a posterior word, 8 bits
+  // of an edge word, half of a lane's check-node state at 32 lanes or a
+  // small group of lanes for the narrow flags. At 16 lanes the 4:1 slot
+  // select is decoded first, so one copy serves a whole lane. Selects with
+  // more than 16 copies are fed by a first row of EARLY copies one stage
+  // ahead.
+  localparam int SLICES               = 32;
+  localparam int EDGE_SLICES          = 32;
+  localparam int STATE_SLICES         = 30;
+  localparam int EARLY                = 4;
+  localparam int SLICES_PER_EARLY     = SLICES / EARLY;
+  localparam int LANES_PER_EARLY      = LANES / EARLY;
+  localparam int FLAG_COPIES          = LANES / 4;
+  localparam int LANES_PER_FLAG       = LANES / FLAG_COPIES;
+  localparam int FIRST_COPIES         = LANES / 2;
+  localparam int LANES_PER_FIRST      = LANES / FIRST_COPIES;
+  localparam int STATE_COPIES         = (LANES == 32) ? 2 : 1;
+  localparam int POSITION_COPIES      = 4;
+  localparam int LANES_PER_POSITION   = LANES / POSITION_COPIES;
+  localparam int R_POSITION_COPIES    = (LANES == 32) ? 4 : 8;
+  localparam int LANES_PER_R_POSITION = LANES / R_POSITION_COPIES;
+  localparam int ASSEMBLY_COPIES      = LANES / 8;
 
   // ==========================================================================
   // Control pipeline
@@ -128,17 +146,20 @@ module minsum_engine #(
   // Posterior read and page select
   // ==========================================================================
 
-  logic       read_a;
-  logic       read_b;
-  logic [7:0] read_address;
-  logic [WIDE_COPIES-1:0] read_page_rep;
-  logic [223:0] read_word;
+  logic              read_a;
+  logic              read_b;
+  logic [7:0]        read_address;
+  logic [EARLY-1:0]  read_page_early_rep;
+  logic [SLICES-1:0] read_page_rep;
+  logic [223:0]      read_word;
 
   always_ff @(posedge clk) begin
-    read_a        <= control[0].valid && !control[0].page && !control[0].half;
-    read_b        <= control[0].valid && control[0].page && !control[0].half;
-    read_address  <= control[0].column;
-    read_page_rep <= {WIDE_COPIES{control[1].page}};
+    read_a              <= control[0].valid && !control[0].page && !control[0].half;
+    read_b              <= control[0].valid && control[0].page && !control[0].half;
+    read_address        <= control[0].column;
+    read_page_early_rep <= {EARLY{control[0].page}};
+    for (int s = 0; s < SLICES; s++)
+      read_page_rep[s] <= read_page_early_rep[s / SLICES_PER_EARLY];
     if (!rst_n) begin
       read_a <= 1'b0;
       read_b <= 1'b0;
@@ -147,77 +168,143 @@ module minsum_engine #(
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++)
-      read_word[7*i +: 7] <= read_page_rep[i / (32 / WIDE_COPIES)] ? post_b_rdata[7*i +: 7] : post_a_rdata[7*i +: 7];
+      read_word[7*i +: 7] <= read_page_rep[i] ? post_b_rdata[7*i +: 7] : post_a_rdata[7*i +: 7];
   end
 
   // ==========================================================================
   // Rotation by the delta shift
   // ==========================================================================
 
-  logic [WIDE_COPIES*5-1:0] delta_rep;
-  logic [WIDE_COPIES-1:0]   rotate_enable_rep;
-  logic [223:0]             rotated;
+  logic [4:0]          shift_early_rep [EARLY];
+  logic [SLICES*2-1:0] high_shift_rep;
+  logic [SLICES*3-1:0] low_shift_rep;
+  logic [SLICES-1:0]   rotate_enable_rep;
+  logic [SLICES-1:0]   low_enable_rep;
+  logic [223:0]        rotated;
 
   always_ff @(posedge clk) begin
-    delta_rep         <= {WIDE_COPIES{control[2].delta}};
-    rotate_enable_rep <= {WIDE_COPIES{!control[2].half}};
+    for (int e = 0; e < EARLY; e++)
+      shift_early_rep[e] <= control[1].delta;
+    for (int s = 0; s < SLICES; s++)
+      high_shift_rep[2*s +: 2] <= shift_early_rep[s / SLICES_PER_EARLY][4:3];
   end
 
+  generate
+    if (ROT_STAGES == 2) begin : g_rotate_two
+      // The word is never held at 32 lanes, where every operation is a
+      // whole circulant.
+      logic [2:0] low_shift_early_rep [EARLY];
+
+      always_ff @(posedge clk) begin
+        for (int e = 0; e < EARLY; e++)
+          low_shift_early_rep[e] <= shift_early_rep[e][2:0];
+        for (int s = 0; s < SLICES; s++)
+          low_shift_rep[3*s +: 3] <= low_shift_early_rep[s / SLICES_PER_EARLY];
+      end
+
+      assign rotate_enable_rep = '1;
+      assign low_enable_rep    = '1;
+    end else begin : g_rotate_one
+      // The rotated word is held for the second half of the rows
+      logic [EARLY-1:0] rotate_enable_early_rep;
+
+      always_ff @(posedge clk) begin
+        rotate_enable_early_rep <= {EARLY{!control[1].half}};
+        for (int s = 0; s < SLICES; s++) begin
+          low_shift_rep[3*s +: 3] <= shift_early_rep[s / SLICES_PER_EARLY][2:0];
+          rotate_enable_rep[s]    <= rotate_enable_early_rep[s / SLICES_PER_EARLY];
+        end
+      end
+
+      assign low_enable_rep = '1;
+    end
+  endgenerate
+
   rotator #(
-    .STAGES (ROT_STAGES),
-    .COPIES (WIDE_COPIES)
+    .STAGES (ROT_STAGES)
   ) u_rotator (
-    .clk        (clk),
-    .enable_rep (rotate_enable_rep),
-    .word_in    (read_word),
-    .shift_rep  (delta_rep),
-    .word_out   (rotated)
+    .clk            (clk),
+    .enable_rep     (rotate_enable_rep),
+    .low_enable_rep (low_enable_rep),
+    .word_in        (read_word),
+    .high_shift_rep (high_shift_rep),
+    .low_shift_rep  (low_shift_rep),
+    .word_out       (rotated)
   );
 
   // ==========================================================================
   // Lane controls
   // ==========================================================================
 
-  logic [COPIES-1:0]      r_page_rep;
-  logic [COPIES-1:0]      r_half_rep;
-  logic [COPIES-1:0]      r_first_iteration_rep;
-  logic [5:0]             r_position_rep [POSITION_COPIES];
-  logic [COPIES-1:0]      q_valid_rep;
-  logic [COPIES-1:0]      q_page_rep;
-  logic [COPIES-1:0]      q_half_rep;
-  logic [COPIES-1:0]      q_pass_rep;
-  logic [COPIES-1:0]      q_first_rep;
-  logic [5:0]             q_position_rep [POSITION_COPIES];
-  logic [COPIES-1:0]      u_valid_rep;
-  logic [COPIES-1:0]      u_page_rep;
-  logic [COPIES-1:0]      u_half_rep;
-  logic [COPIES-1:0]      u_pass_rep;
-  logic [COPIES-1:0]      u_first_rep;
-  logic [5:0]             u_position_rep [POSITION_COPIES];
-  logic [1:0]             old_load_rep [COPIES];
+  logic [EARLY-1:0]             r_page_early_rep;
+  logic [EARLY-1:0]             r_half_early_rep;
+  logic [STATE_COPIES-1:0]      r_page_rep [LANES];
+  logic [STATE_COPIES-1:0]      r_half_rep [LANES];
+  logic [FLAG_COPIES-1:0]       r_first_iteration_rep;
+  logic [5:0]                   r_position_rep [R_POSITION_COPIES];
+  logic [EARLY-1:0]             q_page_early_rep;
+  logic [EARLY-1:0]             q_half_early_rep;
+  logic [FLAG_COPIES-1:0]       q_valid_rep;
+  logic [STATE_COPIES-1:0]      q_page_rep [LANES];
+  logic [STATE_COPIES-1:0]      q_half_rep [LANES];
+  logic [FLAG_COPIES-1:0]       q_pass_rep;
+  logic [FIRST_COPIES-1:0]      q_first_rep;
+  logic [5:0]                   q_position_rep [POSITION_COPIES];
+  logic [EARLY-1:0]             u_page_early_rep;
+  logic [EARLY-1:0]             u_half_early_rep;
+  logic [FLAG_COPIES-1:0]       u_valid_rep;
+  logic [LANES-1:0]             u_page_rep;
+  logic [LANES-1:0]             u_half_rep;
+  logic [FLAG_COPIES-1:0]       u_pass_rep;
+  logic [FIRST_COPIES-1:0]      u_first_rep;
+  logic [5:0]                   u_position_rep [POSITION_COPIES];
+  logic [1:0]                   old_load_early_rep [EARLY];
+  logic [4*ROWS-1:0]            old_load_rep [LANES];
 
+  // First row, one stage ahead
   always_ff @(posedge clk) begin
-    r_page_rep            <= {COPIES{control[STAGE_R-1].page}};
-    r_half_rep            <= {COPIES{control[STAGE_R-1].half}};
-    r_first_iteration_rep <= {COPIES{control[STAGE_R-1].first_iteration}};
-    q_valid_rep           <= {COPIES{control[STAGE_Q-1].valid}};
-    q_page_rep            <= {COPIES{control[STAGE_Q-1].page}};
-    q_half_rep            <= {COPIES{control[STAGE_Q-1].half}};
-    q_pass_rep            <= {COPIES{control[STAGE_Q-1].pass}};
-    q_first_rep           <= {COPIES{control[STAGE_Q-1].position == 6'd0}};
-    u_valid_rep           <= {COPIES{control[STAGE_U-1].valid}};
-    u_page_rep            <= {COPIES{control[STAGE_U-1].page}};
-    u_half_rep            <= {COPIES{control[STAGE_U-1].half}};
-    u_pass_rep            <= {COPIES{control[STAGE_U-1].pass}};
-    u_first_rep           <= {COPIES{control[STAGE_U-1].position == 6'd0}};
-    for (int c = 0; c < POSITION_COPIES; c++) begin
+    r_page_early_rep <= {EARLY{control[STAGE_R-2].page}};
+    r_half_early_rep <= {EARLY{control[STAGE_R-2].half}};
+    q_page_early_rep <= {EARLY{control[STAGE_Q-2].page}};
+    q_half_early_rep <= {EARLY{control[STAGE_Q-2].half}};
+    u_page_early_rep <= {EARLY{control[STAGE_U-2].page}};
+    u_half_early_rep <= {EARLY{control[STAGE_U-2].half}};
+    for (int e = 0; e < EARLY; e++) begin
+      old_load_early_rep[e][0] <= last_of_page(control[STAGE_R-2]) && !control[STAGE_R-2].page;
+      old_load_early_rep[e][1] <= last_of_page(control[STAGE_R-2]) && control[STAGE_R-2].page;
+    end
+    if (!rst_n) begin
+      for (int e = 0; e < EARLY; e++)
+        old_load_early_rep[e] <= 2'b00;
+    end
+  end
+
+  // Copies at the lanes
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < LANES; j++) begin
+      r_page_rep[j] <= {STATE_COPIES{r_page_early_rep[j / LANES_PER_EARLY]}};
+      r_half_rep[j] <= {STATE_COPIES{r_half_early_rep[j / LANES_PER_EARLY]}};
+      q_page_rep[j] <= {STATE_COPIES{q_page_early_rep[j / LANES_PER_EARLY]}};
+      q_half_rep[j] <= {STATE_COPIES{q_half_early_rep[j / LANES_PER_EARLY]}};
+      u_page_rep[j] <= u_page_early_rep[j / LANES_PER_EARLY];
+      u_half_rep[j] <= u_half_early_rep[j / LANES_PER_EARLY];
+      for (int s = 0; s < 2 * ROWS; s++) begin
+        old_load_rep[j][2*s]     <= old_load_early_rep[j / LANES_PER_EARLY][s / ROWS];
+        old_load_rep[j][2*s + 1] <= old_load_early_rep[j / LANES_PER_EARLY][s / ROWS];
+      end
+    end
+    r_first_iteration_rep <= {FLAG_COPIES{control[STAGE_R-1].first_iteration}};
+    q_valid_rep           <= {FLAG_COPIES{control[STAGE_Q-1].valid}};
+    q_pass_rep            <= {FLAG_COPIES{control[STAGE_Q-1].pass}};
+    q_first_rep           <= {FIRST_COPIES{control[STAGE_Q-1].position == 6'd0}};
+    u_valid_rep           <= {FLAG_COPIES{control[STAGE_U-1].valid}};
+    u_pass_rep            <= {FLAG_COPIES{control[STAGE_U-1].pass}};
+    u_first_rep           <= {FIRST_COPIES{control[STAGE_U-1].position == 6'd0}};
+    for (int c = 0; c < R_POSITION_COPIES; c++)
       r_position_rep[c] <= control[STAGE_R-1].position;
+    for (int c = 0; c < POSITION_COPIES; c++) begin
       q_position_rep[c] <= control[STAGE_Q-1].position;
       u_position_rep[c] <= control[STAGE_U-1].position;
-    end
-    for (int c = 0; c < COPIES; c++) begin
-      old_load_rep[c][0] <= last_of_page(control[STAGE_R-1]) && !control[STAGE_R-1].page;
-      old_load_rep[c][1] <= last_of_page(control[STAGE_R-1]) && control[STAGE_R-1].page;
     end
     if (!rst_n) begin
       q_valid_rep <= '0;
@@ -264,16 +351,17 @@ module minsum_engine #(
     state_write_address = 8'(STATE_BASE) + {2'b00, control[STAGE_E].layer, control[STAGE_E].position[3:2]};
   end
 
-  // Port request, one-hot write source and read-capture flags
-  logic                   edge_ce_q;
-  logic                   edge_we_q;
-  logic [7:0]             edge_address_q;
-  logic [4:0]             edge_source_rep [WIDE_COPIES];
-  logic                   sign_pending;
-  logic [1:0]             state_pending_word;
-  logic                   state_pending;
-  logic [WIDE_COPIES-1:0] sign_capture_rep;
-  logic [3:0]             state_capture_rep [WIDE_COPIES];
+  // Port request, one-hot write source and read-capture flags. The source
+  // and capture copies each serve 8 bits of the edge word.
+  logic                    edge_ce_q;
+  logic                    edge_we_q;
+  logic [7:0]              edge_address_q;
+  logic [EDGE_SLICES-1:0]  sign_source_rep;
+  logic [3:0]              state_source_rep [STATE_SLICES];
+  logic [EARLY-1:0]        sign_pending_rep;
+  logic [3:0]              state_pending_rep [EARLY];
+  logic [EDGE_SLICES-1:0]  sign_capture_rep;
+  logic [3:0]              state_capture_rep [STATE_SLICES];
 
   always_ff @(posedge clk) begin
     edge_ce_q <= sign_write || sign_read || state_read || state_write;
@@ -286,28 +374,29 @@ module minsum_engine #(
       edge_address_q <= state_read_address;
     else
       edge_address_q <= sign_address;
-    for (int c = 0; c < WIDE_COPIES; c++) begin
-      edge_source_rep[c][0] <= sign_write;
+    sign_source_rep <= {EDGE_SLICES{sign_write}};
+    for (int c = 0; c < STATE_SLICES; c++) begin
       for (int w = 0; w < 4; w++)
-        edge_source_rep[c][w+1] <= !sign_write && state_write && control[STAGE_E].position[3:2] == 2'(w);
+        state_source_rep[c][w] <= !sign_write && state_write && control[STAGE_E].position[3:2] == 2'(w);
     end
-    sign_pending       <= !sign_write && sign_read;
-    state_pending      <= !sign_write && state_read;
-    state_pending_word <= control[STAGE_E].position[3:2];
-    for (int c = 0; c < WIDE_COPIES; c++) begin
-      sign_capture_rep[c] <= sign_pending;
+    for (int e = 0; e < EARLY; e++) begin
+      sign_pending_rep[e] <= !sign_write && sign_read;
       for (int w = 0; w < 4; w++)
-        state_capture_rep[c][w] <= state_pending && state_pending_word == 2'(w);
+        state_pending_rep[e][w] <= !sign_write && state_read && control[STAGE_E].position[3:2] == 2'(w);
     end
+    for (int c = 0; c < EDGE_SLICES; c++)
+      sign_capture_rep[c] <= sign_pending_rep[c * EARLY / EDGE_SLICES];
+    for (int c = 0; c < STATE_SLICES; c++)
+      state_capture_rep[c] <= state_pending_rep[c * EARLY / STATE_SLICES];
     if (!rst_n) begin
-      edge_ce_q     <= 1'b0;
-      edge_we_q     <= 1'b0;
-      sign_pending  <= 1'b0;
-      state_pending <= 1'b0;
-      for (int c = 0; c < WIDE_COPIES; c++) begin
-        sign_capture_rep[c]  <= 1'b0;
+      edge_ce_q        <= 1'b0;
+      edge_we_q        <= 1'b0;
+      sign_pending_rep <= '0;
+      sign_capture_rep <= '0;
+      for (int e = 0; e < EARLY; e++)
+        state_pending_rep[e] <= '0;
+      for (int c = 0; c < STATE_SLICES; c++)
         state_capture_rep[c] <= '0;
-      end
     end
   end
 
@@ -321,33 +410,35 @@ module minsum_engine #(
 
   always_ff @(posedge clk) begin
     for (int b = 0; b < 256; b++) begin
-      if (sign_capture_rep[b / 32])
+      if (sign_capture_rep[b / 8])
         sign_word[b] <= edge_rdata[b];
     end
     for (int w = 0; w < 4; w++) begin
       for (int b = 0; b < 240; b++) begin
-        if (state_capture_rep[b / 30][w])
+        if (state_capture_rep[b / 8][w])
           prefetch[w][b] <= edge_rdata[b];
       end
     end
   end
 
   // New edge signs, gathered over the group
-  logic [GROUP-1:0] assembly_load;
-  logic [255:0]     assembly;
-  logic [LANES-1:0] lane_sign;
+  logic [ASSEMBLY_COPIES-1:0] assembly_load_rep [GROUP];
+  logic [255:0]               assembly;
+  logic [LANES-1:0]           lane_sign;
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUP; g++)
-      assembly_load[g] <= control[STAGE_Q].slot && group_slot(control[STAGE_Q]) == g;
-    if (!rst_n)
-      assembly_load <= '0;
+      assembly_load_rep[g] <= {ASSEMBLY_COPIES{control[STAGE_Q].slot && group_slot(control[STAGE_Q]) == g}};
+    if (!rst_n) begin
+      for (int g = 0; g < GROUP; g++)
+        assembly_load_rep[g] <= '0;
+    end
   end
 
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUP; g++) begin
       for (int j = 0; j < LANES; j++) begin
-        if (assembly_load[g])
+        if (assembly_load_rep[g][j / 8])
           assembly[32 * (g / ROWS) + LANES * (g % ROWS) + j] <= lane_sign[j];
       end
     end
@@ -385,25 +476,25 @@ module minsum_engine #(
         .ROWS (ROWS)
       ) u_lane (
         .clk               (clk),
-        .r_page            (r_page_rep[j / LANES_PER_COPY]),
-        .r_half            (r_half_rep[j / LANES_PER_COPY]),
-        .r_position        (r_position_rep[j / LANES_PER_POSITION]),
-        .r_first_iteration (r_first_iteration_rep[j / LANES_PER_COPY]),
+        .r_page            ({r_page_rep[j][STATE_COPIES-1], r_page_rep[j][0]}),
+        .r_half            ({r_half_rep[j][STATE_COPIES-1], r_half_rep[j][0]}),
+        .r_position        (r_position_rep[j / LANES_PER_R_POSITION]),
+        .r_first_iteration (r_first_iteration_rep[j / LANES_PER_FLAG]),
         .r_signs           (lane_signs[j]),
-        .q_valid           (q_valid_rep[j / LANES_PER_COPY]),
-        .q_page            (q_page_rep[j / LANES_PER_COPY]),
-        .q_half            (q_half_rep[j / LANES_PER_COPY]),
-        .q_pass            (q_pass_rep[j / LANES_PER_COPY]),
-        .q_first           (q_first_rep[j / LANES_PER_COPY]),
+        .q_valid           (q_valid_rep[j / LANES_PER_FLAG]),
+        .q_page            ({q_page_rep[j][STATE_COPIES-1], q_page_rep[j][0]}),
+        .q_half            ({q_half_rep[j][STATE_COPIES-1], q_half_rep[j][0]}),
+        .q_pass            (q_pass_rep[j / LANES_PER_FLAG]),
+        .q_first           (q_first_rep[j / LANES_PER_FIRST]),
         .q_position        (q_position_rep[j / LANES_PER_POSITION]),
         .q_posterior       (lane_posterior[j]),
-        .u_valid           (u_valid_rep[j / LANES_PER_COPY]),
-        .u_page            (u_page_rep[j / LANES_PER_COPY]),
-        .u_half            (u_half_rep[j / LANES_PER_COPY]),
-        .u_pass            (u_pass_rep[j / LANES_PER_COPY]),
-        .u_first           (u_first_rep[j / LANES_PER_COPY]),
+        .u_valid           (u_valid_rep[j / LANES_PER_FLAG]),
+        .u_page            (u_page_rep[j]),
+        .u_half            (u_half_rep[j]),
+        .u_pass            (u_pass_rep[j / LANES_PER_FLAG]),
+        .u_first           (u_first_rep[j / LANES_PER_FIRST]),
         .u_position        (u_position_rep[j / LANES_PER_POSITION]),
-        .old_load          (old_load_rep[j / LANES_PER_COPY]),
+        .old_load          (old_load_rep[j]),
         .old_next          (lane_old[j]),
         .p_new             (lane_p_new[j]),
         .q_sign            (lane_sign[j]),
@@ -429,10 +520,10 @@ module minsum_engine #(
 
   always_comb begin
     for (int b = 0; b < 256; b++) begin
-      edge_wdata[b] = edge_source_rep[b / 32][0] & assembly[b];
+      edge_wdata[b] = sign_source_rep[b / 8] & assembly[b];
       if (b < 240) begin
         for (int w = 0; w < 4; w++)
-          edge_wdata[b] = edge_wdata[b] | (edge_source_rep[b / 32][w+1] & state_word[w][b]);
+          edge_wdata[b] = edge_wdata[b] | (state_source_rep[b / 8][w] & state_word[w][b]);
       end
     end
   end

@@ -3,31 +3,32 @@
 // ============================================================================
 
 module rotator #(
-  parameter int STAGES = 2,
-  parameter int COPIES = 8
+  parameter int STAGES = 2
 ) (
-  input  logic                clk,
-  input  logic [COPIES-1:0]   enable_rep,
-  input  logic [223:0]        word_in,
-  input  logic [COPIES*5-1:0] shift_rep,
-  output logic [223:0]        word_out
+  input  logic         clk,
+  input  logic [31:0]  enable_rep,
+  input  logic [31:0]  low_enable_rep,
+  input  logic [223:0] word_in,
+  input  logic [63:0]  high_shift_rep,
+  input  logic [95:0]  low_shift_rep,
+  output logic [223:0] word_out
 );
 
-  // Output lane i takes input lane (i + shift) mod 32. Each copy of the
-  // shift and enable serves its own group of lanes.
+  // Output lane i takes input lane (i + shift) mod 32. Each output lane has
+  // its own copy of the shift and the enables. Bits 2i + 1 and 2i of
+  // high_shift_rep are shift bits 4 and 3, and bits 3i + 2 to 3i of
+  // low_shift_rep are shift bits 2 to 0. With two stages the low copies and
+  // low_enable_rep come one cycle after the others. With one stage
+  // low_enable_rep is not used.
 
-  localparam int GROUP = 32 / COPIES;
-
-  logic [6:0] lane_in  [32];
-  logic [6:0] by16     [32];
-  logic [6:0] by8      [32];
-  logic [6:0] middle   [32];
-  logic [6:0] by4      [32];
-  logic [6:0] by2      [32];
-  logic [6:0] by1      [32];
-
-  logic [COPIES*3-1:0] low_shift;
-  logic [COPIES-1:0]   low_enable;
+  logic [6:0]  lane_in  [32];
+  logic [6:0]  by16     [32];
+  logic [6:0]  by8      [32];
+  logic [6:0]  middle   [32];
+  logic [6:0]  by4      [32];
+  logic [6:0]  by2      [32];
+  logic [6:0]  by1      [32];
+  logic [31:0] out_enable;
 
   // --------------------------------------------------------------------------
   // Levels 16 and 8
@@ -37,9 +38,9 @@ module rotator #(
     for (int i = 0; i < 32; i++)
       lane_in[i] = word_in[7*i +: 7];
     for (int i = 0; i < 32; i++)
-      by16[i] = shift_rep[5*(i/GROUP) + 4] ? lane_in[(i + 16) % 32] : lane_in[i];
+      by16[i] = high_shift_rep[2*i + 1] ? lane_in[(i + 16) % 32] : lane_in[i];
     for (int i = 0; i < 32; i++)
-      by8[i] = shift_rep[5*(i/GROUP) + 3] ? by16[(i + 8) % 32] : by16[i];
+      by8[i] = high_shift_rep[2*i] ? by16[(i + 8) % 32] : by16[i];
   end
 
   // --------------------------------------------------------------------------
@@ -50,21 +51,17 @@ module rotator #(
     if (STAGES == 2) begin : g_cut
       always_ff @(posedge clk) begin
         for (int i = 0; i < 32; i++) begin
-          if (enable_rep[i/GROUP])
+          if (enable_rep[i])
             middle[i] <= by8[i];
         end
-        low_enable <= enable_rep;
-        for (int c = 0; c < COPIES; c++)
-          low_shift[3*c +: 3] <= shift_rep[5*c +: 3];
       end
+      assign out_enable = low_enable_rep;
     end else begin : g_single
       always_comb begin
         for (int i = 0; i < 32; i++)
           middle[i] = by8[i];
-        low_enable = enable_rep;
-        for (int c = 0; c < COPIES; c++)
-          low_shift[3*c +: 3] = shift_rep[5*c +: 3];
       end
+      assign out_enable = enable_rep;
     end
   endgenerate
 
@@ -74,16 +71,16 @@ module rotator #(
 
   always_comb begin
     for (int i = 0; i < 32; i++)
-      by4[i] = low_shift[3*(i/GROUP) + 2] ? middle[(i + 4) % 32] : middle[i];
+      by4[i] = low_shift_rep[3*i + 2] ? middle[(i + 4) % 32] : middle[i];
     for (int i = 0; i < 32; i++)
-      by2[i] = low_shift[3*(i/GROUP) + 1] ? by4[(i + 2) % 32] : by4[i];
+      by2[i] = low_shift_rep[3*i + 1] ? by4[(i + 2) % 32] : by4[i];
     for (int i = 0; i < 32; i++)
-      by1[i] = low_shift[3*(i/GROUP)] ? by2[(i + 1) % 32] : by2[i];
+      by1[i] = low_shift_rep[3*i] ? by2[(i + 1) % 32] : by2[i];
   end
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 32; i++) begin
-      if (low_enable[i/GROUP])
+      if (out_enable[i])
         word_out[7*i +: 7] <= by1[i];
     end
   end
