@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=random",
-      "+test=workload",
+      "+test=workload +stripes=3",
       "+test=backpressure",
       "+test=malformed",
       "+test=commit",

@@ -255,8 +255,11 @@ LLR             ``w``       LLR of page ``p`` for cell ``16w + i`` in bits
                             ``64p + 4i + 3 : 64p + 4i``; words 0 to 255 in
                             ``u_llr_main``, words 256 to 287 at addresses 0 to 31
                             of ``u_llr_tail``
-Edge            engine's    edge signs and check-node states of the engine's two
-                own         pages, in a layout that the engine chooses
+Edge signs      ``9l + g``  signs of circulants ``4g`` to ``4g + 3`` of layer ``l``
+                            for both pages and 32 rows; words 0 to 143
+Edge states     ``144 +     check-node states of 16 rows (15 bits each) of layer
+                4l + 2p     ``l``, page ``p`` of the engine and rows ``16h`` to
+                + h``       ``16h + 15``; words 144 to 207
 ==============  ==========  ===========================================================
 
 5 Units
@@ -309,18 +312,18 @@ The internal interfaces between units are these. Widths are in bits.
 
 **bin_ingress to decode_control and metric_shadow**
 
-===================  =====  ===================================================
-Signal               Dir    Meaning
-===================  =====  ===================================================
-``buf_full[1:0]``    out    buffer holds a closed stripe
-``buf_empty[1:0]``   out    buffer is neither filling nor full
-``buf_desc0/1[26:0]`` out   ``{missing_tlast, early_tlast, beats[8:0],
-                            stripe[15:0]}``, valid while full
-``buf_release[1:0]`` in     one-cycle pulse, the buffer is free again
-``bank_valid[1:0]``  in     the buffer's table bank is loaded
-``bin_wr_*``         out    write port: ``en``, ``buf``, ``addr[7:0]``,
-                            ``data[127:0]``
-===================  =====  ===================================================
+=====================  =====  =================================================
+Signal                 Dir    Meaning
+=====================  =====  =================================================
+``buf_full[1:0]``      out    buffer holds a closed stripe
+``buf_empty[1:0]``     out    buffer is neither filling nor full
+``buf_desc0/1[26:0]``  out    ``{missing_tlast, early_tlast, beats[8:0],
+                              stripe[15:0]}``, valid while full
+``buf_release[1:0]``   in     one-cycle pulse, the buffer is free again
+``bank_valid[1:0]``    in     the buffer's table bank is loaded
+``bin_wr_*``           out    write port: ``en``, ``buf``, ``addr[7:0]``,
+                              ``data[127:0]``
+=====================  =====  =================================================
 
 A stripe starts in the buffer named by the fill pointer, which toggles after
 every stripe. Its first beat is written only when that buffer is empty and its
@@ -462,9 +465,33 @@ Total (specification's limit 3,000)                            2,920
 =============================================================  ======
 
 At 16 lanes the engine operations take 4,608 cycles and the total is about
-5,224.
+5,224, against the specification's 5,400 at that lane count.
 
-7.5 Fixed latencies
+7.5 Lane count
+--------------
+
+``LANES`` is a parameter of the top and the engines, with the values 32 and 16.
+Both were synthesised and placed at the first trial, with the results in the
+following table (run ``trial-lanes`` in ``runs/``).
+
+=====================  ==========  ==========
+Figure                 32 lanes    16 lanes
+=====================  ==========  ==========
+Synthesised cells      75,117      70,009
+Registers              19,825      18,386
+Placed cells           80,168      74,215
+Placed WNS at SS       +55.4 ps    +60.4 ps
+Cycles an iteration    2,934       5,238
+=====================  ==========  ==========
+
+The top is set to 16 lanes, whose placed count is nearer the 48,000 cells of
+the first estimate. Both counts are far above that estimate, because the
+check-node state of 32 rows and two pages (old state, prefetched old state,
+running and final state, 60 bits a row and page) is held in registers at either
+lane count, and the engines keep 5,200 to 6,400 registers each. The 32-lane
+option stays tested by the unit benches.
+
+7.6 Fixed latencies
 -------------------
 
 An engine's posterior read to the write of the updated posterior takes 7
@@ -539,3 +566,119 @@ Signal                   Direction    Kind
 ``need_table``           core to APB  level: no bank is valid
 ``irq_pending``          core to APB  level
 =======================  ===========  ======================================
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is a rectangle of 3:2, sized for a starting utilisation of 52%,
+counted as the cell and macro area of the synthesised netlist over the core
+area. The ten macros take 23,916 um2. The core size follows the synthesised
+cell area at every run, so the figures of each run are in ``runs/``.
+
+9.2 Macros
+----------
+
+The data flow runs west to east, and the macros stand in two rows along the
+north and south edges with the demapper in the band between them. The macro
+placement is listed in the following table, west to east. A macro keeps R0 or
+the mirrored MY orientation, never a 90-degree turn, because its pins lie on
+M4 along one vertical edge, the west edge in R0.
+
+==================  ======  ======  ===========  ====================================
+Instance            Row     Orient  Pins face    Serves
+==================  ======  ======  ===========  ====================================
+``u_bins[0]``       north   MY      east         ingress and demapper
+``u_bins[1]``       south   MY      east         ingress and demapper
+``u_post[0]``       north   MY      east         engine 0 channel
+``u_edge[0]``       south   MY      east         engine 0 channel
+``u_post[1]``       north   R0      west         engine 0 channel
+``u_llr_main``      south   R0      west         engine 0 channel and band
+``u_post[2]``       north   MY      east         engine 1 channel
+``u_llr_tail``      south   MY      east         engine 1 channel and band
+``u_post[3]``       north   R0      west         engine 1 channel
+``u_edge[1]``       south   R0      west         engine 1 channel
+==================  ======  ======  ===========  ====================================
+
+Each engine's two posterior macros face each other across the engine's
+channel, which holds the rotator and lanes, and its edge macro faces the
+channel from the south row. The posterior port selectors and the demapper's
+word registers for each page sit at that macro's pin edge. The two macros in
+the middle of the block stand back to back, one halo apart, so that no short
+row is left between them. Macros are placed flush with the core edges,
+because a row shorter than 14 um beside a macro gets no tap cell.
+
+9.3 Pins
+--------
+
+The bins, APB, clock, reset and scan control pins are on the west edge,
+centred on the band between the bin buffers. The results, the interrupt and
+the scan outputs leave the middle of the east edge. All pins are on M4.
+
+9.4 Keep-outs, taps and power
+-----------------------------
+
+Each macro has a halo of 4 um at its sides and 2 um at its top and bottom,
+which keeps cells off the pin edges and leaves room for the pin escapes. Tap
+cells stand at most 25 um apart in every row, within the kit's 30 um rule.
+
+The power grid has M1 and M2 rails on the rows, M5 straps that cross the
+macros' M4 supply bars, M6 and M7 straps that carry the current up, and a
+mesh on M8 and M9. The block's supply pins are the M9 straps. Signals are
+routed on M2 to M7 only. Static IR drop is at most 2% on each rail, counting
+4 mW for each 256x256 macro and 2 mW for each other macro.
+
+10 Timing budgets
+=================
+
+10.1 Port environment
+---------------------
+
+The port environment is listed in the following table. The same values are
+given to sign-off.
+
+=====================  ==================  ============================================
+Item                   Value               Reason
+=====================  ==================  ============================================
+Data input driver      BUFx4_ASAP7_75t_L   a drive-4 repeater at the neighbouring
+                                           block's edge
+Clock input driver     BUFx8_ASAP7_75t_L   the last stage of a clock trunk
+Output load            4 fF                a drive-4 repeater input and about 20 um
+                                           of wire beyond the pin
+=====================  ==================  ============================================
+
+10.2 Port budgets
+-----------------
+
+The port budgets count from the mean clock arrival at the registers. They are
+listed in the following table.
+
+================================  ============  ============  ============================
+Ports                             func          shift         Reason
+================================  ============  ============  ============================
+``bin_*`` in and out              330 ps        330 ps        channel fabric adjacent
+``res_*``, ``irq``                420 ps        420 ps        buffer manager across the die
+``apb_*``                         4 ns          4 ns          APB fabric
+``scan_*``                        333 ps        4 ns          40% of the period, so the
+                                                              scan ports keep short paths
+================================  ============  ============  ============================
+
+In shift mode every port keeps its delay, and ``scan_en`` and ``scan_mode`` are
+held at 1.
+
+10.3 Crossings and resets
+-------------------------
+
+Every path between the two clocks is bounded to one core period with
+``set_max_delay -ignore_clock_latency`` and has no hold check. The bound keeps
+a held data word settled a full cycle before the synchronised request captures
+it. The reset ports are bounded the same way into the first synchroniser stage
+and, under ``scan_mode``, into the bypassed registers.
+
+10.4 Margins
+------------
+
+Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks. Cells and
+nets carry 5% derates early and late, and the typical-only SRAM macros 10%.

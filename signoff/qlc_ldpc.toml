@@ -100,3 +100,12 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Goals of the chosen lane count
+# ----------------------------------------------------------------------------
+
+# At 16 lanes an iteration may take up to 5,400 cycles.
+[[goal]]
+figure = "bench_iteration_cycles"
+max    = 5400
