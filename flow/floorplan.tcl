@@ -7,6 +7,8 @@ source flow/open.tcl
 
 source flow/$design/floorplan.tcl
 source flow/scan_swap.tcl
+check_macros
+check_supplies -floorplanning
 
 source flow/report.tcl
 write_db  $build/floorplan.odb

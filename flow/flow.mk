@@ -3,8 +3,8 @@
 # ============================================================================
 
 DESIGN    ?= qlc_ldpc
-LANES     ?= 32
-VARIANT   ?= $(if $(filter 32,$(LANES)),$(DESIGN),$(DESIGN)-lanes$(LANES))
+LANES     ?= 16
+VARIANT   ?= $(if $(filter 16,$(LANES)),$(DESIGN),$(DESIGN)-lanes$(LANES))
 BUILD     ?= build
 BUILD_DIR ?= $(BUILD)/$(VARIANT)
 THREADS   ?= 4
@@ -31,7 +31,10 @@ endef
 .PHONY: FORCE
 FORCE:
 
-COMMON_SCRIPTS := flow/open.tcl flow/report.tcl flow/$(DESIGN)/setup.tcl
+# A stage that fails leaves no database behind for the next one to take.
+.DELETE_ON_ERROR:
+
+COMMON_SCRIPTS := flow/open.tcl flow/checks.tcl flow/report.tcl flow/$(DESIGN)/setup.tcl
 
 $(STAMPS)/netlist.sum: $(NETLIST) FORCE
 	$(call content_stamp)
@@ -41,6 +44,15 @@ $(STAMPS)/floorplan.sum: $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(DESIGN)/flo
 
 $(STAMPS)/place.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(call content_stamp,THREADS=$(THREADS))
+
+$(STAMPS)/cts.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/cts.tcl flow/$(DESIGN)/clock.tcl FORCE
+	$(call content_stamp,THREADS=$(THREADS))
+
+$(STAMPS)/route.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/route.tcl FORCE
+	$(call content_stamp,THREADS=$(THREADS))
+
+$(STAMPS)/final.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/final.tcl FORCE
+	$(call content_stamp)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -52,9 +64,21 @@ $(BUILD_DIR)/floorplan.odb: $(STAMPS)/netlist.sum $(STAMPS)/floorplan.sum
 $(BUILD_DIR)/placed.odb: $(BUILD_DIR)/floorplan.odb $(STAMPS)/place.sum
 	$(FLOW_ENV) $(PNR) flow/place.tcl > $(BUILD_DIR)/place.log 2>&1 || (tail -20 $(BUILD_DIR)/place.log; exit 1)
 
-.PHONY: floorplan place check_floorplan
+$(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sum
+	$(FLOW_ENV) $(PNR) flow/cts.tcl > $(BUILD_DIR)/cts.log 2>&1 || (tail -20 $(BUILD_DIR)/cts.log; exit 1)
+
+$(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sum
+	$(FLOW_ENV) $(PNR) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; exit 1)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(STAMPS)/final.sum
+	$(FLOW_ENV) $(PNR) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; exit 1)
+
+.PHONY: floorplan place cts route final check_floorplan
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
+cts: $(BUILD_DIR)/cts.odb
+route: $(BUILD_DIR)/route.odb
+final: $(BUILD_DIR)/final.odb
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan check
@@ -62,4 +86,31 @@ place: $(BUILD_DIR)/placed.odb
 
 check_floorplan: $(BUILD_DIR)/placed.odb
 	DESIGN=$(DESIGN) CHECK_DEF=$(BUILD_DIR)/placed.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
-	status=$$?; grep -E '^(ok|FAIL)|check_floorplan' $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
+	status=$$?; grep -E '^(ok|FAIL|info)|check_floorplan' $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Layout picture
+# ----------------------------------------------------------------------------
+
+KLAYOUT ?= klayout -zz
+
+.PHONY: picture
+picture: $(BUILD_DIR)/reports/placed.png
+
+$(BUILD_DIR)/reports/placed.png: $(BUILD_DIR)/placed.odb scripts/layout_picture.py flow/$(DESIGN)/setup.tcl
+	@mkdir -p $(@D)
+	DESIGN=$(DESIGN) PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE_PNG=$@ \
+	    $(KLAYOUT) -r scripts/layout_picture.py > $(BUILD_DIR)/reports/picture.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/picture.log; exit 1)
+	@grep '^layout_picture' $(BUILD_DIR)/reports/picture.log
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: gds
+gds: $(BUILD_DIR)/final.gds
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/merge_gds.py flow/$(DESIGN)/setup.tcl
+	DESIGN=$(DESIGN) GDS_DEF=$(BUILD_DIR)/final.def GDS_OUT=$@ \
+	    $(KLAYOUT) -r scripts/merge_gds.py > $(BUILD_DIR)/reports/gds.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/gds.log; exit 1)
+	@grep '^merge_gds' $(BUILD_DIR)/reports/gds.log

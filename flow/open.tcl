@@ -5,6 +5,7 @@
 set design $env(DESIGN)
 set build  $env(BUILD_DIR)
 source flow/$design/setup.tcl
+source flow/checks.tcl
 
 set_thread_count $env(THREADS)
 
@@ -25,7 +26,7 @@ if {$stage eq "floorplan"} {
 # The floorplan reads no constraints, as the scan swap renames the register
 # pins that the reset bounds name.
 if {$stage ne "floorplan"} {
-    read_sdc $env(SDC_FILE)
+    read_constraints $env(SDC_FILE)
 }
 
 # ----------------------------------------------------------------------------
@@ -40,4 +41,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_dont_use $dont_use
 if {$stage ne "floorplan"} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# The timer takes extracted wires only through a SPEF, read for each corner.
+proc extract_for_timing {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    foreach corner [dict keys $::corner_libs] { read_spef -corner $corner $spef }
 }

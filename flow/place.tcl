@@ -5,6 +5,8 @@
 set stage    place
 set previous floorplan
 source flow/open.tcl
+check_macros
+check_supplies -floorplanning
 
 # ----------------------------------------------------------------------------
 # First placement and scan chains
@@ -31,6 +33,14 @@ estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
 check_placement
+
+# ----------------------------------------------------------------------------
+# Stage checks
+# ----------------------------------------------------------------------------
+
+check_macros
+check_supplies
+check_endpoints
 
 source flow/report.tcl
 write_db  $build/placed.odb

@@ -56,14 +56,20 @@ foreach {module count} [lsort -stride 2 -index 1 -integer -decreasing $by_module
 }
 
 # ----------------------------------------------------------------------------
-# Timing, slow corner
+# Timing
 # ----------------------------------------------------------------------------
 
+set tree_built [expr {$stage ni {floorplan place}}]
 if {$stage ne "floorplan"} {
     puts $channel ""
     puts $channel "setup, slow corner"
     puts $channel [format "  WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     puts $channel [format "  TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+}
+if {$tree_built} {
+    puts $channel "hold, both corners"
+    puts $channel [format "  WNS %.1f ps" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+    puts $channel [format "  TNS %.1f ps" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
 }
 close $channel
 
@@ -72,5 +78,13 @@ if {$stage ne "floorplan"} {
     report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >> $report
     report_tns -digits 1 >> $report
     report_wns -digits 1 >> $report
+}
+if {$tree_built} {
+    report_checks -path_delay min -group_path_count 5 -format end -corner fast >> $report
+    report_checks -path_delay min -corner fast -fields {slew cap fanout} -digits 1 >> $report
+    foreach corner {slow fast} {
+        tee -file $report -append -quiet [list report_clock_latency -corner $corner -digits 1]
+        tee -file $report -append -quiet [list report_clock_skew -corner $corner -digits 1]
+    }
 }
 puts [read [open $report]]

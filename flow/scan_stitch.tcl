@@ -59,7 +59,7 @@ proc first_stage {inst apb} {
         if {[string match SDF* $master]} {
             return [expr {[dict exists $::apb_flops $source] != $apb}]
         }
-        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return 0 }
         set input ""
         foreach iterm [$source getITerms] {
             if {[$iterm isInputSignal]} { set input $iterm }

@@ -278,7 +278,7 @@ proc buffered_loads {net depth} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {$depth < 16 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {$depth < 16 && [regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal]} { lappend found {*}[buffered_loads [$out getNet] [expr {$depth + 1}]] }
             }
@@ -296,7 +296,7 @@ proc ports_behind {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal]} { lappend ports {*}[ports_behind [$out getNet]] }
             }
@@ -315,7 +315,7 @@ proc ends_on_first_stage {inst clock} {
         set source [$driver getInst]
         set master [[$source getMaster] getName]
         if {[string match SDF* $master]} { return [expr {[clock_port $source] ne $clock}] }
-        if {![regexp {^(BUF|INV|HB)} $master]} { return 0 }
+        if {![regexp {^(BUF|INV|HB|CKINV)} $master]} { return 0 }
         set net [[input_of $source] getNet]
     }
     return 0
@@ -326,18 +326,19 @@ proc ends_on_first_stage {inst clock} {
 # ----------------------------------------------------------------------------
 
 # Sinks are counted through buffers and inverters, so a repair tree does not
-# hide a register that drives too many lanes.
+# hide a register that drives too many lanes. The scan input of the next flop
+# in the chain is no functional sink.
 proc sinks {net depth} {
     set count 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {$depth < 16 && [regexp {^(BUF|INV|HB)} $master]} {
+        if {$depth < 16 && [regexp {^(BUF|INV|HB|CKINV)} $master]} {
             foreach out [$inst getITerms] {
                 if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { incr count [sinks [$out getNet] [expr {$depth + 1}]] }
             }
-        } else {
+        } elseif {[[$iterm getMTerm] getName] ne "SI"} {
             incr count
         }
     }
@@ -346,34 +347,49 @@ proc sinks {net depth} {
 }
 
 proc check_fanout {} {
-    set checked 0
-    set over {}
+    set counted {}
+    set matches {}
+    foreach pattern $::layer_control { dict set matches $pattern 0 }
     foreach inst [$::block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
         set name [$inst getName]
         set match 0
-        foreach pattern $::layer_control { if {[string match $pattern $name]} { set match 1 } }
-        if {!$match} continue
-        incr checked
-        set net [[$inst findITerm QN] getNet]
-        if {$net eq "NULL" || $net eq ""} continue
-        set count [sinks $net 0]
-        # The scan hop to the next flop of the chain is no functional sink.
-        incr count -1
-        if {$count > $::fanout_limit} {
-            set base [regsub -all {\\\[[0-9]+\\\]|\$_[A-Z_]+_$} $name {}]
-            dict lappend over $base $count
+        foreach pattern $::layer_control {
+            if {[string match $pattern $name]} { dict incr matches $pattern; set match 1; break }
         }
+        if {!$match} continue
+        set count 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { incr count [sinks [$iterm getNet] 0] }
+        }
+        lappend counted [list $count $name]
     }
-    dict for {base counts} $over {
-        fail "[llength $counts] registers $base drive up to [tcl::mathfunc::max {*}$counts] sinks"
+
+    # A pattern that matches nothing means the RTL names have moved away.
+    dict for {pattern count} $matches {
+        if {!$count} { fail "no layer-control register matches $pattern" }
     }
-    if {!$checked} {
-        fail "no layer-control register matches $::layer_control"
-    } elseif {[dict size $over]} {
-        fail "[llength [concat {*}[dict values $over]]] of $checked layer-control registers drive more than $::fanout_limit sinks"
+    if {![llength $counted]} return
+
+    set counted [lsort -integer -decreasing -index 0 $counted]
+    set over [llength [lmap item $counted { expr {[lindex $item 0] > $::fanout_limit ? 1 : [continue]} }]]
+    if {$over} {
+        fail "$over of [llength $counted] layer-control registers drive more than $::fanout_limit sinks"
     } else {
-        pass "$checked layer-control registers drive at most $::fanout_limit sinks"
+        pass "[llength $counted] layer-control registers drive at most $::fanout_limit sinks"
+    }
+    foreach item [lrange $counted 0 9] {
+        puts [format "info %5d sinks  %s" {*}$item]
+    }
+
+    # Registers over the limit, by RTL name without bit indices
+    set groups {}
+    foreach item [lrange $counted 0 [expr {$over - 1}]] {
+        lassign $item count name
+        dict lappend groups [regsub -all {\\\[[0-9]+\\\]|\$_[A-Z_]+_$} $name {}] $count
+    }
+    dict for {base counts} $groups {
+        puts [format "info %5d sinks at most in %d registers %s" [lindex $counts 0] [llength $counts] $base]
     }
 }
 

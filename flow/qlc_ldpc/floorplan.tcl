@@ -98,7 +98,7 @@ set columns [dict create \
     tail1   [expr {$west + $narrow + $ingress + 3 * $wide + 2 * $channel + $pair_gap}]]
 
 # Rows are flush with the core edges, because a short row beside a macro gets
-# no tap. Macro origins lie on the M4 track pitch, so their pins meet tracks.
+# no tap.
 set track_pitch 0.048
 set north_top   [expr {$core_margin + $core_height}]
 set south_top   [expr {$core_margin + $tall}]
@@ -108,11 +108,11 @@ foreach {unit index column row orient} $macro_plan {
     set master [$inst getMaster]
     set width  [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    set x [snap [dict get $columns $column] $site_width]
+    set x [snap [dict get $columns $column] $macro_step_x]
     if {$row eq "north"} {
-        set y [snap [expr {$north_top - $height}] $track_pitch]
+        set y [snap [expr {$north_top - $height}] $macro_step_y]
     } else {
-        set y [snap [expr {$south_top - $height}] $track_pitch]
+        set y [snap [expr {$south_top - $height}] $macro_step_y]
     }
     $inst setOrient $orient
     $inst setLocation [to_dbu $x] [to_dbu $y]
@@ -167,8 +167,8 @@ foreach {side pins} [list left $west_pins right $east_pins] {
 # M1 and M2 rails feed the rows. M5 straps cross the macros' M4 supply bars,
 # M6 and M7 carry the current up to a mesh on M8 and M9, and the block's
 # supply pins are the M9 straps.
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net [dict get $supply_nets POWER]  -pin_pattern {^VDD$} -power
+add_global_connection -net [dict get $supply_nets GROUND] -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 

@@ -59,6 +59,13 @@ set macro_halo_y    2.0
 set tap_cell        TAPCELL_ASAP7_75t_L
 set tap_distance    25
 
+# Macro origins lie on the site pitch across and on the M4 track pitch up, so
+# that the macro pins meet the tracks.
+set macro_step_x    0.054
+set macro_step_y    0.048
+
+set supply_nets     {POWER VDD GROUND VSS}
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
@@ -73,4 +80,46 @@ set scan_clock_apb  clk_apb
 
 set place_density   0.62
 set fanout_limit    32
-set layer_control   {*_rep* u_control.* u_engine*.*sel* u_engine*.*shift* u_engine*.*page* u_engine*.*pass*}
+
+# Registers that carry the layer, pass, page, half, position, column and shift
+# selects: the commands that the sequencer issues to the engines, and each
+# engine's control pipeline with its copies.
+set layer_control {
+    u_control.eng_*
+    g_engine*.u_engine.control*
+    g_engine*.u_engine.*_rep*
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+# The tree is estimated on M5, whose resistance is far below the platform's
+# clock default, and built of LVT buffers only, so that no branch inverts.
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_skew_limit    30
+set clock_sink_slew     60
+
+# The SRAM clocks lead the registers by this much at the fast corner, which
+# meets the macros' 50 ps input hold without buffer chains on the data. Each
+# SRAM clock has its own chain of at most this many buffers, from the port
+# or from a register tree net within the reach (um) of the macro.
+set macro_clock_advance 60
+set macro_clock_buffer  BUFx16f_ASAP7_75t_L
+set macro_clock_chain   5
+set macro_clock_reach   80
+set hold_margin         10
+
+# On extracted wires the repair pads hold only this far, as the 10 ps margin
+# there cost over 2,000 buffers for ends that already met hold.
+set routed_hold_margin  2
+
+# ----------------------------------------------------------------------------
+# Routing and fill
+# ----------------------------------------------------------------------------
+
+set route_adjustment    0.25
+# Each threshold flavour of the rows takes fillers of its own kind.
+set fill_cells          {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
