@@ -41,10 +41,10 @@ lock:
 	$(SIGNOFF) lock
 
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 signoff-early: $(BUILD_DIR)/placed.def
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/placed.def -j $(THREADS) --out $(BUILD)/signoff/early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
