@@ -6,6 +6,7 @@
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/checks.mk
 include flow/flow.mk
 
 SIGNOFF        ?= signoff
