@@ -51,10 +51,29 @@ signoff-early: $(BUILD_DIR)/placed.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS := code unit signoff-function place check_floorplan eqcheck signoff-early
+TEST_TARGETS := code unit signoff-function place check_floorplan xcheck latency eqcheck signoff-early
 
 .PHONY: test print-test-targets
 test: $(TEST_TARGETS)
 
 print-test-targets:
 	@echo $(TEST_TARGETS)
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# From a clean checkout this builds every stage to the GDS, runs the sign-off
+# command on it and then the project's own checks. An own check that fails is
+# open only where signoff/pending lists its name.
+OWN_CHECKS := check_floorplan scan_sim xcheck latency slvt_share idle_power clock_tree
+
+.PHONY: signoff own-checks
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN); \
+	    status=$$?; \
+	    sh scripts/own_checks.sh signoff/pending $(OWN_CHECKS) || status=1; \
+	    exit $$status
+
+own-checks:
+	sh scripts/own_checks.sh signoff/pending $(OWN_CHECKS)

@@ -167,7 +167,7 @@ proc build_chain {root iterm count master} {
     set chain {}
     for {set step 1} {$step <= $count} {incr step} {
         set name "[$inst getName]_clock_$step"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
         $buffer setLocation [expr {$sx + ($ex - $sx) * $step / $count}] [expr {$sy + ($py - $sy) * $step / $count}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
@@ -205,6 +205,7 @@ proc free_tree_nets {} {
     lrange $nets 1 end
 }
 
+# Buffers and nets never share a name, since netlist readers refuse that.
 # The SRAM clocks get a root buffer of their own at the clock port, so that
 # the register tree sees one more load there and keeps its balance. Each
 # SRAM is driven by a chain of its own, from that root or, where the root is
@@ -219,7 +220,7 @@ proc drive_macro_clocks {detached advance master longest reach} {
     set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
     set port  [$block findBTerm clk_core]
     set box   [$port getBBox]
-    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_clock_root]
+    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_clock_root_buf]
     $root_buffer setLocation [expr {[$box xMax] + round(2.0 * $dbu)}] [$box yMin]
     $root_buffer setPlacementStatus PLACED
     [$root_buffer findITerm A] connect [$port getNet]
