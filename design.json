@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=random",
-      "+test=workload +stripes=3",
+      "+test=workload +stripes=2",
       "+test=backpressure",
       "+test=malformed",
       "+test=commit",

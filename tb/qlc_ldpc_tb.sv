@@ -6,6 +6,7 @@
 
 module qlc_ldpc_tb;
 
+  import qlc_code_pkg::*;
   import qlc_model_pkg::*;
 
   // ==========================================================================
@@ -892,6 +893,222 @@ module qlc_ldpc_tb;
       push_beats(stripe.reads, STRIPE_BEATS, 1'b1, idle_percent);
     endtask
 
+    // ========================================================================
+    // Directed stripes
+    // ========================================================================
+
+    // A directed stripe reads bins of two adjacent hard levels only, whose
+    // candidates span four levels. These flip page 0 and one other page and
+    // agree on the remaining two, which become constant codewords at LLR
+    // magnitude 7, while the metrics set the LLRs of the two flipping pages
+    // freely. Bins that no directed stripe reads keep a noise table.
+    task automatic directed_table(output metric_t metric [BINS][CANDIDATES]);
+      model.noise_metrics(0.2, 1.0, metric);
+
+      // candidates 0 to 2, pages 0 and 1 at +7 +7, +1 +1 and -1 -1
+      metric[0] = '{6'd10, 6'd30, 6'd30};
+      metric[1] = '{6'd10, 6'd11, 6'd11};
+      metric[2] = '{6'd11, 6'd12, 6'd10};
+
+      // candidates 2 to 5, pages 0 and 2 at +1 +1, -1 +1, +1 -1 and -1 -1
+      metric[6] = '{6'd11, 6'd10, 6'd11};
+      metric[7] = '{6'd10, 6'd20, 6'd11};
+      metric[8] = '{6'd11, 6'd10, 6'd11};
+      metric[9] = '{6'd11, 6'd30, 6'd10};
+
+      // candidates 6 to 9, pages 0 and 3 in the same four pairs
+      metric[14] = '{6'd11, 6'd10, 6'd11};
+      metric[15] = '{6'd10, 6'd20, 6'd11};
+      metric[16] = '{6'd11, 6'd10, 6'd11};
+      metric[17] = '{6'd11, 6'd30, 6'd10};
+
+      // candidates 4 to 7, page 0 at +1 or -1 and page 1 at -7, and the
+      // page 1 probe bin
+      metric[10] = '{6'd10, 6'd11, 6'd17};
+      metric[11] = '{6'd10, 6'd9, 6'd16};
+      metric[12] = '{6'd51, 6'd21, 6'd20};
+
+      // candidates 10 to 13, page 0 at +1 or -1 and page 2 at -7, and the
+      // page 2 probe bin
+      metric[22] = '{6'd11, 6'd10, 6'd17};
+      metric[23] = '{6'd9, 6'd10, 6'd16};
+      metric[24] = '{6'd52, 6'd63, 6'd20};
+    endtask
+
+    // Pages 0 and 2 (candidates 2 to 5) or 0 and 3 (candidates 6 to 9) at
+    // LLR magnitude 1 with the signs of the given words. Every check row then
+    // has two smallest magnitudes of 1, so min-sum sends only zero messages
+    // and no decision ever changes. A word that fails a check never
+    // converges.
+    function automatic stripe_data weak_stripe(input int other, input word_t page0, input word_t page_other);
+      stripe_data stripe;
+      int         first_bin;
+      stripe          = new();
+      stripe.pages[0] = page0;
+      if (other == 2) begin
+        first_bin       = 6;
+        stripe.pages[1] = '1;
+        stripe.pages[2] = page_other;
+        stripe.pages[3] = '0;
+      end else begin
+        first_bin       = 14;
+        stripe.pages[1] = '0;
+        stripe.pages[2] = '1;
+        stripe.pages[3] = page_other;
+      end
+      for (int n = 0; n < CELLS; n++)
+        stripe.reads[n] = bin_t'(first_bin + int'(page0[n]) + 2 * int'(page_other[n]));
+      return stripe;
+    endfunction
+
+    // Both weak pages fail only rows 0 and 16 of one layer, which lane 0
+    // handles at 16 lanes and whose parity comes first in each page's layer
+    // parity, so a parity lost anywhere in that sum lets the page converge.
+    task automatic faulty_weak_stripe(input int other, output stripe_data stripe);
+      word_t page0;
+      word_t page_other;
+      page0      = model.encode(random_data(seed)) ^ model.error_for_checks(32 * 5, 32 * 5 + 16);
+      page_other = model.encode(random_data(seed)) ^ model.error_for_checks(32 * 15, 32 * 15 + 16);
+      if (model.failed_checks(page0) != 2 || model.failed_checks(page_other) != 2)
+        fail("model: a faulty weak word does not fail exactly two checks");
+      stripe = weak_stripe(other, page0, page_other);
+    endtask
+
+    // Pages 0 and 1 are all-zero words at LLR 7, but for the 32 cells of a
+    // column of layer 15, read at -1, and for one helper column at +1 in each
+    // of that column's other layers. A helper is first read in that layer
+    // and so still has magnitude 1, which keeps the messages to the wrong
+    // cells at 0 until layer 15 corrects them all. Every row of layer 15 thus
+    // fails as it is read in the first iteration, and the pages converge in
+    // the second. A parity that lingers from the last layer of one iteration
+    // into the next shows as a page that converges late.
+    task automatic late_parity_stripe(output stripe_data stripe);
+      bit [17:0]        entry;
+      int               column;
+      int               helper;
+      int               layer;
+      int               helpers [$];
+      bit [COLUMNS-1:0] in_last;
+      int               first_layer [COLUMNS];
+      bit               parity_failed;
+      bit               decision_changed;
+      word_t            hard [PAGES];
+      bit [PAGES-1:0]   converged;
+      int               iterations [PAGES];
+      metric_t          metric [BINS][CANDIDATES];
+
+      // columns of layer 15 and the first layer of every column
+      in_last = '0;
+      for (int c = 0; c < COLUMNS; c++)
+        first_layer[c] = LAYERS;
+      for (int i = ENTRIES - 1; i >= 0; i--) begin
+        entry                           = code_entry(10'(i));
+        first_layer[int'(entry[17:10])] = i / DEGREE;
+        if (i / DEGREE == LAYERS - 1)
+          in_last[int'(entry[17:10])] = 1'b1;
+      end
+
+      // the first column of layer 15 with a helper in each of its layers
+      column = -1;
+      for (int j = DEGREE * (LAYERS - 1); j < ENTRIES && column < 0; j++) begin
+        entry = code_entry(10'(j));
+        helpers.delete();
+        for (int i = 0; i < DEGREE * (LAYERS - 1); i++) begin
+          if (code_entry(10'(i)) >> 10 != entry >> 10)
+            continue;
+          layer  = i / DEGREE;
+          helper = -1;
+          for (int k = DEGREE * layer; k < DEGREE * (layer + 1) && helper < 0; k++)
+            if (!in_last[code_entry(10'(k)) >> 10] && first_layer[code_entry(10'(k)) >> 10] == layer)
+              helper = int'(code_entry(10'(k)) >> 10);
+          helpers.push_back(helper);
+        end
+        if (!(-1 inside {helpers}))
+          column = int'(entry[17:10]);
+      end
+      if (column < 0) begin
+        fail("no column of layer 15 has a helper in each of its layers");
+        stripe = make_stripe(0.2, 0.0);
+        return;
+      end
+
+      stripe = new();
+      for (int p = 0; p < PAGES; p++)
+        stripe.pages[p] = '0;
+      for (int n = 0; n < CELLS; n++)
+        stripe.reads[n] = bin_t'(0);
+      foreach (helpers[k])
+        for (int row = 0; row < CIRCULANT; row++)
+          stripe.reads[CIRCULANT * helpers[k] + row] = bin_t'(1);
+      for (int row = 0; row < CIRCULANT; row++)
+        stripe.reads[CIRCULANT * column + row] = bin_t'(2);
+
+      // the premise, checked on the model
+      directed_table(metric);
+      model.demap(stripe.reads, metric, 1'b1, '0);
+      for (int l = 0; l < LAYERS - 1; l++)
+        model.decode_layer(0, l, 1'b1, parity_failed, decision_changed);
+      for (int row = 0; row < CIRCULANT; row++)
+        if (model.posterior[0][CIRCULANT * column + row] >= 0)
+          fail($sformatf("model: cell %0d is corrected before layer 15", CIRCULANT * column + row));
+      model.decode(stripe.reads, metric, 4, hard, converged, iterations);
+      if (converged != 4'b1111 || iterations[0] != 2 || iterations[1] != 2)
+        fail($sformatf("model: the late parity stripe converges as %b in %0d and %0d iterations, not in 2",
+                       converged, iterations[0], iterations[1]));
+    endtask
+
+    // Page 1 (candidates 4 to 7) or page 2 (candidates 10 to 13) is the
+    // all-ones word at LLR -7 but for four probe cells read at +7, and page 0
+    // is a word with one error at LLR magnitude 1. The probes were chosen
+    // with the model: each ends the first iteration at a posterior of
+    // exactly -25, an extrinsic of -32 that the demapper must clip to -31,
+    // and they lie in four different demapper slots. The probe bin puts page
+    // 0's second-pass LLR at the sign boundary, where an unclipped extrinsic
+    // moves it by one and changes the decision at a limit of 2.
+    task automatic probe_stripe(input int page, output stripe_data stripe);
+      word_t   page0;
+      bit      parity_failed;
+      bit      decision_changed;
+      int      probes [4];
+      int      first_bin;
+      metric_t metric [BINS][CANDIDATES];
+
+      probes    = '{227, 292, 913, 3290};
+      first_bin = page == 1 ? 10 : 22;
+      page0     = model.encode(random_data(seed));
+      page0[77] = !page0[77];
+
+      stripe          = new();
+      stripe.pages[0] = page0;
+      stripe.pages[1] = '1;
+      stripe.pages[2] = '1;
+      stripe.pages[3] = page == 1 ? '0 : '1;
+      for (int n = 0; n < CELLS; n++)
+        stripe.reads[n] = bin_t'(first_bin + int'(page0[n]));
+      foreach (probes[i])
+        stripe.reads[probes[i]] = bin_t'(first_bin + 2);
+
+      // the premise, checked on the model
+      directed_table(metric);
+      model.demap(stripe.reads, metric, 1'b1, '0);
+      for (int l = 0; l < LAYERS; l++)
+        model.decode_layer(page, l, 1'b1, parity_failed, decision_changed);
+      foreach (probes[i])
+        if (model.posterior[page][probes[i]] != -25)
+          fail($sformatf("model: probe cell %0d ends the first iteration at %0d, not -25", probes[i],
+                         model.posterior[page][probes[i]]));
+    endtask
+
+    // One-beat stripes with tlast, which are not decoded and give their
+    // packets at once
+    task automatic send_short_stripes(input int count);
+      bin_t reads [CELLS];
+      for (int n = 0; n < CELLS; n++)
+        reads[n] = bin_t'(n);
+      for (int i = 0; i < count; i++)
+        push_beats(reads, 1, 1'b1, 0);
+    endtask
+
     function automatic real random_sigma(input real low, input real high);
       return low + (high - low) * uniform(seed);
     endfunction
@@ -1063,6 +1280,13 @@ module qlc_ldpc_tb;
       drain(2_000_000);
       if (stripes_closed != 10)
         fail($sformatf("%0d stripes closed, expected 10", stripes_closed));
+
+      // one-beat stripes until the stripe number passes 512
+      ready_mode = 0;
+      send_short_stripes(514 - stripes_closed);
+      drain(2_000_000);
+      if (stripes_closed != 514)
+        fail($sformatf("%0d stripes closed, expected 514", stripes_closed));
     endtask
 
     // Commits with idle buffers, with both buffers full, and during a
@@ -1080,7 +1304,16 @@ module qlc_ldpc_tb;
 
       noise_table(0.2, 0.7, metric);
       commit_table(metric);
-      for (int i = 0; i < 8; i++)
+
+      // The same words again up to generation 7, so that the commits below
+      // carry generations with bit 3 set into a stale bank.
+      while (apb_generation < 7) begin
+        start_commit(refused);
+        if (refused)
+          fail("COMMIT refused with no commit in flight");
+        wait_commit();
+      end
+      for (int i = 0; i < 5; i++)
         send_stripe(make_stripe(0.19, 0.0), 0);
 
       // both buffers hold stripes, so the commit waits for a release
@@ -1113,11 +1346,12 @@ module qlc_ldpc_tb;
       wait_commit();
       check_table_words();
 
-      // commit while a stripe is being received
-      while (open_beats() < 50)
-        @(posedge clk_core);
+      // Commit while a stripe is being received. The words are written
+      // first, because 32 writes take longer than a stripe's input.
       noise_table(0.2, 1.4, metric);
       write_table(metric);
+      while (open_beats() < 50)
+        @(posedge clk_core);
       start_commit(refused);
       wait_commit();
       check_table_words();
@@ -1278,19 +1512,38 @@ module qlc_ldpc_tb;
     endtask
 
     task automatic test_limit1();
+      metric_t    metric [BINS][CANDIDATES];
+      stripe_data stripe;
       startup(1, 1'b0);
       ready_mode = 0;
       for (int i = 0; i < 2; i++)
         send_stripe(make_stripe(0.19, 0.0), 0);
       drain(1_000_000);
 
+      // weak pages with a failed check each, at limit 1
+      directed_table(metric);
+      commit_table(metric);
+      faulty_weak_stripe(2, stripe);
+      send_stripe(stripe, 0);
+      faulty_weak_stripe(3, stripe);
+      send_stripe(stripe, 0);
+      drain(1_000_000);
+
       set_ctrl(0, 1'b0);
       set_ctrl(17, 1'b0);
       set_ctrl(31, 1'b1);
 
-      // a limit written during a decode
+      // late parity and the page 2 probes at limit 2
       set_ctrl(2, 1'b0);
-      send_stripe(make_stripe(0.21, 0.0), 0);
+      late_parity_stripe(stripe);
+      send_stripe(stripe, 0);
+      probe_stripe(2, stripe);
+      send_stripe(stripe, 0);
+      drain(1_000_000);
+
+      // a limit written during a decode, the first stripe with page 1 probes
+      probe_stripe(1, stripe);
+      send_stripe(stripe, 0);
       wait_closed(stripes_closed + 1);
       wait_cycles(200);
       set_ctrl(3, 1'b0);
@@ -1304,7 +1557,7 @@ module qlc_ldpc_tb;
       bit [31:0] data;
       bit        error;
       int        done;
-      startup(16, 1'b1);
+      startup(8, 1'b1);
       ready_mode = 0;
       wait_packets(1);
       for (int i = 0; i < 3; i++) begin
@@ -1345,6 +1598,7 @@ module qlc_ldpc_tb;
   // ==========================================================================
 
   bit     stalled_before;
+  int     ready_wait;
   logic   trace_reset;
   logic   trace_irq;
   beat_t  stalled_data;
@@ -1402,6 +1656,19 @@ module qlc_ldpc_tb;
           tb.fail($sformatf("bin_tready low within stripe %0d after %0d beats", filling.info.stripe,
                             filling.info.beats));
         end
+    end
+
+    // A beat offered for a new stripe must be taken once the next buffer is
+    // free and the banks are loaded. The release reaches the ingress a few
+    // cycles after the packet's last beat.
+    if (bin_tvalid && bin_tready !== 1'b1 && filling == null && core_quiet >= 1000 && current_tables != 0 &&
+        !buffer_busy[fill_pointer] && core_cycle - buffer_release_cycle[fill_pointer] > 16) begin
+      ready_wait++;
+      if (ready_wait == 16)
+        tb.fail($sformatf("bin_tready low for 16 cycles with buffer %0d free for stripe %0d", fill_pointer,
+                          stripe_number));
+    end else begin
+      ready_wait = 0;
     end
 
     // bin beats, judged only once the reset has acted
@@ -1593,6 +1860,7 @@ module qlc_ldpc_tb;
     irq_clear_open          = 1'b0;
     irq_clear_overlap       = 1'b0;
     stalled_before          = 1'b0;
+    ready_wait              = 0;
     epoch_from.delete();
     epoch_certain.delete();
     epoch_value.delete();

@@ -219,24 +219,39 @@ package qlc_model_pkg;
     // Encoder and syndrome
     // ========================================================================
 
-    function word_t encode(input data_t data);
-      bit [PARITY_BITS-1:0] syndrome;
+    // Parity bits p with H_p p equal to the given syndrome. An even-weight
+    // syndrome always satisfies the row left without a pivot.
+    function bit [PARITY_BITS-1:0] solve_parity(input bit [PARITY_BITS-1:0] syndrome);
       bit [PARITY_BITS-1:0] parity;
 
-      syndrome = '0;
-      for (int l = 0; l < LINKS; l++)
-        if (link_bit[l] < DATA_BITS && data[link_bit[l]])
-          syndrome[link_check[l]] ^= 1'b1;
-
-      // An even-weight syndrome always satisfies the row left without a pivot.
       if (^(rows[PARITY_BITS-1][2*PARITY_BITS-1:PARITY_BITS] & syndrome))
-        $error("qlc_model: data syndrome outside the parity part's column space");
+        $error("qlc_model: syndrome outside the parity part's column space");
 
       parity = '0;
       for (int j = 0; j < PARITY_BITS; j++)
         if (pivot_row[j] >= 0)
           parity[j] = ^(rows[pivot_row[j]][2*PARITY_BITS-1:PARITY_BITS] & syndrome);
-      return {parity, data};
+      return parity;
+    endfunction
+
+    function word_t encode(input data_t data);
+      bit [PARITY_BITS-1:0] syndrome;
+
+      syndrome = '0;
+      for (int l = 0; l < LINKS; l++)
+        if (link_bit[l] < DATA_BITS && data[link_bit[l]])
+          syndrome[link_check[l]] ^= 1'b1;
+      return {solve_parity(syndrome), data};
+    endfunction
+
+    // Error pattern in the parity bits that fails exactly the two given
+    // checks (index 32 * layer + row)
+    function word_t error_for_checks(input int first, input int second);
+      bit [PARITY_BITS-1:0] syndrome;
+      syndrome         = '0;
+      syndrome[first]  = 1'b1;
+      syndrome[second] = 1'b1;
+      return {solve_parity(syndrome), {DATA_BITS{1'b0}}};
     endfunction
 
     function int failed_checks(input word_t word);

@@ -96,6 +96,14 @@ module model_tb;
     end
   endtask
 
+  function automatic bit [PARITY_BITS-1:0] failed_set(input word_t word);
+    bit [PARITY_BITS-1:0] parity;
+    parity = '0;
+    for (int l = 0; l < LINKS; l++)
+      parity[model.link_check[l]] ^= word[model.link_bit[l]];
+    return parity;
+  endfunction
+
   // ==========================================================================
   // Tests
   // ==========================================================================
@@ -129,6 +137,13 @@ module model_tb;
     word[qlc_code_pkg::FREE_PARITY_BIT] ^= 1'b1;
     if (model.failed_checks(word) == 0) begin
       $error("the free parity bit is not checked");
+      failures++;
+    end
+
+    // an error pattern for two checks fails exactly those two
+    word = model.error_for_checks(32 * 15 + 8, 32 * 3 + 30);
+    if (failed_set(word) != (PARITY_BITS'(1) << (32 * 15 + 8) | PARITY_BITS'(1) << (32 * 3 + 30))) begin
+      $error("the error pattern fails %0d checks, not the two asked for", model.failed_checks(word));
       failures++;
     end
 
