@@ -15,6 +15,10 @@ check_supplies -floorplanning
 global_placement -density $place_density
 source flow/scan_stitch.tcl
 
+# Every switching port gets its own buffer, so the port sees one known load
+# and drive whatever logic lies behind it.
+buffer_ports -inputs -outputs
+
 # ----------------------------------------------------------------------------
 # Timed placement
 # ----------------------------------------------------------------------------

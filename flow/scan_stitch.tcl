@@ -89,6 +89,43 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [serpentine $chain_apb]
 
+# The flop that a first stage feeds, through buffers and inverters
+proc second_stage {inst} {
+    set queue [list [[$inst findITerm QN] getNet]]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {$net eq "NULL" || $net eq ""} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match SDF* $master] && [[$iterm getMTerm] getName] eq "D"} { return $load }
+            if {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal]} { lappend queue [$output getNet] }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# A first stage is followed in its chain by its own second stage, so that in
+# shift mode too it feeds the next flop of the synchroniser and nothing else.
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set apb [expr {$chain == $apb_chain}]
+    set flops [lindex $chains $chain]
+    foreach inst $flops {
+        if {![first_stage $inst $apb]} continue
+        set next [second_stage $inst]
+        if {$next eq "" || [lsearch -exact $flops $next] < 0} continue
+        set flops [lsearch -all -inline -not -exact $flops $next]
+        set flops [linsert $flops [expr {[lsearch -exact $flops $inst] + 1}] $next]
+    }
+    lset chains $chain $flops
+}
+
 # ----------------------------------------------------------------------------
 # Wiring
 # ----------------------------------------------------------------------------

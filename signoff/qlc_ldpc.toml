@@ -9,10 +9,14 @@ design  = "design.json"
 # Built files
 # ----------------------------------------------------------------------------
 
+# The build folder can be moved for a trial (-D build=...).
+[vars]
+build = "build/qlc_ldpc"
+
 [files]
-synth = "build/qlc_ldpc/synth/qlc_ldpc.v"
-def   = "build/qlc_ldpc/final.def"
-gds   = "build/qlc_ldpc/final.gds"
+synth = "$build/synth/qlc_ldpc.v"
+def   = "$build/final.def"
+gds   = "$build/final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -109,3 +113,62 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 [[goal]]
 figure = "bench_iteration_cycles"
 max    = 5400
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["apb_prdata[6]", "apb_prdata[7]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
+reason = "read-data bits that no register of the map defines read as 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot*", "apb_pstrb*", "bin_tdata[60]", "bin_tdata[61]", "bin_tdata[62]", "bin_tdata[63]",
+          "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the interface ignores the byte offset, protection and strobes, the four bits above the twelve bins of a beat, and write-data bits that no register defines"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "decode_control"
+text   = ["default: begin"]
+reason = "the phase register is written only with its six named values"
+
+[[coverage.exclude]]
+module = "decode_control"
+text   = ["if (stall_count != 4'd0)", "else if (running && conflict)"]
+reason = "the scoreboard never stalls on the generated code, which the code generator checks at 16 and 32 lanes"
+
+[[coverage.exclude]]
+module = "post_port"
+text   = ["default: ;"]
+reason = "decode_control sets the owner only to 0, 1 or 2"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_apb_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each entering its domain through a two-stage synchroniser"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_req", "u_regs.table_req"]
+reason = "four-phase requests from the APB side to the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.cfg_ack", "u_regs.cfg_valid", "u_regs.irq_pending", "u_shadow.table_ack", "u_shadow.need_table"]
+reason = "acknowledges and levels from the core to the APB side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.cfg_word*", "u_regs.metric*", "u_regs.table_generation*"]
+reason = "held by the APB side from its request until the acknowledge returns, and captured in the core under the synchronised request"
