@@ -682,3 +682,11 @@ and, under ``scan_mode``, into the bypassed registers.
 
 Setup uncertainty is 25 ps and hold uncertainty 8 ps on both clocks. Cells and
 nets carry 5% derates early and late, and the typical-only SRAM macros 10%.
+
+11 RTL freeze
+=============
+
+The RTL was frozen at commit ``3045e91``, with 16 lanes and the code table of
+``rtl/qlc_code_pkg.sv``. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, which is written in its commit message and
+in ``runs/``.

@@ -1,0 +1,33 @@
+.. ===========================================================================
+.. README.rst : table of layout and sign-off runs
+.. ===========================================================================
+
+======
+Runs
+======
+
+Each run that decided something is listed in the following table, failed
+ones too. Timing is at SS with the flow's constraints unless the stage is a
+sign-off run, and hold is the worse of SS and FF. A dash marks a figure that
+the stage does not give. Cell area excludes the macros (23,916 um2).
+
+==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
+Run                 RTL        Stage          WNS ps    TNS ps  Hold ps  Overflow  DRC    Cell um2    Record
+==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
+trial 32 lanes      9f97149    placed         +42.0     0       -        -         -      about       ``trial-lanes.rst``
+                                                                                          10,900
+fanout 32, before   44915c2    placed         +47.5     0       -        -         -      12,875      ``trial-lanes.rst``
+fanout 32, after    3206512    placed         +55.4     0       -        -         -      13,226      ``trial-lanes.rst``
+fanout 16, before   44915c2    placed         +59.3     0       -        -         -      11,928      ``trial-lanes.rst``
+fanout 16, after    3206512    placed         +60.4     0       -        -         -      12,159      ``trial-lanes.rst``
+first pass 16       3045e91    routed, GDS    +37.6     0       +8.6     0         -      12,900      ``signoff-first.rst``
+first sign-off      3045e91    sign-off       met       0       -23.7    0         not    12,900      ``signoff-first.rst``
+                                                                                   done
+rebuilt 16          3045e91    routed, GDS    +44.0     0       +9.1     0         -      12,892      ``signoff-first.rst``
+partial sign-off    3045e91    sign-off       +60.0     0       +9.0     0         -      12,892      ``signoff-first.rst``
+==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
+
+The trial at 32 lanes of commit ``9f97149`` reported the placed cell area
+only with the macros, so its cell area is the difference from the utilisation
+report. The figures of the bench, the mutant runs and the unit benches are in
+``bench-first.rst`` and ``mutants-first.rst``.

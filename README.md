@@ -11,8 +11,9 @@ an APB4 register port and one interrupt.
 
 ![Placed layout](runs/qlc_ldpc_placed.png)
 
-The block is **not signed off**. The full sign-off has not been run yet, and
-the open items are listed in `signoff/pending` and below.
+The block is **not signed off**. The open items are listed in
+`signoff/pending` and below. The RTL was frozen at commit `3045e91`; after the
+freeze an RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
