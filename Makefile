@@ -8,6 +8,8 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 include flow/flow.mk
+include tools/targets.mk
+include scripts/checks.mk
 
 SIGNOFF        ?= signoff
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
@@ -66,7 +68,7 @@ print-test-targets:
 # From a clean checkout this builds every stage to the GDS, runs the sign-off
 # command on it and then the project's own checks. An own check that fails is
 # open only where signoff/pending lists its name.
-OWN_CHECKS := check_floorplan scan_sim xcheck latency slvt_share idle_power clock_tree
+OWN_CHECKS := check_floorplan outline scan_sim xcheck latency slvt_share idle_power clock_tree
 
 .PHONY: signoff own-checks
 signoff: gds

@@ -1,0 +1,106 @@
+# ============================================================================
+# checks.mk : layout targets that sign-off does not measure
+# ============================================================================
+
+# LAYOUT_DIR names the folder of the final layout, which is the build's own
+# unless another build is checked.
+LAYOUT_DIR   ?= $(BUILD_DIR)
+ACTIVITY_DIR ?= $(BUILD_DIR)/activity
+REPORTS       = $(BUILD_DIR)/reports
+LAYOUT_DEP    = $(if $(filter $(BUILD_DIR),$(LAYOUT_DIR)),$(BUILD_DIR)/final.odb)
+CHECK_ENV     = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
+                CHECK_SPEF=$(BUILD_DIR)/parasitics/final.spef
+
+# ----------------------------------------------------------------------------
+# Limits
+# ----------------------------------------------------------------------------
+
+SLVT_LIMIT_PCT     := 35
+IDLE_LIMIT_PCT     := 15
+ASPECT_TOLERANCE   := 0.03
+UTILISATION_MARGIN := 1.0
+
+# Skew among the registers of one clock is held to 5% of its period, and
+# the insertion delay at the slow corner to 350 ps. The SRAM clocks lead the
+# registers by 60 ps at the fast corner, so that the macros' 50 ps input
+# hold is met without buffers, and the lead may stray by 15 ps.
+SKEW_LIMIT_PCT     := 5
+INSERTION_LIMIT_PS := 350
+SRAM_LEAD_PS       := 45 75
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+# A check writes REPORT with PASS or FAIL as its last line. One that stops
+# before that gets a report that says so, and only PASS with exit status 0
+# passes.
+define check_verdict
+	status=$$?; \
+	test -s $(1) || printf '%s could not run, see %s\nFAIL\n' $(notdir $(basename $(1))) $(basename $(1)).log > $(1); \
+	if [ $$status -ne 0 ] && [ "$$(tail -n 1 $(1))" = PASS ]; then printf 'exit status %s\nFAIL\n' $$status >> $(1); fi; \
+	cat $(1); \
+	test "$$(tail -n 1 $(1))" = PASS
+endef
+
+# Writes a failed report for a step that stopped before its check ran.
+check_stopped = { printf '%s\nFAIL\n' "$(2)" > $(REPORTS)/$(1).txt; cat $(REPORTS)/$(1).txt; exit 1; }
+
+.PHONY: slvt_share idle_power clock_tree outline layout_checks
+layout_checks: slvt_share idle_power clock_tree outline
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+slvt_share: $(LAYOUT_DEP)
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
+	@$(CHECK_ENV) REPORT=$(REPORTS)/$@.txt SLVT_LIMIT_PCT=$(SLVT_LIMIT_PCT) \
+	    $(OPENROAD) scripts/slvt_share.tcl > $(REPORTS)/$@.log 2>&1; \
+	$(call check_verdict,$(REPORTS)/$@.txt)
+
+# ----------------------------------------------------------------------------
+# Idle power
+# ----------------------------------------------------------------------------
+
+# The activity files come from gate-level runs of the final netlist, whose
+# rules stand with the simulator's commands.
+idle_power: $(ACTIVITY_DIR)/busy.saif $(ACTIVITY_DIR)/idle.saif
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
+	@$(CHECK_ENV) REPORT=$(REPORTS)/$@.txt IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
+	    BUSY_SAIF=$(ACTIVITY_DIR)/busy.saif IDLE_SAIF=$(ACTIVITY_DIR)/idle.saif \
+	    $(OPENROAD) scripts/idle_power.tcl > $(REPORTS)/$@.log 2>&1; \
+	$(call check_verdict,$(REPORTS)/$@.txt)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# One session a corner, because with both corners loaded the timer's arrival
+# of a pin is taken over both.
+CLOCK_ENV = $(CHECK_ENV) SKEW_LIMIT_PCT=$(SKEW_LIMIT_PCT) INSERTION_LIMIT_PS=$(INSERTION_LIMIT_PS) \
+            SRAM_LEAD_PS="$(SRAM_LEAD_PS)"
+
+clock_tree: $(LAYOUT_DEP)
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@*.txt
+	@for corner in slow fast; do \
+	    $(CLOCK_ENV) CORNER=$$corner REPORT=$(REPORTS)/$@_$$corner.txt \
+	        $(OPENROAD) scripts/clock_tree.tcl > $(REPORTS)/$@_$$corner.log 2>&1; \
+	    ($(call check_verdict,$(REPORTS)/$@_$$corner.txt)) > /dev/null; \
+	done; \
+	for corner in slow fast; do sed '$$d' $(REPORTS)/$@_$$corner.txt; echo; done > $(REPORTS)/$@.txt; \
+	if tail -qn 1 $(REPORTS)/$@_slow.txt $(REPORTS)/$@_fast.txt | grep -qv '^PASS$$'; then verdict=FAIL; else verdict=PASS; fi; \
+	echo $$verdict >> $(REPORTS)/$@.txt; \
+	cat $(REPORTS)/$@.txt; \
+	test $$verdict = PASS
+
+# ----------------------------------------------------------------------------
+# Outline and starting utilisation
+# ----------------------------------------------------------------------------
+
+outline: $(LAYOUT_DEP)
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
+	@$(CHECK_ENV) REPORT=$(REPORTS)/$@.txt SYNTH_NETLIST=$(LAYOUT_DIR)/synth/$(DESIGN).v \
+	    ASPECT_TOLERANCE=$(ASPECT_TOLERANCE) UTILISATION_MARGIN=$(UTILISATION_MARGIN) \
+	    $(OPENROAD) scripts/outline.tcl > $(REPORTS)/$@.log 2>&1; \
+	$(call check_verdict,$(REPORTS)/$@.txt)
