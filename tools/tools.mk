@@ -91,14 +91,3 @@ eqcheck: $(BUILD_DIR)/placed.odb
 	cd $(EQ_DIR) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 
 comma := ,
-
-# ----------------------------------------------------------------------------
-# Simulation
-# ----------------------------------------------------------------------------
-
-# The testbench lists its own files in tb/files.f, with its top module tb.
-SIM_SEED ?= 1
-
-.PHONY: sim
-sim:
-	$(SIM) -f tb/files.f --top tb --seed $(SIM_SEED)
