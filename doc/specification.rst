@@ -540,6 +540,23 @@ handshake registers, the synchronisers and the table shadow stay on the
 free-running clock. Every register that drives or samples a ``clk_core`` port
 is on the free-running clock.
 
+The clock tree targets are listed in the following table. They are measured
+by the project's own check ``clock_tree`` on the routed layout, one corner at
+a time, with extracted parasitics.
+
+================================  ===================  =======================================
+Item                              Target               Reason
+================================  ===================  =======================================
+Register spread, ``clk_core``     at most 41.7 ps      5% of the period bounds the skew of
+                                                       every related pair
+Register spread, ``clk_apb``      at most 500 ps       5% of the period
+Insertion delay at SS             at most 350 ps       keeps 5% OCV on the clock paths under
+                                                       about 18 ps
+SRAM clock lead at FF             45 to 75 ps          covers the 50 ps input hold and 8 ps
+                                                       uncertainty with the clock-to-output,
+                                                       and caps what the write paths lose at SS
+================================  ===================  =======================================
+
 8.4 Crossings
 -------------
 
