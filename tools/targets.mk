@@ -28,6 +28,7 @@ $(ACTIVITY_DIR)/cells_%.v:
 # Flops without a reset start from a random value, as in sign-off's gate
 # runs. Started from X, the four-state run of the netlist reports an unknown
 # stream output in the first stripe, which the RTL run does not show.
+SIM_SEED ?= 1
 ACTIVITY_SIM = $(SIM) $(BENCH_FILES) $(LAYOUT_DIR)/final.v $(CELL_MODELS) --top qlc_ldpc_tb \
                --timescale 1ns/1ps -nospecify -initreg random:$(SIM_SEED) --seed $(SIM_SEED) \
                --threads $(THREADS) --build-threads $(THREADS) --activity-scope qlc_ldpc_tb.dut
