@@ -641,9 +641,10 @@ Each macro has a halo of 4 um at its sides and 2 um at its top and bottom,
 which keeps cells off the pin edges and leaves room for the pin escapes. Tap
 cells stand at most 25 um apart in every row, within the kit's 30 um rule.
 
-The power grid has M1 and M2 rails on the rows, M5 straps that cross the
-macros' M4 supply bars, M6 and M7 straps that carry the current up, and a
-mesh on M8 and M9. The block's supply pins are the M9 straps. Signals are
+The power grid has M1 and M2 rails on the rows, M5 straps every 5.4 um that
+feed the rails and cross the macros' M4 supply bars, M6 and M7 straps that
+carry the current up, and a mesh on M8 and M9. With M5 straps every 10.8 um
+the static drop was 2.23%, and with 5.4 um it is 1.42% (``runs/grid-m5.rst``). The block's supply pins are the M9 straps. Signals are
 routed on M2 to M7 only. Static IR drop is at most 2% on each rail, counting
 4 mW for each 256x256 macro and 2 mW for each other macro.
 

@@ -103,6 +103,16 @@ $(BUILD_DIR)/reports/placed.png: $(BUILD_DIR)/placed.odb scripts/layout_picture.
 	    $(KLAYOUT) -r scripts/layout_picture.py > $(BUILD_DIR)/reports/picture.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/picture.log; exit 1)
 	@grep '^layout_picture' $(BUILD_DIR)/reports/picture.log
 
+# The routed picture shows the final layout with its wires.
+.PHONY: picture_final
+picture_final: $(BUILD_DIR)/reports/final.png
+
+$(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py flow/$(DESIGN)/setup.tcl
+	@mkdir -p $(@D)
+	DESIGN=$(DESIGN) PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$@ \
+	    $(KLAYOUT) -r scripts/layout_picture.py > $(BUILD_DIR)/reports/picture_final.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/picture_final.log; exit 1)
+	@grep '^layout_picture' $(BUILD_DIR)/reports/picture_final.log
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
