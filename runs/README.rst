@@ -25,6 +25,9 @@ first sign-off      3045e91    sign-off       met       0       -23.7    0      
                                                                                    done
 rebuilt 16          3045e91    routed, GDS    +44.0     0       +9.1     0         -      12,892      ``signoff-first.rst``
 partial sign-off    3045e91    sign-off       +60.0     0       +9.0     0         -      12,892      ``signoff-first.rst``
+second sign-off     3045e91    sign-off       +60.0     0       +9.0     0         156    12,898      ``signoff-second.rst``
+M5 every 5.4 um     3045e91    sign-off,      met       0       met      0         -      12,965      ``grid-m5.rst``
+                               partial
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The trial at 32 lanes of commit ``9f97149`` reported the placed cell area
