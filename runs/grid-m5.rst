@@ -22,12 +22,13 @@ the grid is unchanged. The layout was rebuilt from synthesis at 4 threads
 Figure                    M5 every 10.8 um  M5 every 5.4 um
 ========================  ================  ================
 Static drop, VDD          2.23%             1.42%
-Setup slack (worst)       +60.0 ps          met, 36 of 36
-Hold slack (worst)        +9.0 ps           met, 36 of 36
+Static drop, VSS          2.19%             1.23%
+Setup slack (worst)       +60.0 ps          +31.3 ps
+Hold slack (worst)        +9.0 ps           +9.1 ps
 Routing                   no violation      not run
 DRC                       156 M4.S.2        not run
 ========================  ================  ================
 
-Not run on this layout: the whole sign-off, so routing, DRC and LVS of the
-denser grid are not yet judged. The figures of the VSS drop come from the same
-run when it ends.
+Both rails pass. The worse setup slack comes from the new placement of the
+rebuilt layout, not from the grid. Not run on this layout: the whole sign-off,
+so routing, DRC and LVS of the denser grid are not yet judged.

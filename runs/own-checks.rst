@@ -30,8 +30,8 @@ Check                Result  Figures
                              274 ps at SS, but the SRAM clock lead at FF is
                              14.9 to 44.2 ps on u_post[1..3] and u_llr_tail
                              against 45 to 75 ps
-``idle_power``       see     13.27% on the first-pass layout (idle 5.56 mW,
-                     below   full load 41.9 mW, TT)
+``idle_power``       pass    13.51% of full load at TT, with the clock
+                             network 40.4% of the idle power
 ===================  ======  =================================================
 
 The east posterior macros sit far from the clock port on the west edge, and

@@ -32,8 +32,8 @@ Each figure names the run (see `runs/`) and the commit of the RTL it came from.
 | Demapper latency | at most 12 cycles | 11 at the SRAM wrapper ports | `own-checks` (`latency`) |
 | Layer-control fanout after placement | at most 32 sinks | 28 | `own-checks` (`check_floorplan`) |
 | SLVT share | at most 35% | 4.2% | `own-checks` (`slvt_share`) |
-| Idle standard-cell power | at most 15% of full load | 13.27% (TT, first-pass layout) | `own-checks` (`idle_power`) |
-| Static IR drop | 2% per rail | 1.42% on VDD with M5 every 5.4 um (2.23% before) | `grid-m5`, `signoff-second` |
+| Idle standard-cell power | at most 15% of full load | 13.51% at TT | `own-checks` (`idle_power`) |
+| Static IR drop | 2% per rail | 1.42% VDD, 1.23% VSS with M5 every 5.4 um (2.23% and 2.19% before) | `grid-m5`, `signoff-second` |
 | Starting utilisation, outline | 52%, about 3:2 | 52.01%, 1.501 | `own-checks` (`outline`) |
 | DRC beyond a stock block's | none | 156 markers of M4.S.2 at the posterior macros' pin edges | `signoff-second` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff-second` |
