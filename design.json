@@ -38,7 +38,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=random",
-      "+test=workload +stripes=2",
+      "+test=workload +stripes=1",
       "+test=backpressure",
       "+test=malformed",
       "+test=commit",
@@ -46,7 +46,9 @@
       "+test=core_reset",
       "+test=pulse",
       "+test=limit1",
-      "+test=staggered"
+      "+test=staggered",
+      "+test=commit_banks,apb_reset_wait,short_reset",
+      "+test=check_pass,reset_reload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -74,3 +74,47 @@ R13    A full-rank 512 x 512 parity     medium    The generator requires rank 51
        sum to zero and the rank is at
        most 511
 =====  ===============================  ========  ===================================  ======================================
+
+3 Second plan review
+====================
+
+A second reading of the plan against the requirements gave six cases, each
+worked through step by step without a run. The case on the rank of the parity
+part is R13 above. The others are listed in the following table, with the
+directed bench case that was added for each. The five cases run in two bench
+runs, ``+test=commit_banks,apb_reset_wait,short_reset`` and
+``+test=check_pass,reset_reload``, because the sign-off command takes at most
+twelve runs. On the frozen RTL of commit ``3045e91`` the cases of R15 and R16
+failed and the other three passed. R15 and R16 were then fixed in the RTL, and
+all five pass (``runs/review-cases.rst``).
+
+=====  ===============================  ========  ===================================  ======================================
+#      Failing case                     Severity  Fix                                  Covered by
+=====  ===============================  ========  ===================================  ======================================
+R14    A commit reaches only the bank   high      A commit loads the bank of every     ``test=commit_banks``
+       of the next buffer, so every               empty buffer, and a bank whose
+       second stripe decodes with the             buffer is busy is marked stale and
+       old table                                  copies the newest bank once free.
+                                                  Already so in the frozen RTL
+R15    A page corrected in the last     high      Check pass at the limit: the         ``test=check_pass``, and the model's
+       permitted iteration is reported            unconverged pages are read once      check that converged is set exactly
+       as failed, because the stop test           more through the 16 layers, and a    when the sent word's syndrome is 0
+       also needs an iteration without            page whose rows all have parity 0
+       a hard-decision change                     is reported converged
+R16    After a core reset the table     high      ``apb_regs`` keeps a committed copy  ``test=reset_reload``
+       words are sent again while                 of the table, loaded at each commit,
+       firmware is half-way through               and only that copy goes to the core
+       loading the next table, so a
+       mixture is decoded as valid
+R17    An APB reset during a waiting    medium    The core loads only under the        ``test=apb_reset_wait``
+       commit lets later table writes             synchronised request, which falls
+       reach the bank                             before the APB side accepts any
+                                                  transfer after its reset, and the
+                                                  load takes the committed copy.
+                                                  Already so in the frozen RTL
+R18    A core reset shorter than an     high      ``need_table`` and ``cfg_valid``     ``test=short_reset``
+       APB period is never seen by the            are levels held from the reset until
+       APB side, so the table and the             the table and configuration are
+       configuration are not restored             restored. Already so in the frozen
+                                                  RTL
+=====  ===============================  ========  ===================================  ======================================

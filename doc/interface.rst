@@ -110,7 +110,8 @@ Bits       Field              Meaning
 25         ``early_tlast``    the stripe closed on ``bin_tlast`` before 384
 26         ``missing_tlast``  beat 384 had ``bin_tlast`` low
 27         ``decoded``        the stripe had 384 beats and was decoded
-28         ``converged``      the page converged
+28         ``converged``      the page's word that is sent is a codeword
+                              (specification, section 3.5)
 33:29      ``iterations``     iterations run for the page (1 to 16), 0 when
                               not decoded
 35:34      ``page``           page number
@@ -183,8 +184,12 @@ next stripe whose decode starts after the transfer.
 5.4 Table commit
 ----------------
 
-A write of 1 to ``COMMIT`` increments ``GENERATION`` and sends the table to the
-core. ``COMMIT_BUSY`` is high from the write until the handshake has completed. The core loads the table into the bank of every buffer that holds no
+A write of 1 to ``COMMIT`` copies the 32 ``METRIC`` words into the committed
+table, increments ``GENERATION`` and sends the committed table to the core.
+``METRIC`` words written after a commit affect only the next commit, and reads
+of ``METRIC`` return the words as written. ``COMMIT_BUSY`` is high from the
+write until the handshake has completed. The core loads the table into the bank
+of every buffer that holds no
 stripe and is not being filled, and acknowledges once one bank is loaded. A
 commit therefore applies to the first stripe that starts after it, and lands
 within one decode. A stripe already started, or waiting in a buffer, keeps the
@@ -204,7 +209,11 @@ dropped, the result packet in progress stops, the interrupt-pending bit is
 cleared and the stripe number restarts at 0. Both table banks become invalid.
 ``bin_tready`` and ``res_tvalid`` are low while the core is in reset, and
 ``irq`` is low. After the reset the APB side sends the configuration and,
-if a table has been committed, the table again, without any register access.
+if a table has been committed, the committed table again, without any register
+access. This holds for a core reset of any length, and ``METRIC`` words written
+since the last commit are not sent. ``COMMIT_BUSY`` is high while the table is
+sent again, so ``METRIC`` writes in that time are refused as in section 5.2. The first stripe after the reset is decoded
+with the restored ``ITER_LIMIT`` and ``IRQ_EN``.
 A stripe can then start as soon as the table is loaded. The first beat of a
 result packet can be accepted in the first cycle after it is offered.
 
@@ -213,12 +222,13 @@ result packet can be accepted in the first cycle after it is offered.
 
 An APB reset returns ``CTRL`` and ``GENERATION`` to their reset values and
 clears ``TABLE_LOADED``. ``IRQ_STATUS.DONE`` shows the core's pending bit,
-which an APB reset does not change. The metric table words have no reset
-and keep their values. ``apb_pready`` is low while the APB domain is in reset,
+which an APB reset does not change. The ``METRIC`` words and the committed
+table have no reset and keep their values. ``apb_pready`` is low while the APB domain is in reset,
 so no transfer completes. The core keeps decoding with the configuration it
 holds, and its banks keep the tables they hold. A commit in flight is
 completed by the core if it has loaded a bank before it sees the request fall,
-and is otherwise dropped. After the reset the APB side sends its configuration
+and is otherwise dropped. In both cases no bank receives ``METRIC`` words
+written after the reset. After the reset the APB side sends its configuration
 again, which sets ``ITER_LIMIT`` to 16 and ``IRQ_EN`` to 0 in the core.
 
 6.3 First access after a reset

@@ -226,8 +226,21 @@ LLRs. The decode ends when every page has converged or the iteration count has
 reached the limit, without a further demapper pass, and the words sent are
 those checked.
 
+When the iteration count reaches the limit, every page that has not converged
+is checked once more before the result is sent. In this check pass its engine
+goes through the 16 layers again and records the parity of every check row over
+the hard decisions of the posteriors it reads, and no posterior or LLR changes.
+The page is reported converged when every check row had parity 0, because the
+word that is sent is then a codeword. Without the check pass a page corrected
+in the last permitted iteration would be reported as failed. The check pass
+runs the engines' usual two passes of every layer with every check message
+forced to 0, so pass 2 writes back the posterior that it read. It takes one
+engine iteration with its drain (4,617 cycles at 16 lanes) and has no demapper
+pass.
+
 A page's iteration count in its status beat is the iteration in which it
-converged, counted from 1, or the limit when it did not converge.
+converged, counted from 1, or the limit when it converged in the check pass or
+did not converge.
 
 4 Data layouts
 ==============
@@ -337,7 +350,12 @@ loaded at least one bank. A bank whose buffer still holds a stripe keeps the
 old table for that stripe and is marked stale. It copies the newest bank as
 soon as its buffer is empty, so every stripe that starts after the commit
 decodes with the new table. A stripe that starts in the cycle of a load or a
-copy also gets the new table. A core reset clears both valid bits. ``need_table`` is high while no bank is valid. It gives the
+copy also gets the new table. A core reset clears both valid bits.
+``need_table`` is high while no bank is valid. The table that it loads is the
+committed copy held in ``apb_regs``, which is loaded from the ``METRIC`` words
+at each commit and changes only at the next commit. A table sent again after a
+core reset is therefore the last committed one, even while firmware is loading
+the next. It gives the
 demapper the bank of the buffer being decoded (576 bits, bin ``b`` at bits
 ``18b + 17 : 18b``, metric ``k`` at ``18b + 6k + 5 : 18b + 6k``) and its
 generation.
@@ -484,6 +502,11 @@ Placed WNS at SS       +55.4 ps    +60.4 ps
 Cycles an iteration    2,934       5,238
 =====================  ==========  ==========
 
+The iteration figures of this table are the packet period divided by 16. Since
+the check pass (section 3.5) was added, the bench measures an iteration as the
+difference of the packet periods at the limits 16 and 1, divided by 15, which
+gives 5,204 cycles at 16 lanes (``runs/review-cases.rst``).
+
 The top is set to 16 lanes, whose placed count is nearer the 48,000 cells of
 the first estimate. Both counts are far above that estimate, because the
 check-node state of 32 rows and two pages (old state, prefetched old state,
@@ -569,6 +592,16 @@ Every crossing between the domains is one of these kinds.
   and is captured in the core under the synchronised request.
 * A reset of one domain returns only that domain's request or acknowledge to 0.
   The other side then completes its four-phase cycle.
+
+The core's ``need_table`` and ``cfg_valid`` are levels that hold from a core
+reset until the table and the configuration are restored, so the APB side sees
+a core reset of any length, however short against the APB period. Both
+restores take a few tens of core cycles, and a stripe takes at least 384 cycles
+to arrive, so the first stripe after a core reset is decoded with the restored
+``ITER_LIMIT`` and ``IRQ_EN``. After an APB reset the APB side accepts no
+transfer until its reset has ended and been stretched by four cycles. By then
+the core has seen a pending table request fall, so a table written after the
+reset can never reach a bank under that request.
 
 The crossings are listed in the following table.
 

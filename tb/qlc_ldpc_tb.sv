@@ -100,6 +100,12 @@ module qlc_ldpc_tb;
   qlc_model  model;
   string     test_name;
   int        errors;
+
+  // A run can chain cases (+test=NAME,NAME). Counts taken when the current
+  // case started keep its checks relative.
+  int        cases_started;
+  int        case_packets;
+  int        case_beats;
   bit        verbose;
   bit [63:0] seed;
   longint    core_cycle;
@@ -152,8 +158,10 @@ module qlc_ldpc_tb;
 
   table_version versions [$];
 
-  // APB side: the words as written, the generation and the loaded flag
+  // APB side: the words as written, the version of the last commit, the
+  // generation and the loaded flag
   metric_t apb_metric [BINS][CANDIDATES];
+  int      committed_version;
   int      apb_generation;
   bit      apb_table_loaded;
   bit      apb_irq_enable;
@@ -287,6 +295,16 @@ module qlc_ldpc_tb;
   // Packet statistics
   // ==========================================================================
 
+  // Status of every whole packet, as the device reported it
+  class packet_summary;
+    int             stripe;
+    int             generation;
+    bit [PAGES-1:0] converged;
+    int             iterations [PAGES];
+  endclass
+
+  packet_summary summaries [$];
+
   // Pages that converged, and packets whose pages stopped in different
   // iterations, as the device reported them
   int pages_converged;
@@ -413,7 +431,7 @@ module qlc_ldpc_tb;
       irq_pending    = 0;
       irq_enable     = apb_irq_enable ? 2 : 0;
       if (apb_table_loaded) begin
-        current_tables = version_bit(add_version(apb_generation));
+        current_tables = version_bit(committed_version);
       end else begin
         current_tables = '0;
       end
@@ -583,9 +601,25 @@ module qlc_ldpc_tb;
         ambiguous_generations++;
       else
         determinate_generations++;
-      if (count == PACKET_BEATS)
+      if (count == PACKET_BEATS) begin
         count_convergence();
+        summarize_packet();
+      end
     endtask
+
+    function automatic void summarize_packet();
+      packet_summary summary;
+      beat_t         status;
+      summary = new();
+      for (int p = 0; p < PAGES; p++) begin
+        status                = packet_data[PAGE_BEATS*p + DATA_BEATS];
+        summary.stripe        = int'(status[15:0]);
+        summary.generation    = int'(status[43:36]);
+        summary.converged[p]  = status[28];
+        summary.iterations[p] = int'(status[33:29]);
+      end
+      summaries.push_back(summary);
+    endfunction
 
     function automatic void count_convergence();
       beat_t status;
@@ -712,10 +746,14 @@ module qlc_ldpc_tb;
     endfunction
 
     task automatic write_table(input metric_t metric [BINS][CANDIDATES]);
+      write_words(metric, 0, BINS - 1);
+    endtask
+
+    task automatic write_words(input metric_t metric [BINS][CANDIDATES], input int first, input int last);
       bit [31:0] word;
       bit [63:0] random;
       bit        error;
-      for (int b = 0; b < BINS; b++) begin
+      for (int b = first; b <= last; b++) begin
         random = next_random(seed);
         word   = {random[9:0], metric[b][2], random[11:10], metric[b][1], random[13:12], metric[b][0]};
         apb_write(ADDR_METRIC + 12'(4 * b), word, error);
@@ -779,6 +817,7 @@ module qlc_ldpc_tb;
       apb_generation          = (apb_generation + 1) % 256;
       apb_table_loaded        = 1'b1;
       commit_version          = add_version(apb_generation);
+      committed_version       = commit_version;
       commit_open             = 1'b1;
       if (verbose)
         $display("%0d: commit of version %0d, generation %0d, buffers busy %0d %0d", core_cycle, commit_version,
@@ -1153,6 +1192,11 @@ module qlc_ldpc_tb;
     task automatic startup(input int limit, input bit irq_enable_value);
       metric_t metric [BINS][CANDIDATES];
 
+      if (cases_started > 0)
+        after_apb_reset();
+      cases_started++;
+      case_packets = packets_done;
+      case_beats   = beats_accepted;
       rst_core_n = 1'b0;
       rst_apb_n  = 1'b0;
       wait_cycles(24);
@@ -1177,7 +1221,7 @@ module qlc_ldpc_tb;
       // no table yet, so no beat may be accepted
       push_beats(make_stripe(0.2, 0.0).reads, 1, 1'b1, 0);
       wait_cycles(300);
-      if (beats_accepted != 0)
+      if (beats_accepted != case_beats)
         fail("a bin beat was accepted before any table was committed");
 
       set_ctrl(limit, irq_enable_value);
@@ -1191,6 +1235,8 @@ module qlc_ldpc_tb;
       wait_cycles(300);
       if (packet_data.size() != 0)
         fail($sformatf("%0d result beats after the last packet", packet_data.size()));
+      if (model.faults != 0)
+        fail($sformatf("the model failed %0d of its own assertions", model.faults));
       $display("%s: %0d stripes, %0d packets, %0d result beats, %0d pages converged, %0d staggered, %0d core cycles",
                test_name, stripes_closed, packets_done, result_beats, pages_converged, staggered_packets, core_cycle);
       $display("%s: tables checked %0d determinate, %0d with two candidates", test_name, determinate_generations,
@@ -1220,29 +1266,81 @@ module qlc_ldpc_tb;
         fail($sformatf("only %0d pages converged in %0d stripes", pages_converged, count));
     endtask
 
-    // Back-to-back stripes that never converge, at the full iteration limit
+    // Stripes that never converge, back to back, first at limit 1 and then
+    // at the full limit. The first demapper pass, the check pass and the
+    // packet take the same time at both limits, so the difference of the
+    // two packet periods over the difference of the limits is one iteration.
     task automatic test_workload();
+      int     low_count;
       int     count;
+      int     total;
       int     first;
-      longint span;
-      count = 4;
+      int     first_summary;
+      int     expected;
+      longint low_span;
+      longint high_span;
+      real    low_period;
+      real    high_period;
+      real    cycle_ns;
+
+      low_count = 2;
+      count     = 4;
       void'($value$plusargs("stripes=%d", count));
-      startup(16, 1'b1);
-      ready_mode = 0;
-      wait_packets(1);
-      first = packets_done;
-      for (int i = 0; i < count; i++)
-        send_stripe(make_stripe(0.8, 0.0), 0);
-      drain(4_000_000);
-      if (packets_done - first < 2) begin
-        fail("too few packets to measure the iteration time");
+      if (count < 1) begin
+        fail("workload: no stripe at the full limit to measure");
         return;
       end
-      span = packet_end_cycle[packets_done - 1] - packet_end_cycle[first];
-      $display("%s: packet ends every %0d cycles over packets 2 to %0d", test_name,
-               span / (packets_done - first - 1), packets_done - first);
-      $display("FIGURE iteration_cycles %0d", (span + 8 * (packets_done - first - 1)) /
-               (16 * (packets_done - first - 1)));
+      total = low_count + count;
+
+      startup(1, 1'b1);
+      ready_mode = 0;
+      wait_packets(case_packets + 1);
+      first         = packets_done;
+      first_summary = summaries.size();
+      for (int i = 0; i < total; i++)
+        send_stripe(make_stripe(0.8, 0.0), 0);
+
+      // The full limit is written once the last stripe at limit 1 has begun
+      // its decode, and must reach the core before that packet ends, because
+      // the next decode samples the limit as it starts.
+      wait_packets(first + low_count - 1);
+      wait_cycles(200);
+      set_ctrl(MAX_ITERATIONS, 1'b1);
+      if (packets_done != first + low_count - 1)
+        fail("workload: the full limit was not confirmed during the decode of the last stripe at limit 1");
+      drain(4_000_000);
+
+      // every packet ran to its limit
+      if (packets_done - first < total || summaries.size() - first_summary < total) begin
+        fail($sformatf("workload: %0d packets, too few to measure the iteration time", packets_done - first));
+        return;
+      end
+      for (int i = 0; i < total; i++) begin
+        expected = i < low_count ? 1 : MAX_ITERATIONS;
+        for (int p = 0; p < PAGES; p++)
+          if (summaries[first_summary + i].converged[p] || summaries[first_summary + i].iterations[p] != expected)
+            fail($sformatf("workload: stripe %0d page %0d converged %0d after %0d iterations, expected 0 after %0d",
+                           summaries[first_summary + i].stripe, p, summaries[first_summary + i].converged[p],
+                           summaries[first_summary + i].iterations[p], expected));
+      end
+
+      // periods and the iteration
+      low_span    = packet_end_cycle[first + low_count - 1] - packet_end_cycle[first];
+      high_span   = packet_end_cycle[first + total - 1] - packet_end_cycle[first + low_count - 1];
+      low_period  = real'(low_span) / real'(low_count - 1);
+      high_period = real'(high_span) / real'(count);
+      $display("%s: packet ends every %0.1f cycles at limit 1 and every %0.1f at limit %0d", test_name, low_period,
+               high_period, MAX_ITERATIONS);
+      if (high_period <= low_period) begin
+        fail("workload: the packet period at the full limit is not longer than at limit 1");
+        return;
+      end
+      $display("FIGURE iteration_cycles %0d", int'((high_period - low_period) / real'(MAX_ITERATIONS - 1)));
+
+      // the full-load stretch, from the last packet at limit 1 to the end
+      cycle_ns = $floor(period_ns * 1000.0 + 0.5) / 1000.0;
+      $display("FIGURE load_from_ns %0d", int'(real'(packet_end_cycle[first + low_count - 1]) * cycle_ns));
+      $display("FIGURE load_to_ns %0d", int'(real'(packet_end_cycle[first + total - 1]) * cycle_ns));
     endtask
 
     task automatic test_backpressure();
@@ -1589,6 +1687,530 @@ module qlc_ldpc_tb;
         fail($sformatf("only %0d packets had pages stopping in different iterations", staggered_packets));
     endtask
 
+    // ========================================================================
+    // Directed review cases
+    // ========================================================================
+
+    function automatic void splice_table(input metric_t low [BINS][CANDIDATES],
+                                         input metric_t high [BINS][CANDIDATES], input int words,
+                                         output metric_t mixed [BINS][CANDIDATES]);
+      for (int b = 0; b < BINS; b++)
+        mixed[b] = b < words ? low[b] : high[b];
+    endfunction
+
+    function automatic bit tells_apart(input bin_t reads [CELLS], input metric_t first [BINS][CANDIDATES],
+                                       input metric_t second [BINS][CANDIDATES], input int limit);
+      beat_t                 packet_first [PACKET_BEATS];
+      beat_t                 packet_second [PACKET_BEATS];
+      bit [PACKET_BEATS-1:0] user;
+      bit [PACKET_BEATS-1:0] last;
+      bit [PAGES-1:0]        converged;
+      word_t                 hard [PAGES];
+      stripe_info_t          info;
+      info       = '0;
+      info.beats = 9'(STRIPE_BEATS);
+      model.expect_packet(info, reads, second, limit, packet_second, user, last, converged, hard);
+      model.expect_packet(info, reads, first, limit, packet_first, user, last, converged, hard);
+      for (int b = 0; b < PACKET_BEATS; b++)
+        if (packet_first[b] != packet_second[b])
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // No page of the stripe converges in the check pass at any of the
+    // limits, so that a run about tables or resets does not hinge on it
+    function automatic bit check_pass_free(input bin_t reads [CELLS], input metric_t metric [BINS][CANDIDATES],
+                                           input bit [MAX_ITERATIONS:0] limits);
+      word_t          hard [PAGES];
+      bit [PAGES-1:0] converged;
+      int             iterations [PAGES];
+      for (int limit = 1; limit <= MAX_ITERATIONS; limit++)
+        if (limits[limit]) begin
+          model.decode(reads, metric, limit, hard, converged, iterations);
+          if (model.check_pass_converged != 0)
+            return 1'b0;
+        end
+      return 1'b1;
+    endfunction
+
+    task automatic plain_stripe(input real sigma, input metric_t metric [BINS][CANDIDATES],
+                                input bit [MAX_ITERATIONS:0] limits, output stripe_data stripe);
+      for (int tries = 0; tries < 16; tries++) begin
+        stripe = make_stripe(sigma, 0.0);
+        if (check_pass_free(stripe.reads, metric, limits))
+          return;
+      end
+      fail("model: every stripe in 16 has a page that converges in the check pass");
+    endtask
+
+    // A plain stripe whose packet differs between the two tables, so that a
+    // stripe decoded with the wrong one cannot pass
+    task automatic telling_stripe(input real sigma, input metric_t expected [BINS][CANDIDATES],
+                                  input metric_t other [BINS][CANDIDATES], input int limit,
+                                  output stripe_data stripe);
+      for (int tries = 0; tries < 16; tries++) begin
+        stripe = make_stripe(sigma, 0.0);
+        if (tells_apart(stripe.reads, expected, other, limit) && model.check_pass_converged == 0)
+          return;
+      end
+      fail("model: no plain stripe in 16 tells the two tables apart");
+    endtask
+
+    task automatic expect_generations(input int first, input int expected [$]);
+      if (summaries.size() != first + expected.size()) begin
+        fail($sformatf("%0d packets after packet %0d, expected %0d", summaries.size() - first, first,
+                       expected.size()));
+        return;
+      end
+      foreach (expected[i])
+        if (summaries[first + i].generation != expected[i])
+          fail($sformatf("stripe %0d decoded with generation %0d, expected %0d", summaries[first + i].stripe,
+                         summaries[first + i].generation, expected[i]));
+    endtask
+
+    task automatic expect_page(input int index, input int page, input bit converged, input int iterations);
+      if (index >= summaries.size()) begin
+        fail($sformatf("packet %0d never arrived", index));
+        return;
+      end
+      if (summaries[index].converged[page] != converged || summaries[index].iterations[page] != iterations)
+        fail($sformatf("stripe %0d page %0d: converged %0d in %0d iterations, expected %0d in %0d",
+                       summaries[index].stripe, page, summaries[index].converged[page],
+                       summaries[index].iterations[page], converged, iterations));
+    endtask
+
+    // Bins 0 to 3 read levels 0 and 1 only, which differ in page 0 alone,
+    // at page 0 LLRs of +7, -7, -1 and +1. Pages 1 to 3 read +7.
+    task automatic check_table(output metric_t metric [BINS][CANDIDATES]);
+      model.noise_metrics(0.2, 1.0, metric);
+      metric[0] = '{6'd0, 6'd63, 6'd63};
+      metric[1] = '{6'd63, 6'd0, 6'd63};
+      metric[2] = '{6'd11, 6'd10, 6'd63};
+      metric[3] = '{6'd10, 6'd11, 6'd63};
+    endtask
+
+    // Page 0 is a random word whose given block column is 0 but reads -1,
+    // and whose helper columns are 0 and read +1. Every other cell reads
+    // page 0 at magnitude 7, and pages 1 to 3 are zero.
+    function automatic stripe_data check_stripe(input int column, input int helpers [$]);
+      stripe_data stripe;
+      data_t      data;
+      int         block;
+      stripe = new();
+      data   = random_data(seed);
+      for (int row = 0; row < CIRCULANT; row++) begin
+        data[CIRCULANT * column + row] = 1'b0;
+        foreach (helpers[k])
+          data[CIRCULANT * helpers[k] + row] = 1'b0;
+      end
+      stripe.pages[0] = model.encode(data);
+      for (int p = 1; p < PAGES; p++)
+        stripe.pages[p] = '0;
+      for (int n = 0; n < CELLS; n++) begin
+        block = n / CIRCULANT;
+        if (block == column)
+          stripe.reads[n] = bin_t'(2);
+        else if (block inside {helpers})
+          stripe.reads[n] = bin_t'(3);
+        else
+          stripe.reads[n] = bin_t'(stripe.pages[0][n]);
+      end
+      return stripe;
+    endfunction
+
+    // For each layer of a data column, another data column that the layer
+    // reads first (-1 where there is none). At magnitude 1 such a helper
+    // gives every row of the layer two smallest magnitudes of 1, so the
+    // column gets no message in the first iteration.
+    function automatic void find_helpers(input int column, output int helpers [$]);
+      int first_layer [COLUMNS];
+      int candidate;
+      int helper;
+      int layer;
+      helpers.delete();
+      for (int c = 0; c < COLUMNS; c++)
+        first_layer[c] = LAYERS;
+      for (int i = ENTRIES - 1; i >= 0; i--)
+        first_layer[int'(code_entry(10'(i)) >> 10)] = i / DEGREE;
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (int'(code_entry(10'(i)) >> 10) != column)
+          continue;
+        layer  = i / DEGREE;
+        helper = -1;
+        for (int k = DEGREE * layer; k < DEGREE * (layer + 1) && helper < 0; k++) begin
+          candidate = int'(code_entry(10'(k)) >> 10);
+          if (candidate != column && candidate < DATA_BITS / CIRCULANT && first_layer[candidate] == layer &&
+              !(candidate inside {helpers}))
+            helper = candidate;
+        end
+        helpers.push_back(helper);
+      end
+    endfunction
+
+    // One commit after power-up serves both banks. Then commits with both
+    // buffers idle, with buffer 1 in decode and with both buffers full,
+    // each followed by stripes back to back.
+    task automatic test_commit_banks();
+      metric_t    table_old [BINS][CANDIDATES];
+      metric_t    table_new [BINS][CANDIDATES];
+      stripe_data stripe;
+      bit [31:0]  status;
+      bit         refused;
+      int         expected [$];
+      int         first;
+      int         count;
+      int         done;
+
+      startup(1, 1'b0);
+      ready_mode = 0;
+      wait_packets(case_packets + 1);
+      first     = summaries.size();
+      table_old = versions[committed_version].metric;
+
+      // power-up table only, ending with buffer 0 next
+      count = fill_pointer == 0 ? 4 : 3;
+      for (int i = 0; i < count; i++) begin
+        plain_stripe(0.12, table_old, 17'd1 << 1, stripe);
+        send_stripe(stripe, 0);
+        expected.push_back(apb_generation);
+      end
+      drain(1_000_000);
+
+      // both banks idle
+      if (fill_pointer != 0 || buffer_busy[0] || buffer_busy[1])
+        fail("commit_banks: buffer 0 is not next with both buffers idle");
+      model.random_metrics(seed, table_new);
+      commit_table(table_new);
+      for (int i = 0; i < 3; i++) begin
+        telling_stripe(0.12, table_new, table_old, 1, stripe);
+        send_stripe(stripe, 0);
+        expected.push_back(apb_generation);
+      end
+      drain(1_000_000);
+
+      // buffer 1 in decode
+      table_old = table_new;
+      noise_table(0.2, 0.6, table_new);
+      write_table(table_new);
+      if (fill_pointer != 1)
+        fail("commit_banks: buffer 1 is not next");
+      plain_stripe(0.12, table_old, 17'd1 << 1, stripe);
+      send_stripe(stripe, 0);
+      expected.push_back(apb_generation);
+      wait_closed(stripes_closed + 1);
+      done = packets_done;
+      start_commit(refused);
+      if (refused || !buffer_busy[1] || buffer_busy[0])
+        fail("commit_banks: the commit did not find buffer 1 busy and buffer 0 idle");
+      wait_commit();
+      if (packets_done != done)
+        fail("commit_banks: buffer 1 was released before the commit completed");
+      for (int i = 0; i < 4; i++) begin
+        telling_stripe(0.12, table_new, table_old, 1, stripe);
+        send_stripe(stripe, 0);
+        expected.push_back(apb_generation);
+      end
+      drain(1_000_000);
+
+      // buffer 0 in decode and buffer 1 waiting, so the commit waits
+      table_old = table_new;
+      model.random_metrics(seed, table_new);
+      write_table(table_new);
+      if (fill_pointer != 0)
+        fail("commit_banks: buffer 0 is not next");
+      for (int i = 0; i < 2; i++) begin
+        plain_stripe(0.12, table_old, 17'd1 << 1, stripe);
+        send_stripe(stripe, 0);
+        expected.push_back(apb_generation);
+      end
+      while (!(closed.size() == 2 && packet_data.size() == 0))
+        @(posedge clk_core);
+      done = packets_done;
+      start_commit(refused);
+      read_status(status);
+      if (refused || packets_done != done || !status[STATUS_COMMIT_BUSY])
+        fail("commit_banks: the commit did not wait for two full buffers");
+      wait_commit();
+      for (int i = 0; i < 3; i++) begin
+        telling_stripe(0.12, table_new, table_old, 1, stripe);
+        send_stripe(stripe, 0);
+        expected.push_back(apb_generation);
+      end
+      drain(1_000_000);
+      expect_generations(first, expected);
+    endtask
+
+    // Page 0 corrected in pass 2 of the last permitted iteration, at limits
+    // 1 and 2, and a page that is still wrong at the limit
+    task automatic test_check_pass();
+      metric_t        metric [BINS][CANDIDATES];
+      stripe_data     corrected;
+      stripe_data     helped;
+      word_t          word;
+      word_t          hard [PAGES];
+      bit [PAGES-1:0] converged;
+      int             iterations [PAGES];
+      int             helpers [$];
+      int             first;
+      bit             found;
+
+      startup(1, 1'b0);
+      ready_mode = 0;
+      check_table(metric);
+      commit_table(metric);
+      wait_packets(case_packets + 1);
+      first = summaries.size();
+
+      // column 0 wrong, corrected in its first layer
+      helpers.delete();
+      corrected = check_stripe(0, helpers);
+      word      = corrected.pages[0];
+      for (int row = 0; row < CIRCULANT; row++)
+        word[row] = 1'b1;
+      model.decode(corrected.reads, metric, 1, hard, converged, iterations);
+      if (model.failed_checks(word) == 0 || converged != 4'b1111 || model.check_pass_converged != 4'b0001 ||
+          iterations[0] != 1)
+        fail("model: the first stripe does not reach the check pass at limit 1");
+
+      // a helped column, wrong through the first iteration
+      found = 1'b0;
+      for (int column = 1; column < DATA_BITS / CIRCULANT && !found; column++) begin
+        find_helpers(column, helpers);
+        if (helpers.size() != 4 || -1 inside {helpers})
+          continue;
+        helped = check_stripe(column, helpers);
+        model.decode(helped.reads, metric, 1, hard, converged, iterations);
+        if (converged[0] || model.failed_checks(hard[0]) == 0)
+          continue;
+        model.decode(helped.reads, metric, 2, hard, converged, iterations);
+        found = model.check_pass_converged[0] && iterations[0] == 2;
+        if (found && verbose)
+          $display("check_pass: column %0d with helpers %p", column, helpers);
+      end
+      if (!found) begin
+        fail("model: no column gives a page that converges in the check pass at limit 2");
+        return;
+      end
+
+      // limit 1
+      send_stripe(corrected, 0);
+      send_stripe(helped, 0);
+      drain(1_000_000);
+
+      // limit 2
+      set_ctrl(2, 1'b0);
+      send_stripe(helped, 0);
+      drain(1_000_000);
+
+      expect_page(first, 0, 1'b1, 1);
+      expect_page(first + 1, 0, 1'b0, 1);
+      expect_page(first + 2, 0, 1'b1, 2);
+    endtask
+
+    // A core reset while firmware has written part of the next table
+    task automatic test_reset_reload();
+      metric_t    table_one [BINS][CANDIDATES];
+      metric_t    table_two [BINS][CANDIDATES];
+      metric_t    mixed [BINS][CANDIDATES];
+      stripe_data stripe;
+      bit [31:0]  status;
+      bit         refused;
+      int         expected [$];
+      int         first;
+
+      startup(2, 1'b0);
+      ready_mode = 0;
+      wait_packets(case_packets + 1);
+      first = summaries.size();
+
+      // T1 committed, words 0 to 9 of T2 written
+      noise_table(0.2, 0.6, table_one);
+      commit_table(table_one);
+      model.random_metrics(seed, table_two);
+      write_words(table_two, 0, 9);
+      splice_table(table_two, table_one, 10, mixed);
+
+      // core reset alone, the APB read in its first cycle after
+      @(posedge clk_core);
+      #(period_ns * 0.37);
+      rst_core_n = 1'b0;
+      repeat (6) @(posedge clk_core);
+      #(period_ns * 0.61);
+      rst_core_n = 1'b1;
+      read_status(status);
+      if (status[15:8] != 8'(apb_generation) || !status[STATUS_TABLE_LOADED])
+        fail($sformatf("STATUS 0x%08h after a core reset, expected generation %0d and TABLE_LOADED", status,
+                       apb_generation));
+      wait_config();
+      check_table_words();
+
+      telling_stripe(0.19, table_one, mixed, 2, stripe);
+      send_stripe(stripe, 0);
+      expected.push_back(apb_generation);
+      drain(1_000_000);
+
+      // the rest of T2, then its commit
+      write_words(table_two, 10, BINS - 1);
+      start_commit(refused);
+      if (refused)
+        fail("COMMIT refused with no commit in flight");
+      wait_commit();
+      telling_stripe(0.19, table_two, mixed, 2, stripe);
+      send_stripe(stripe, 0);
+      expected.push_back(apb_generation);
+      drain(1_000_000);
+      expect_generations(first, expected);
+    endtask
+
+    // An APB reset while a commit waits for two full buffers, then part of
+    // the next table written
+    task automatic test_apb_reset_wait();
+      metric_t    table_zero [BINS][CANDIDATES];
+      metric_t    table_one [BINS][CANDIDATES];
+      metric_t    table_two [BINS][CANDIDATES];
+      metric_t    mixed [BINS][CANDIDATES];
+      stripe_data stripe;
+      bit [31:0]  status;
+      bit         refused;
+      int         version_zero;
+      int         expected [$];
+      int         first;
+      int         done;
+
+      startup(3, 1'b0);
+      ready_mode = 0;
+      wait_packets(case_packets + 1);
+      first        = summaries.size();
+      version_zero = committed_version;
+      table_zero   = versions[version_zero].metric;
+
+      // T1 written, then both buffers full
+      noise_table(0.2, 0.6, table_one);
+      write_table(table_one);
+      for (int i = 0; i < 2; i++) begin
+        plain_stripe(0.12, table_zero, (17'd1 << 3) | (17'd1 << MAX_ITERATIONS), stripe);
+        send_stripe(stripe, 0);
+        expected.push_back(apb_generation);
+      end
+      while (!(closed.size() == 2 && packet_data.size() == 0))
+        @(posedge clk_core);
+      done = packets_done;
+
+      // waiting commit, then the APB reset
+      start_commit(refused);
+      read_status(status);
+      if (refused || packets_done != done || !status[STATUS_COMMIT_BUSY])
+        fail("apb_reset_wait: the commit did not wait for two full buffers");
+      apb_reset(3);
+      if (packets_done != done)
+        fail("apb_reset_wait: a buffer was released before the APB reset");
+      after_apb_reset();
+
+      // Both buffers held stripes until the request fell, so the core cannot
+      // have loaded a bank, and the commit is dropped.
+      current_tables = version_bit(version_zero);
+
+      // words 0 to 9 of T2, the first from the first cycle after the reset
+      model.random_metrics(seed, table_two);
+      write_words(table_two, 0, 9);
+      check_apb_reset_values();
+      check_table_words();
+      wait_config();
+      drain(1_000_000);
+
+      splice_table(table_two, table_zero, 10, mixed);
+      for (int i = 0; i < 3; i++) begin
+        telling_stripe(0.12, table_zero, mixed, MAX_ITERATIONS, stripe);
+        send_stripe(stripe, 0);
+        expected.push_back(versions[version_zero].generation);
+      end
+      drain(1_000_000);
+      expect_generations(first, expected);
+    endtask
+
+    // A two-cycle core reset between two APB clock edges, with ITER_LIMIT 2
+    // and IRQ_EN set, and a stripe offered from inside it
+    task automatic test_short_reset();
+      stripe_data     stripe;
+      word_t          hard [PAGES];
+      bit [PAGES-1:0] converged;
+      int             iterations [PAGES];
+      bit [31:0]      status;
+      realtime        apb_edge;
+      realtime        rise;
+      int             first;
+      int             done;
+      int             longest;
+
+      startup(2, 1'b1);
+      ready_mode = 0;
+      wait_packets(case_packets + 1);
+      first = summaries.size();
+      done  = packets_done;
+
+      // a stripe that needs more than two iterations at the default limit
+      longest = 0;
+      for (int tries = 0; tries < 16 && longest <= 2; tries++) begin
+        stripe = make_stripe(0.3, 0.0);
+        model.decode(stripe.reads, versions[committed_version].metric, MAX_ITERATIONS, hard, converged,
+                     iterations);
+        foreach (iterations[p])
+          if (iterations[p] > longest)
+            longest = iterations[p];
+        if (!check_pass_free(stripe.reads, versions[committed_version].metric, 17'd1 << 2))
+          longest = 0;
+      end
+      if (longest <= 2)
+        fail("model: no plain stripe in 16 needs more than two iterations");
+
+      // the pulse
+      @(posedge clk_apb);
+      apb_edge = $realtime;
+      @(posedge clk_core);
+      #(period_ns * 0.3);
+      rst_core_n = 1'b0;
+      #(2.0 * period_ns);
+      rst_core_n = 1'b1;
+      rise = $realtime;
+      if (rise - apb_edge >= 5.0)
+        fail("short_reset: the pulse is not between two APB clock edges");
+
+      // the stripe offered from inside the reset, and both ports used in
+      // the first cycle after it
+      fork
+        read_status(status);
+        begin
+          while (!core_forbid)
+            @(posedge clk_core);
+          send_stripe(stripe, 0);
+          while (core_forbid)
+            @(posedge clk_core);
+          if (bin_tvalid !== 1'b1)
+            fail("short_reset: no beat offered in the first cycle after the reset");
+        end
+      join
+      wait_config();
+      if (irq !== 1'b0)
+        fail("short_reset: irq high after the core reset before any packet");
+
+      wait_packets(done + 1);
+      wait_cycles(6);
+      if (irq !== 1'b1)
+        fail("short_reset: irq not raised after the first packet after the reset");
+      drain(1_000_000);
+
+      if (summaries.size() != first + 1) begin
+        fail($sformatf("short_reset: %0d packets after the reset, expected 1", summaries.size() - first));
+        return;
+      end
+      if (summaries[first].generation != apb_generation)
+        fail($sformatf("short_reset: generation %0d, expected %0d", summaries[first].generation, apb_generation));
+      for (int p = 0; p < PAGES; p++)
+        if (summaries[first].iterations[p] > 2)
+          fail($sformatf("short_reset: page %0d ran %0d iterations at ITER_LIMIT 2", p,
+                         summaries[first].iterations[p]));
+    endtask
+
   endclass
 
   bench tb;
@@ -1793,6 +2415,8 @@ module qlc_ldpc_tb;
   initial begin
     int     seed_value;
     longint watchdog_cycles;
+    string  cases [$];
+    int     start;
 
     tb                      = new();
     errors                  = 0;
@@ -1847,6 +2471,10 @@ module qlc_ldpc_tb;
     buffer_release_cycle[0] = -1000;
     buffer_release_cycle[1] = -1000;
     commit_open             = 1'b0;
+    committed_version       = -1;
+    cases_started           = 0;
+    case_packets            = 0;
+    case_beats              = 0;
     determinate_generations = 0;
     ambiguous_generations   = 0;
     pages_converged         = 0;
@@ -1875,12 +2503,21 @@ module qlc_ldpc_tb;
     seed  = 64'(seed_value) * 64'h9E37_79B9_7F4A_7C15 + 64'd1;
     model = new();
 
-    case (test_name)
-      "workload": watchdog_cycles = 1_500_000;
-      "commit":   watchdog_cycles = 1_500_000;
-      "apb_reset": watchdog_cycles = 1_500_000;
-      default:    watchdog_cycles = 1_000_000;
-    endcase
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name[i] == ",") begin
+        cases.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+
+    watchdog_cycles = 0;
+    foreach (cases[i])
+      case (cases[i])
+        "workload":  watchdog_cycles += 1_500_000;
+        "commit":    watchdog_cycles += 1_500_000;
+        "apb_reset": watchdog_cycles += 1_500_000;
+        default:     watchdog_cycles += 1_000_000;
+      endcase
     fork
       begin
         tb.wait_cycles(int'(watchdog_cycles));
@@ -1890,19 +2527,30 @@ module qlc_ldpc_tb;
       end
     join_none
 
-    case (test_name)
-      "random":       tb.test_random();
-      "workload":     tb.test_workload();
-      "backpressure": tb.test_backpressure();
-      "malformed":    tb.test_malformed();
-      "commit":       tb.test_commit();
-      "apb_reset":    tb.test_apb_reset();
-      "core_reset":   tb.test_core_reset();
-      "pulse":        tb.test_pulse();
-      "limit1":       tb.test_limit1();
-      "staggered":    tb.test_staggered();
-      default:        tb.fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (cases[i]) begin
+      if (i > 0) begin
+        tb.drain(2_000_000);
+        tb.wait_cycles(300);
+      end
+      case (cases[i])
+        "random":         tb.test_random();
+        "workload":       tb.test_workload();
+        "backpressure":   tb.test_backpressure();
+        "malformed":      tb.test_malformed();
+        "commit":         tb.test_commit();
+        "apb_reset":      tb.test_apb_reset();
+        "core_reset":     tb.test_core_reset();
+        "pulse":          tb.test_pulse();
+        "limit1":         tb.test_limit1();
+        "staggered":      tb.test_staggered();
+        "commit_banks":   tb.test_commit_banks();
+        "check_pass":     tb.test_check_pass();
+        "reset_reload":   tb.test_reset_reload();
+        "apb_reset_wait": tb.test_apb_reset_wait();
+        "short_reset":    tb.test_short_reset();
+        default:          tb.fail($sformatf("unknown test %s", cases[i]));
+      endcase
+    end
     tb.finish_run();
   end
 

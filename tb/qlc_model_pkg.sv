@@ -152,6 +152,11 @@ package qlc_model_pkg;
     bit sign_parity [PAGES][LAYERS][CIRCULANT];
     bit edge_sign   [PAGES][ENTRIES][CIRCULANT];
 
+    // pages of the last decode that converged in the check pass, and
+    // violations of the model's own assertions
+    bit [PAGES-1:0] check_pass_converged;
+    int             faults;
+
     // ========================================================================
     // Code tables
     // ========================================================================
@@ -501,6 +506,22 @@ package qlc_model_pkg;
       for (int p = 0; p < PAGES; p++)
         for (int n = 0; n < CELLS; n++)
           hard[p][n] = posterior[p][n] < 0;
+
+      // check pass at the limit
+      check_pass_converged = '0;
+      for (int p = 0; p < PAGES; p++)
+        if (!converged[p] && failed_checks(hard[p]) == 0) begin
+          converged[p]            = 1'b1;
+          check_pass_converged[p] = 1'b1;
+        end
+
+      // converged exactly when the word sent is a codeword
+      for (int p = 0; p < PAGES; p++)
+        if (converged[p] != (failed_checks(hard[p]) == 0)) begin
+          faults++;
+          $error("qlc_model: page %0d converged %0d with %0d failed checks", p, converged[p],
+                 failed_checks(hard[p]));
+        end
     endfunction
 
     // ========================================================================
