@@ -117,6 +117,7 @@ module apb_regs (
   logic        commit_pending;
   logic        table_req;
   logic [17:0] metric [32];
+  logic [17:0] committed [32];
 
   logic cfg_busy;
   logic commit_busy;
@@ -177,12 +178,13 @@ module apb_regs (
   // Handshake starts
   // The configuration is sent again whenever the core reports that it holds
   // none, and the table whenever the core has lost both banks, which is how
-  // a core reset is noticed on this side.
+  // a core reset is noticed on this side. No request rises in the cycle that
+  // loads the committed table, so the words never change under a new request.
   logic cfg_start;
   logic table_start;
 
   assign cfg_start   = ~cfg_req & ~cfg_ack_apb & (cfg_pending | ~cfg_valid_apb);
-  assign table_start = ~table_req & ~table_ack_apb & ~metric_write & (commit_pending | (table_loaded & need_table_apb));
+  assign table_start = ~table_req & ~table_ack_apb & ~commit_write & (commit_pending | (table_loaded & need_table_apb));
 
   // Control and status
   always_ff @(posedge clk_apb) begin
@@ -246,8 +248,19 @@ module apb_regs (
       metric[word[4:0]] <= {apb_pwdata[21:16], apb_pwdata[13:8], apb_pwdata[5:0]};
   end
 
+  // Committed table
+  // Only this copy reaches the core, so a table sent again after a core
+  // reset is the last committed one, even while firmware is writing the next.
+  // It has no reset, like the words it copies.
+  always_ff @(posedge clk_apb) begin
+    for (int b = 0; b < 32; b++) begin
+      if (commit_write)
+        committed[b] <= metric[b];
+    end
+  end
+
   for (genvar b = 0; b < 32; b++) begin : g_table
-    assign table_data[18*b +: 18] = metric[b];
+    assign table_data[18*b +: 18] = committed[b];
   end
 
   // ==========================================================================

@@ -37,6 +37,7 @@ module decode_control #(
   output logic [7:0]       eng_column,
   output logic [4:0]       eng_delta,
   output logic             eng_first_iteration,
+  output logic             eng_check,
   output logic [3:0]       eng_active,
   input  logic [3:0]       page_parity_fail,
   input  logic [3:0]       page_decision_flip,
@@ -68,7 +69,8 @@ module decode_control #(
     PHASE_DEMAP,
     PHASE_LAYERS,
     PHASE_DRAIN,
-    PHASE_EGRESS
+    PHASE_EGRESS,
+    PHASE_CHECK
   } phase_t;
 
   phase_t      phase;
@@ -84,15 +86,20 @@ module decode_control #(
   logic [3:0]  flipped;
   logic [3:0]  drain_count;
   logic        sequence_done;
+  logic        checking;
 
   logic [26:0] take_descriptor;
   logic [3:0]  converged_now;
   logic        decode_end;
+  logic        check_next;
 
+  // A check pass at the limit changes no posterior, so only its parities
+  // decide.
   always_comb begin
     take_descriptor = take ? buf_desc1 : buf_desc0;
-    converged_now   = converged | (~parity_bad & ~flipped);
+    converged_now   = converged | (~parity_bad & (~flipped | {4{checking}}));
     decode_end      = (&converged_now) || iteration >= limit;
+    check_next      = decode_end && !(&converged_now) && !checking;
   end
 
   always_ff @(posedge clk) begin
@@ -115,6 +122,7 @@ module decode_control #(
         limit      <= iter_limit;
         iteration  <= 5'd1;
         converged  <= 4'b0000;
+        checking   <= 1'b0;
         for (int p = 0; p < 4; p++)
           iterations[p] <= 5'd0;
         if (take_descriptor[24:16] == 9'(STRIPE_BEATS)) begin
@@ -142,6 +150,16 @@ module decode_control #(
         end
       end
 
+      PHASE_CHECK: begin
+        drain_count <= drain_count + 4'd1;
+        if (drain_count == 4'd1) begin
+          phase      <= PHASE_LAYERS;
+          cg_engine  <= {|eng_active[3:2], |eng_active[1:0]};
+          parity_bad <= 4'b0000;
+          flipped    <= 4'b0000;
+        end
+      end
+
       PHASE_LAYERS: begin
         cg_demapper <= 1'b0;
         drain_count <= 4'd0;
@@ -158,7 +176,11 @@ module decode_control #(
             if (!converged[p])
               iterations[p] <= (converged_now[p] || decode_end) ? iteration : 5'd0;
           end
-          if (decode_end) begin
+          if (check_next) begin
+            phase       <= PHASE_CHECK;
+            checking    <= 1'b1;
+            drain_count <= 4'd0;
+          end else if (decode_end) begin
             phase      <= PHASE_EGRESS;
             eg_start   <= 1'b1;
             generation <= table_generation;
@@ -190,7 +212,7 @@ module decode_control #(
     endcase
 
     // Flags of the iteration
-    if (phase != PHASE_DEMAP) begin
+    if (phase != PHASE_DEMAP && phase != PHASE_CHECK) begin
       parity_bad <= parity_bad | page_parity_fail;
       flipped    <= flipped | page_decision_flip;
     end
@@ -203,6 +225,7 @@ module decode_control #(
       eg_start    <= 1'b0;
       buf_release <= 2'b00;
       converged   <= 4'b0000;
+      checking    <= 1'b0;
       decoded     <= 1'b0;
       descriptor  <= '0;
       generation  <= 8'd0;
@@ -262,7 +285,9 @@ module decode_control #(
   logic       conflict;
   logic [3:0] stall_count;
 
-  assign prime   = phase == PHASE_DEMAP && !dm_done;
+  // The check pass has no demapper pass to prime under, so it primes for two
+  // cycles of its own and starts in the second.
+  assign prime   = (phase == PHASE_DEMAP && !dm_done) || phase == PHASE_CHECK;
   assign advance = prime || issue;
 
   always_ff @(posedge clk) begin
@@ -375,7 +400,7 @@ module decode_control #(
     else if (running && conflict)
       stall_count <= 4'(GROUP - 1);
 
-    if (phase == PHASE_DEMAP && dm_done)
+    if ((phase == PHASE_DEMAP && dm_done) || (phase == PHASE_CHECK && drain_count == 4'd1))
       running <= 1'b1;
     else if (issue && s1_last)
       running <= 1'b0;
@@ -405,6 +430,7 @@ module decode_control #(
       eng_column          <= s1_column;
       eng_delta           <= s1_delta;
       eng_first_iteration <= iteration == 5'd1;
+      eng_check           <= checking;
     end
     if (!rst_n)
       eng_slot <= 1'b0;

@@ -26,6 +26,7 @@ module engine_lane #(
   input  logic                 u_half,
   input  logic                 u_pass,
   input  logic                 u_first,
+  input  logic                 u_check,
   input  logic [5:0]           u_position,
 
   input  logic [4*ROWS-1:0]    old_load,
@@ -44,6 +45,7 @@ module engine_lane #(
 
   localparam int SLOTS = 2 * ROWS;
   localparam logic [14:0] STATE_INIT = {1'b0, 6'd0, 4'd15, 4'd15};
+  localparam logic [14:0] STATE_ZERO = '0;
 
   logic [14:0] old_state   [SLOTS];
   logic [14:0] build_state [SLOTS];
@@ -174,10 +176,13 @@ module engine_lane #(
   // --------------------------------------------------------------------------
 
   logic [3:0]  u_magnitude;
+  logic [14:0] u_init;
   logic [14:0] u_current;
   logic [14:0] u_next;
 
   // |Q| is limited to 15. A Q of -16 has zero low bits and saturates too.
+  // A check pass starts every row with both minima at 0, so that R_new is 0
+  // and pass 2 writes back the posterior that it read.
   always_comb begin
     if (!q_value[7])
       u_magnitude = (q_value[6:4] != 3'd0) ? 4'd15 : q_value[3:0];
@@ -186,7 +191,8 @@ module engine_lane #(
     else
       u_magnitude = ~q_value[3:0] + 4'd1;
 
-    u_current = u_first ? STATE_INIT : build_state[slot_of(u_page, u_half)];
+    u_init    = u_check ? STATE_ZERO : STATE_INIT;
+    u_current = u_first ? u_init : build_state[slot_of(u_page, u_half)];
     u_next[14] = u_current[14] ^ q_value[7];
     if (u_magnitude < u_current[3:0]) begin
       u_next[13:8] = u_position;

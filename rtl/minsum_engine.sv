@@ -17,6 +17,7 @@ module minsum_engine #(
   input  logic [7:0]   cmd_column,
   input  logic [4:0]   cmd_delta,
   input  logic         cmd_first_iteration,
+  input  logic         cmd_check,
   input  logic [1:0]   page_active,
 
   output logic [1:0]   parity_fail,
@@ -72,7 +73,8 @@ module minsum_engine #(
   // small group of lanes for the narrow flags. At 16 lanes the 4:1 slot
   // select is decoded first, so one copy serves a whole lane. Selects with
   // more than 16 copies are fed by a first row of EARLY copies one stage
-  // ahead.
+  // ahead. The check flag sets 8 bits of a lane's initial state, so it is
+  // copied like the first-circulant flag, one copy for two lanes.
   localparam int SLICES               = 32;
   localparam int EDGE_SLICES          = 32;
   localparam int STATE_SLICES         = 30;
@@ -105,6 +107,7 @@ module minsum_engine #(
     logic [7:0] column;
     logic [4:0] delta;
     logic       first_iteration;
+    logic       check;
   } control_t;
 
   control_t control [STAGE_W+1];
@@ -120,6 +123,7 @@ module minsum_engine #(
     control[0].column          = cmd_column;
     control[0].delta           = cmd_delta;
     control[0].first_iteration = cmd_first_iteration;
+    control[0].check           = cmd_check;
   end
 
   generate
@@ -257,6 +261,7 @@ module minsum_engine #(
   logic [LANES-1:0]             u_half_rep;
   logic [FLAG_COPIES-1:0]       u_pass_rep;
   logic [FIRST_COPIES-1:0]      u_first_rep;
+  logic [FIRST_COPIES-1:0]      u_check_rep;
   logic [5:0]                   u_position_rep [POSITION_COPIES];
   logic [1:0]                   old_load_early_rep [EARLY];
   logic [4*ROWS-1:0]            old_load_rep [LANES];
@@ -293,13 +298,14 @@ module minsum_engine #(
         old_load_rep[j][2*s + 1] <= old_load_early_rep[j / LANES_PER_EARLY][s / ROWS];
       end
     end
-    r_first_iteration_rep <= {FLAG_COPIES{control[STAGE_R-1].first_iteration}};
+    r_first_iteration_rep <= {FLAG_COPIES{control[STAGE_R-1].first_iteration || control[STAGE_R-1].check}};
     q_valid_rep           <= {FLAG_COPIES{control[STAGE_Q-1].valid}};
     q_pass_rep            <= {FLAG_COPIES{control[STAGE_Q-1].pass}};
     q_first_rep           <= {FIRST_COPIES{control[STAGE_Q-1].position == 6'd0}};
     u_valid_rep           <= {FLAG_COPIES{control[STAGE_U-1].valid}};
     u_pass_rep            <= {FLAG_COPIES{control[STAGE_U-1].pass}};
     u_first_rep           <= {FIRST_COPIES{control[STAGE_U-1].position == 6'd0}};
+    u_check_rep           <= {FIRST_COPIES{control[STAGE_U-1].check}};
     for (int c = 0; c < R_POSITION_COPIES; c++)
       r_position_rep[c] <= control[STAGE_R-1].position;
     for (int c = 0; c < POSITION_COPIES; c++) begin
@@ -493,6 +499,7 @@ module minsum_engine #(
         .u_half            (u_half_rep[j]),
         .u_pass            (u_pass_rep[j / LANES_PER_FLAG]),
         .u_first           (u_first_rep[j / LANES_PER_FIRST]),
+        .u_check           (u_check_rep[j / LANES_PER_FIRST]),
         .u_position        (u_position_rep[j / LANES_PER_POSITION]),
         .old_load          (old_load_rep[j]),
         .old_next          (lane_old[j]),

@@ -122,6 +122,7 @@ module qlc_ldpc #(
   logic [7:0]       eng_column;
   logic [4:0]       eng_delta;
   logic             eng_first_iteration;
+  logic             eng_check;
   logic [3:0]       eng_active;
   logic [3:0]       page_parity_fail;
   logic [3:0]       page_decision_flip;
@@ -319,6 +320,7 @@ module qlc_ldpc #(
     .eng_column          (eng_column),
     .eng_delta           (eng_delta),
     .eng_first_iteration (eng_first_iteration),
+    .eng_check           (eng_check),
     .eng_active          (eng_active),
     .page_parity_fail    (page_parity_fail),
     .page_decision_flip  (page_decision_flip),
@@ -352,6 +354,7 @@ module qlc_ldpc #(
       .cmd_column          (eng_column),
       .cmd_delta           (eng_delta),
       .cmd_first_iteration (eng_first_iteration),
+      .cmd_check           (eng_check),
       .page_active         (eng_active[2*e +: 2]),
       .parity_fail         (page_parity_fail[2*e +: 2]),
       .decision_flip       (page_decision_flip[2*e +: 2]),

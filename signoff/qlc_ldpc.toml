@@ -109,6 +109,12 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 # Goals of the chosen lane count
 # ----------------------------------------------------------------------------
 
+# Power at full load: the workload's stripes at the iteration limit, after
+# its short stripes at a limit of 1 that only serve the iteration figure.
+[power]
+from_ns = "load_from_ns"
+to_ns   = "load_to_ns"
+
 # At 16 lanes an iteration may take up to 5,400 cycles.
 [[goal]]
 figure = "bench_iteration_cycles"
@@ -136,7 +142,7 @@ reason = "the interface ignores the byte offset, protection and strobes, the fou
 [[coverage.exclude]]
 module = "decode_control"
 text   = ["default: begin"]
-reason = "the phase register is written only with its six named values"
+reason = "the phase register is written only with its seven named values"
 
 [[coverage.exclude]]
 module = "decode_control"
@@ -170,5 +176,5 @@ reason = "acknowledges and levels from the core to the APB side"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_regs.cfg_word*", "u_regs.metric*", "u_regs.table_generation*"]
+from   = ["u_regs.cfg_word*", "u_regs.committed*", "u_regs.table_generation*"]
 reason = "held by the APB side from its request until the acknowledge returns, and captured in the core under the synchronised request"

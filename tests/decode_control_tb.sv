@@ -72,6 +72,7 @@ module decode_control_tb;
   logic [7:0]       eng_column;
   logic [4:0]       eng_delta;
   logic             eng_first_iteration;
+  logic             eng_check;
   logic [3:0]       eng_active;
   logic [3:0]       page_parity_fail;
   logic [3:0]       page_decision_flip;
@@ -106,6 +107,7 @@ module decode_control_tb;
       .cmd_column          (eng_column),
       .cmd_delta           (eng_delta),
       .cmd_first_iteration (eng_first_iteration),
+      .cmd_check           (eng_check),
       .page_active         (eng_active[2*e +: 2]),
       .parity_fail         (page_parity_fail[2*e +: 2]),
       .decision_flip       (page_decision_flip[2*e +: 2]),
@@ -217,13 +219,19 @@ module decode_control_tb;
   // ==========================================================================
 
   int first_commands [$];
+  bit first_checks [$];
   int held_cycles = 0;
+  int egress_cycles [$];
 
   always @(posedge clk) begin
     if (u_control.running && !u_control.issue)
       held_cycles++;
-    if (eng_slot && eng_layer == 4'd0 && !eng_pass && eng_position == 6'd0 && !eng_page && !eng_half)
+    if (eng_slot && eng_layer == 4'd0 && !eng_pass && eng_position == 6'd0 && !eng_page && !eng_half) begin
       first_commands.push_back(cycle);
+      first_checks.push_back(eng_check);
+    end
+    if (eg_start)
+      egress_cycles.push_back(cycle);
 
     for (int p = 0; p < 4; p++) begin
       if (post_ce[p] && (post_owner[p] != 2'd0 || !gate_open[p/2])) begin
@@ -248,17 +256,26 @@ module decode_control_tb;
   // Model of the decode without demapper passes
   // ==========================================================================
 
+  // The check pass at the limit reports a page converged when its hard
+  // decisions form a codeword, with the limit as its iteration count.
   qlc_model_pkg::qlc_model model;
   bit [3:0] model_converged;
+  bit [3:0] model_by_check;
   int       model_iterations [4];
+  int       model_passes;
+  bit       model_check_pass;
 
   task automatic run_model(input int limit);
     bit [3:0] parity_failed;
     bit [3:0] decision_changed;
-    model_converged = '0;
+    qlc_model_pkg::word_t hard;
+    model_converged  = '0;
+    model_by_check   = '0;
+    model_check_pass = 1'b0;
     for (int p = 0; p < 4; p++)
       model_iterations[p] = limit;
     for (int iteration = 1; iteration <= limit; iteration++) begin
+      model_passes     = iteration;
       parity_failed    = '0;
       decision_changed = '0;
       for (int layer = 0; layer < 16; layer++) begin
@@ -276,6 +293,19 @@ module decode_control_tb;
       if (&model_converged)
         break;
     end
+    if (!(&model_converged)) begin
+      model_check_pass = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (model_converged[p])
+          continue;
+        for (int n = 0; n < qlc_model_pkg::CELLS; n++)
+          hard[n] = model.posterior[p][n] < 0;
+        if (model.failed_checks(hard) == 0) begin
+          model_converged[p] = 1'b1;
+          model_by_check[p]  = 1'b1;
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -287,26 +317,22 @@ module decode_control_tb;
     return {missing, early, 9'(beats), 16'(stripe)};
   endfunction
 
-  initial begin
+  // Page 0 clean and page 1 lightly noisy. Pages 2 and 3 carry heavy noise,
+  // or the light noise of page 1 when every page must converge.
+  task automatic load_pages(input bit [63:0] seed_start, input bit all_light);
     bit [63:0] seed;
     bit [63:0] value;
     int        level;
-    int        period;
-    int        period_max;
-    logic [43:0] status;
-
-    model = new();
-    seed = 64'h0123_4567_89ab_cdef;
-
-    // Page 0 clean, page 1 lightly noisy, pages 2 and 3 heavy noise
+    seed = seed_start;
     for (int n = 0; n < qlc_model_pkg::CELLS; n++) begin
       for (int p = 0; p < 4; p++) begin
         value = qlc_model_pkg::next_random(seed);
-        case (p)
-          0: level = 20;
-          1: level = (value[9:0] < 10'd20) ? -3 : 12 + int'(value[15:10]) % 10;
-          default: level = int'(value[5:0]) % 41 - 18;
-        endcase
+        if (p == 0)
+          level = 20;
+        else if (p == 1 || all_light)
+          level = (value[9:0] < 10'd20) ? -3 : 12 + int'(value[15:10]) % 10;
+        else
+          level = int'(value[5:0]) % 41 - 18;
         model.posterior[p][n] = level;
         post_memory[p][n / 32][7*(n % 32) +: 7] = 7'(level);
       end
@@ -315,6 +341,120 @@ module decode_control_tb;
       for (int w = 0; w < 256; w++)
         edge_memory[e][w] = noise();
     end
+  endtask
+
+  // Checks one decoded stripe against the model: status, demapper and engine
+  // passes, the iteration period and the posteriors.
+  task automatic check_stripe(input string name, input int limit, input int stripe, input int packet);
+    int          period;
+    int          period_max;
+    int          normal;
+    logic [43:0] status;
+
+    run_model(limit);
+    normal = model_passes;
+
+    period_max = 0;
+    for (int i = 1; i < normal && i < first_commands.size(); i++) begin
+      period = first_commands[i] - first_commands[i-1];
+      if (period > period_max)
+        period_max = period;
+    end
+    $display("%s: FIGURE iteration_cycles_%0d %0d", name, LANES, period_max);
+    if (normal > 1 && period_max > BUDGET) begin
+      $error("%s: iteration takes %0d cycles, budget %0d", name, period_max, BUDGET);
+      errors++;
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      status = status_seen[packet][p];
+      $display("%s: page %0d status %h: converged %0d iterations %0d (model %0d %0d%s)", name, p, status,
+               status[28], status[33:29], model_converged[p], model_iterations[p],
+               model_by_check[p] ? ", in the check pass" : "");
+      if (status[26:0] != descriptor(stripe, 384, 1'b0, 1'b1) || !status[27] || status[35:34] != 2'(p)
+          || status[43:36] != 8'h5a || status[28] != model_converged[p]
+          || int'(status[33:29]) != model_iterations[p]) begin
+        $error("%s: page %0d status %h wrong", name, p, status);
+        errors++;
+      end
+    end
+    if (!decoded_seen[packet]) begin
+      $error("%s: full stripe not decoded", name);
+      errors++;
+    end
+
+    // One demapper pass before each iteration, none around the check pass,
+    // and the check pass last with the check flag set
+    if (demap_passes != normal || !demap_first_seen[0]
+        || first_commands.size() != normal + int'(model_check_pass)) begin
+      $error("%s: %0d demapper passes and %0d engine passes, model %0d iterations and %0d check passes", name,
+             demap_passes, first_commands.size(), normal, model_check_pass);
+      errors++;
+    end
+    for (int i = 0; i < first_checks.size(); i++) begin
+      if (first_checks[i] != (model_check_pass && i == normal)) begin
+        $error("%s: engine pass %0d has the check flag %0d", name, i, first_checks[i]);
+        errors++;
+      end
+    end
+    for (int i = 1; i < demap_frozen_seen.size(); i++)
+      $display("%s: demapper pass %0d frozen %b", name, i, demap_frozen_seen[i]);
+    if (model_check_pass && first_commands.size() == normal + 1) begin
+      period = egress_cycles[packet] - first_commands[normal];
+      $display("%s: FIGURE check_pass_cycles_%0d %0d", name, LANES, period);
+      if (period > BUDGET) begin
+        $error("%s: check pass takes %0d cycles", name, period);
+        errors++;
+      end
+    end
+
+    // Posteriors against the model, which the check pass leaves unchanged
+    for (int p = 0; p < 4; p++) begin
+      for (int n = 0; n < qlc_model_pkg::CELLS; n++) begin
+        if (int'($signed(post_memory[p][n / 32][7*(n % 32) +: 7])) != model.posterior[p][n]) begin
+          if (errors < REPORT_LIMIT)
+            $error("%s: page %0d cell %0d is %0d, model %0d", name, p, n,
+                   $signed(post_memory[p][n / 32][7*(n % 32) +: 7]), model.posterior[p][n]);
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  task automatic clear_records();
+    first_commands.delete();
+    first_checks.delete();
+    demap_first_seen.delete();
+    demap_frozen_seen.delete();
+    demap_passes = 0;
+  endtask
+
+  // One full stripe from the buffer that decode_control takes next
+  task automatic decode_stripe(input int stripe, input int limit);
+    int buffer;
+    int packets;
+    buffer  = decode_buffer;
+    packets = status_seen.size() + 1;
+    iter_limit <= 5'(limit);
+    if (buffer == 0)
+      buf_desc0 <= descriptor(stripe, 384, 1'b0, 1'b1);
+    else
+      buf_desc1 <= descriptor(stripe, 384, 1'b0, 1'b1);
+    buf_full[buffer] <= 1'b1;
+    wait (status_seen.size() == packets);
+    for (int k = 0; k < 200 && buf_full != 2'b00; k++)
+      @(posedge clk);
+    repeat (4) @(posedge clk);
+  endtask
+
+  initial begin
+    logic [43:0] status;
+    bit [63:0]   seed;
+    bit [3:0]    by_check;
+
+    model = new();
+    seed = 64'h0123_4567_89ab_cdef;
+    load_pages(seed, 1'b0);
 
     repeat (3) @(posedge clk);
     rst_n <= 1'b1;
@@ -324,7 +464,8 @@ module decode_control_tb;
       errors++;
     end
 
-    // A full stripe, then a short one behind it
+    // A full stripe, then a short one behind it. Pages 2 and 3 reach the
+    // limit and fail the check pass too.
     buf_desc0 <= descriptor(7, 384, 1'b0, 1'b1);
     buf_desc1 <= descriptor(8, 100, 1'b1, 1'b0);
     buf_full  <= 2'b11;
@@ -334,39 +475,9 @@ module decode_control_tb;
       @(posedge clk);
     repeat (4) @(posedge clk);
 
-    run_model(LIMIT);
-
-    // Iteration period
-    period_max = 0;
-    for (int i = 1; i < first_commands.size(); i++) begin
-      period = first_commands[i] - first_commands[i-1];
-      if (period > period_max)
-        period_max = period;
-    end
-    $display("FIGURE iteration_cycles_%0d %0d", LANES, period_max);
+    check_stripe("limit 4", LIMIT, 7, 0);
+    by_check = model_by_check;
     $display("FIGURE scoreboard_hold_cycles_%0d %0d", LANES, held_cycles);
-    if (first_commands.size() < 2 || period_max > BUDGET) begin
-      $error("iteration takes %0d cycles over %0d iterations, budget %0d", period_max, first_commands.size(),
-             BUDGET);
-      errors++;
-    end
-
-    // Status of the decoded stripe
-    for (int p = 0; p < 4; p++) begin
-      status = status_seen[0][p];
-      $display("page %0d status %h: converged %0d iterations %0d (model %0d %0d)", p, status, status[28],
-               status[33:29], model_converged[p], model_iterations[p]);
-      if (status[26:0] != descriptor(7, 384, 1'b0, 1'b1) || !status[27] || status[35:34] != 2'(p)
-          || status[43:36] != 8'h5a || status[28] != model_converged[p]
-          || int'(status[33:29]) != model_iterations[p]) begin
-        $error("page %0d status %h wrong", p, status);
-        errors++;
-      end
-    end
-    if (!decoded_seen[0]) begin
-      $error("full stripe not decoded");
-      errors++;
-    end
 
     // Short stripe
     for (int p = 0; p < 4; p++) begin
@@ -382,24 +493,28 @@ module decode_control_tb;
       errors++;
     end
 
-    // Demapper passes: one first pass, then one between iterations
-    if (demap_passes != first_commands.size() || !demap_first_seen[0]) begin
-      $error("%0d demapper passes for %0d iterations", demap_passes, first_commands.size());
+    // The same pages with a limit of 2. Page 1 is a codeword only after the
+    // writes of iteration 2, which the stop test cannot see.
+    clear_records();
+    model = new();
+    load_pages(seed, 1'b0);
+    decode_stripe(9, 2);
+    check_stripe("limit 2", 2, 9, 2);
+    by_check |= model_by_check;
+    if (!model_by_check[1]) begin
+      $error("limit 2: page 1 did not converge in the check pass, so the case is not reached");
       errors++;
     end
-    for (int i = 1; i < demap_frozen_seen.size(); i++)
-      $display("demapper pass %0d frozen %b", i, demap_frozen_seen[i]);
 
-    // Posteriors against the model
-    for (int p = 0; p < 4; p++) begin
-      for (int n = 0; n < qlc_model_pkg::CELLS; n++) begin
-        if (int'($signed(post_memory[p][n / 32][7*(n % 32) +: 7])) != model.posterior[p][n]) begin
-          if (errors < REPORT_LIMIT)
-            $error("page %0d cell %0d is %0d, model %0d", p, n, $signed(post_memory[p][n / 32][7*(n % 32) +: 7]),
-                   model.posterior[p][n]);
-          errors++;
-        end
-      end
+    // Every page converges before the limit, so no check pass runs
+    clear_records();
+    model = new();
+    load_pages(seed, 1'b1);
+    decode_stripe(10, LIMIT);
+    check_stripe("all converge", LIMIT, 10, 3);
+    if (model_check_pass) begin
+      $error("all converge: the model needed a check pass, so the case is not reached");
+      errors++;
     end
 
     if (buf_full != 2'b00) begin
@@ -407,7 +522,8 @@ module decode_control_tb;
       errors++;
     end
 
-    $display("decode_control_tb L%0d: %0d iterations, %0d errors", LANES, first_commands.size(), errors);
+    $display("decode_control_tb L%0d: pages converged in the check pass %b, %0d errors", LANES, by_check,
+             errors);
     if (errors != 0)
       $fatal(1, "FAIL: %0d errors", errors);
     $display("PASS");

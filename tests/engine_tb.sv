@@ -10,7 +10,7 @@ module engine_tb;
   localparam int POST_WORDS   = 144;
   localparam int REPORT_LIMIT = 8;
   localparam int TRACE_LINES  = 10;
-  localparam int ITERATIONS   = 3;
+  localparam int ITERATIONS   = 4;
   localparam int HISTORY      = 1 << 16;
 
   // ==========================================================================
@@ -53,6 +53,7 @@ module engine_tb;
       int       layer;
       int       position;
       bit       first_iteration;
+      bit       check;
       bit [1:0] active;
       int       iteration;
     } plan_t;
@@ -61,6 +62,7 @@ module engine_tb;
       int       edge_index;
       int       iteration;
       int       layer;
+      bit       check;
       bit [1:0] active;
     } check_t;
 
@@ -77,6 +79,7 @@ module engine_tb;
     logic [7:0]   cmd_column;
     logic [4:0]   cmd_delta;
     logic         cmd_first_iteration;
+    logic         cmd_check;
     logic [1:0]   page_active = 2'b11;
     logic [1:0]   parity_fail;
     logic [1:0]   decision_flip;
@@ -111,6 +114,7 @@ module engine_tb;
       .cmd_column          (cmd_column),
       .cmd_delta           (cmd_delta),
       .cmd_first_iteration (cmd_first_iteration),
+      .cmd_check           (cmd_check),
       .page_active         (page_active),
       .parity_fail         (parity_fail),
       .decision_flip       (decision_flip),
@@ -198,6 +202,7 @@ module engine_tb;
       cmd_layer           <= 4'(pending.layer);
       cmd_position        <= 6'(pending.position);
       cmd_first_iteration <= pending.first_iteration;
+      cmd_check           <= pending.check;
       if (pending.slot)
         page_active <= pending.active;
     end
@@ -210,7 +215,7 @@ module engine_tb;
     endfunction
 
     // Two whole-group stalls inside iteration 2 stand in for scoreboard holds
-    function automatic void add_iteration(input int iteration, input bit [1:0] active);
+    function automatic void add_iteration(input int iteration, input bit check, input bit [1:0] active);
       plan_t s;
       for (int layer = 0; layer < qlc_code_pkg::LAYERS; layer++) begin
         for (int pass = 0; pass < 2; pass++) begin
@@ -228,6 +233,7 @@ module engine_tb;
                 s.layer           = layer;
                 s.position        = position;
                 s.first_iteration = iteration == 1;
+                s.check           = check;
                 s.active          = active;
                 s.iteration       = iteration;
                 plan.push_back(s);
@@ -254,6 +260,8 @@ module engine_tb;
     check_t checks [$];
     int bench_errors = 0;
     int checks_done = 0;
+    int check_odd = 0;
+    int check_even = 0;
 
     task automatic port_event(input int page, input logic ce, input logic we, input logic [7:0] address,
                               input int offset);
@@ -302,7 +310,7 @@ module engine_tb;
                                   && cmd_half == 0))
           first_command <= cycle;
         if (cmd_pass && cmd_position == 6'd35 && cmd_page && cmd_half == 1'(ROWS - 1))
-          checks.push_back('{cycle + FLIP_DELAY + 4, issued.iteration, issued.layer, issued.active});
+          checks.push_back('{cycle + FLIP_DELAY + 4, issued.iteration, issued.layer, issued.check, issued.active});
         if (issued.iteration == 1 && issued.layer == 0 && cmd_pass && cmd_position == 0 && trace_start < 0)
           trace_start <= cycle + 4;
       end
@@ -352,6 +360,19 @@ module engine_tb;
     qlc_model_pkg::qlc_model model;
     int order [2][POST_WORDS];
 
+    // A check pass leaves the model's posteriors as they are and flags a
+    // layer when any row has odd parity over the hard decisions.
+    function automatic void check_parity(input int page, input int layer, inout bit parity_failed);
+      bit row_parity;
+      for (int row = 0; row < qlc_code_pkg::CIRCULANT; row++) begin
+        row_parity = 1'b0;
+        for (int position = 0; position < qlc_code_pkg::DEGREE; position++)
+          row_parity ^= model.posterior[page][model.connection[layer][position][row]] < 0;
+        if (row_parity)
+          parity_failed = 1'b1;
+      end
+    endfunction
+
     task automatic check_layer(input check_t c);
       bit        parity_failed;
       bit        decision_changed;
@@ -366,7 +387,14 @@ module engine_tb;
           continue;
         parity_failed    = 1'b0;
         decision_changed = 1'b0;
-        model.decode_layer(p, c.layer, c.iteration == 1, parity_failed, decision_changed);
+        if (c.check) begin
+          check_parity(p, c.layer, parity_failed);
+          if (parity_failed)
+            check_odd++;
+          else
+            check_even++;
+        end else
+          model.decode_layer(p, c.layer, c.iteration == 1, parity_failed, decision_changed);
         for (int position = 0; position < qlc_code_pkg::DEGREE; position++) begin
           link = model.connection[c.layer][position][0];
           order[p][link / 32] = link % 32;
@@ -435,11 +463,25 @@ module engine_tb;
       for (int w = 0; w < 256; w++)
         edge_memory[w] = noise();
 
-      add_iteration(1, 2'b11);
+      add_iteration(1, 1'b0, 2'b11);
       add_gap(40);
-      add_iteration(2, 2'b11);
+      add_iteration(2, 1'b0, 2'b11);
       add_gap(37);
-      add_iteration(3, 2'b10);
+      add_iteration(3, 1'b0, 2'b10);
+      add_gap(11);
+
+      // Page A becomes a codeword of mixed magnitudes before the check pass,
+      // written in the lane order that its words now have.
+      wait (plan.size() == 0 && checks.size() == 0);
+      for (int n = 0; n < qlc_model_pkg::CELLS; n++) begin
+        if (model.posterior[0][n] < 0)
+          model.posterior[0][n] = -model.posterior[0][n];
+      end
+      for (int c = 0; c < POST_WORDS; c++) begin
+        for (int lane = 0; lane < 32; lane++)
+          post_memory[0][c][7*lane +: 7] = 7'(model.posterior[0][32*c + (lane + order[0][c]) % 32]);
+      end
+      add_iteration(4, 1'b1, 2'b11);
       add_gap(30);
 
       wait (plan.size() == 0 && checks.size() == 0);
@@ -450,7 +492,13 @@ module engine_tb;
                latency_max, latency_count);
         bench_errors++;
       end
+      if (check_odd == 0 || check_even == 0) begin
+        $error("L%0d: check pass saw %0d odd and %0d even layers, expected both kinds", LANES, check_odd,
+               check_even);
+        bench_errors++;
+      end
       $display("FIGURE engine_latency_%0d %0d", LANES, latency_max);
+      $display("engine_tb L%0d: check pass %0d odd and %0d even layers", LANES, check_odd, check_even);
       $display("engine_tb L%0d: %0d layer checks, %0d writes, %0d errors", LANES, checks_done,
                latency_count, bench_errors);
       errors += bench_errors;

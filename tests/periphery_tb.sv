@@ -247,6 +247,25 @@ module periphery_tb;
       apb_write(ADDR_METRIC + 12'(4 * b), metric_word(metric_entry(seed, b)) | 32'hFFC0_C0C0, 1'b0);
   endtask
 
+  // A write refused while COMMIT_BUSY is high is repeated until it lands
+  int refused_writes = 0;
+
+  task automatic write_metric_retry(input int bin, input logic [31:0] value);
+    logic [31:0] unused;
+    logic        error;
+    logic        busy;
+    for (int k = 0; k < 100; k++) begin
+      busy = u_regs.commit_busy;
+      apb_access(1'b1, ADDR_METRIC + 12'(4 * bin), value, unused, error);
+      if (!error)
+        return;
+      if (!busy && !u_regs.commit_busy)
+        fail($sformatf("METRIC %0d write refused with COMMIT_BUSY low", bin));
+      refused_writes++;
+    end
+    fail($sformatf("METRIC %0d write refused 100 times", bin));
+  endtask
+
   function automatic logic [575:0] table_image(input int seed);
     logic [575:0] image;
     for (int b = 0; b < 32; b++)
@@ -771,6 +790,61 @@ module periphery_tb;
     core_cycles(2);
     if (irq)
       fail("irq high with IRQ_EN clear");
+
+    // ------------------------------------------------------------------------
+    // Core reset while the next table is written
+    // ------------------------------------------------------------------------
+
+    // Table 5 is the committed one. The core is reset after half of table 6
+    // has been written, and firmware goes on writing during the reload.
+    for (int b = 0; b < 16; b++)
+      apb_write(ADDR_METRIC + 12'(4 * b), metric_word(metric_entry(6, b)), 1'b0);
+    @(negedge clk_core);
+    rst_core_port_n = 1'b0;
+    @(negedge clk_core);
+    rst_core_port_n = 1'b1;
+    fork
+      begin
+        for (int b = 16; b < 32; b++)
+          write_metric_retry(b, metric_word(metric_entry(6, b)));
+      end
+      begin
+        core_cycles(3);
+        wait_core(2000, PROBE_BANK0, "table reloaded during the table writes");
+      end
+    join
+    if (u_shadow.generation[0] !== 8'd1 || u_shadow.bank[0] !== table_image(5))
+      fail("table reloaded during the table writes is not the committed one");
+    apb_expect(ADDR_METRIC + 12'd12, 32'hFFFF_FFFF, metric_word(metric_entry(6, 3)));
+    apb_expect(ADDR_METRIC + 12'd80, 32'hFFFF_FFFF, metric_word(metric_entry(6, 20)));
+    wait_status_clear(32'h3, 40);
+    plan(384, 1'b1);
+    wait_drained(60000);
+    if (taken_gen[taken_gen.size() - 1] != 1)
+      fail("stripe after the reload did not use the committed table");
+
+    // A long core reset with the whole of table 6 written but not committed
+    @(negedge clk_core);
+    rst_core_port_n = 1'b0;
+    core_cycles(40);
+    rst_core_port_n = 1'b1;
+    core_cycles(3);
+    wait_core(2000, PROBE_BANK0, "table reloaded after the long core reset");
+    if (u_shadow.generation[0] !== 8'd1 || u_shadow.bank[0] !== table_image(5))
+      fail("table reloaded after the long core reset is not the committed one");
+    wait_status_clear(32'h3, 40);
+
+    // The commit sends table 6
+    apb_write(ADDR_COMMIT, 32'h1, 1'b0);
+    wait_status_clear(32'h2, 400);
+    if (u_shadow.generation[0] !== 8'd2 || u_shadow.bank[0] !== table_image(6))
+      fail("commit after the reloads did not send table 6");
+    plan(384, 1'b1);
+    wait_drained(60000);
+    if (taken_gen[taken_gen.size() - 1] != 2)
+      fail("stripe after the commit did not use table 6");
+    $display("core reset while the next table is written: %0d writes refused during the reload and repeated",
+             refused_writes);
 
     // ------------------------------------------------------------------------
     // End
