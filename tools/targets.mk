@@ -33,12 +33,12 @@ ACTIVITY_SIM = $(SIM) $(BENCH_FILES) $(LAYOUT_DIR)/final.v $(CELL_MODELS) --top 
                --timescale 1ns/1ps -nospecify -initreg random:$(SIM_SEED) --seed $(SIM_SEED) \
                --threads $(THREADS) --build-threads $(THREADS) --activity-scope qlc_ldpc_tb.dut
 
-# Full load: core cycles 40,000 to 50,476 of the workload run, in the middle
+# Full load: core cycles 40,000 to 50,408 of the workload run, in the middle
 # of the first stripe that runs to the iteration limit. The window spans two
-# iterations of 5,238 cycles, so it holds the engines' and the demapper's
+# iterations of 5,204 cycles, so it holds the engines' and the demapper's
 # share of an iteration. The run stops at the window's end.
 BUSY_FROM_PS := 33320000
-BUSY_TO_PS   := 42046508
+BUSY_TO_PS   := 41989864
 
 $(ACTIVITY_DIR)/busy.saif: $(CELL_MODELS) $(BENCH_FILES) $(NETLIST_DEP)
 	@mkdir -p $(REPORTS) && rm -f $@
