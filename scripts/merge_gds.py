@@ -46,13 +46,18 @@ top = layout.top_cell()
 if top is None or top.name != design:
     raise SystemExit(f"merge_gds: top cell of {layout_file} is not {design}")
 
-# The SRAM macros have no drawn layout in the kit and come in empty, so they
-# take their LEF view (pins and obstructions) instead.
+# The SRAM macros have no drawn layout in the kit and come in empty. Each gets
+# its LEF outline and no metal, so that sign-off takes it as a black box with
+# its LEF pins. Drawn as metal, the LEF view breaks the deck inside the macro
+# (signal pins 24 nm from the M4 supply bars, unconnected pins 24 nm long),
+# where the router never looks, because the LEF obstruction covers it all.
 empty = sorted({inst.cell.name for inst in top.each_inst() if inst.cell.bbox().empty()})
 abstract_options = technology.load_layout_options
 abstract_config = abstract_options.lefdef_config
 abstract_config.macro_resolution_mode = 1
-abstract_config.produce_obstructions = True
+abstract_config.produce_lef_pins = False
+abstract_config.produce_lef_labels = False
+abstract_config.produce_obstructions = False
 abstract_config.lef_files = [lefs[0]]
 for name in empty:
     lef = next((path for path in lefs if os.path.basename(path) == f"{name}.lef"), None)
@@ -65,7 +70,7 @@ for name in empty:
     if view is None or view.bbox().empty():
         raise SystemExit(f"merge_gds: {lef} gives no view of {name}")
     layout.cell(name).copy_tree(view)
-    print(f"merge_gds: {name} from its LEF view")
+    print(f"merge_gds: {name} as its LEF outline")
 
 layout.write(output_file)
 print(f"merge_gds: {top.name}, {layout.cells()} cells, dbu {layout.dbu}, written to {output_file}")
