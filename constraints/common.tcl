@@ -35,8 +35,11 @@ set data_driver  BUFx4_ASAP7_75t_L
 set clock_driver BUFx8_ASAP7_75t_L
 set port_load    4
 
-set_driving_cell -lib_cell $clock_driver -pin Y [get_ports {clk_core clk_apb}]
-set_driving_cell -lib_cell $data_driver  -pin Y [all_inputs -no_clocks]
+# The timing views leave the port drivers to the parent (views.sdc).
+if {![info exists port_drivers] || $port_drivers} {
+    set_driving_cell -lib_cell $clock_driver -pin Y [get_ports {clk_core clk_apb}]
+    set_driving_cell -lib_cell $data_driver  -pin Y [all_inputs -no_clocks]
+}
 set_load $port_load [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -124,3 +124,53 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb scripts/merge_gds.py flow/$(DESIG
 	DESIGN=$(DESIGN) GDS_DEF=$(BUILD_DIR)/final.def GDS_OUT=$@ \
 	    $(KLAYOUT) -r scripts/merge_gds.py > $(BUILD_DIR)/reports/gds.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/gds.log; exit 1)
 	@grep '^merge_gds' $(BUILD_DIR)/reports/gds.log
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# VIEW_SDC is the functional mode without port drivers, which the timing
+# models are written from. Each mode's own constraints are written as well.
+# A view is removed before it is written again, so that a failed call leaves
+# none behind.
+VIEWS      := $(BUILD_DIR)/views
+VIEW_SDC   ?= constraints/views.sdc
+VIEW_MODES := func shift
+VIEW_ENV    = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS)
+VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.lef .v _ss.lib _ff.lib .spef .gds $(VIEW_MODES:%=_%.sdc))
+
+$(STAMPS)/views.sum: flow/views.tcl flow/checks.tcl flow/$(DESIGN)/setup.tcl $(VIEW_SDC) \
+                     $(VIEW_MODES:%=constraints/%.sdc) constraints/common.tcl FORCE
+	$(call content_stamp)
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v &: $(BUILD_DIR)/final.odb $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS) && rm -f $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
+	$(VIEW_ENV) CORNER=none $(PNR) flow/views.tcl > $(BUILD_DIR)/views_abstract.log 2>&1 || (tail -20 $(BUILD_DIR)/views_abstract.log; exit 1)
+
+# Each timing model is written in a session that loads its own corner alone.
+$(VIEWS)/$(DESIGN)_ss.lib: $(BUILD_DIR)/final.odb $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS) && rm -f $@
+	$(VIEW_ENV) CORNER=slow SDC_FILE=$(VIEW_SDC) $(PNR) flow/views.tcl > $(BUILD_DIR)/views_ss.log 2>&1 || (tail -20 $(BUILD_DIR)/views_ss.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_ff.lib: $(BUILD_DIR)/final.odb $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS) && rm -f $@
+	$(VIEW_ENV) CORNER=fast SDC_FILE=$(VIEW_SDC) $(PNR) flow/views.tcl > $(BUILD_DIR)/views_ff.log 2>&1 || (tail -20 $(BUILD_DIR)/views_ff.log; exit 1)
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD_DIR)/final.odb $(STAMPS)/views.sum
+	@mkdir -p $(VIEWS) && rm -f $@
+	$(VIEW_ENV) CORNER=all SDC_FILE=constraints/$*.sdc $(PNR) flow/views.tcl > $(BUILD_DIR)/views_$*.log 2>&1 || (tail -20 $(BUILD_DIR)/views_$*.log; exit 1)
+
+# The final stage extracts one set of parasitics, which both corners read.
+$(VIEWS)/$(DESIGN).spef: $(BUILD_DIR)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(BUILD_DIR)/final.spef $@
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD_DIR)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@mkdir -p $(BUILD_DIR)/reports
+	DESIGN=$(DESIGN) VIEWS_DIR=$(VIEWS) $(OPENROAD) scripts/check_views.tcl > $(BUILD_DIR)/reports/views.txt 2>&1; \
+	status=$$?; grep -v -e '^\[INFO' -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' $(BUILD_DIR)/reports/views.txt; exit $$status
