@@ -563,6 +563,19 @@ handshake registers, the synchronisers and the table shadow stay on the
 free-running clock. Every register that drives or samples a ``clk_core`` port
 is on the free-running clock.
 
+The SRAM clock pins are taken off the register tree and driven ahead of it.
+An SRAM root buffer stands beside the register tree's first cell, a trunk runs
+east along the central band with a buffer at least every 100 um, and each
+macro's chain leaves the trunk where it passes the macro's pin edge and ends
+at the pin. Each chain's length and threshold voltage are chosen so that the
+macro's clock leads the registers' mean early arrival at FF by the advance of
+64 ps, 4 ps above the middle of the target range, because routing moves the
+register tree about that much earlier against the chains than the tree stage
+estimates. The farthest macros lie about 290 um from the clock port, and no
+buffered path reaches them 60 ps ahead of a register tree that arrives after
+150 ps at FF, so the register tree waits behind one buffer at its root (about
+13 ps at FF and 24 ps at SS).
+
 The clock tree targets are listed in the following table. They are measured
 by the project's own check ``clock_tree`` on the routed layout, one corner at
 a time, with extracted parasitics.

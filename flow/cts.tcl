@@ -30,7 +30,8 @@ clock_tree_synthesis \
     -no_inverters \
     -no_gate_clones
 estimate_parasitics -placement
-drive_macro_clocks $detached $macro_clock_advance $macro_clock_buffer $macro_clock_chain $macro_clock_reach
+delay_register_tree $tree_delay_count $tree_delay_buffer
+drive_macro_clocks $detached $macro_clock_advance $macro_clock_buffers $macro_clock_chain $macro_clock_pitch
 detailed_placement
 estimate_parasitics -placement
 report_macro_clocks

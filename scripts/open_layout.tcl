@@ -48,10 +48,10 @@ proc need_file {path} {
     return $path
 }
 
-# The SRAM clock chains name each buffer after the net that it drives. The
-# timer's SPEF reader then takes the net's nodes for pins of the buffer and
-# drops them, so these buffers are renamed in the session before any
-# parasitics are written or read.
+# A buffer with the name of a net makes the timer's SPEF reader take the
+# net's nodes for pins of the buffer and drop them. The flow names its buffers
+# apart from their nets, and any layout that does not is renamed here before
+# any parasitics are written or read.
 proc read_layout {} {
     read_lef [need_file $::tech_lef]
     foreach lef $::cell_lefs { read_lef [need_file $lef] }

@@ -147,8 +147,7 @@ proc detach_macro_clocks {} {
     return $detached
 }
 
-# A chain of buffers from the SRAM clock root, evenly spaced on the way to
-# the pin, with its last buffer just outside the macro's pin edge.
+# The chain's last buffer stands just outside the macro's pin edge.
 proc chain_end {iterm} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set box [[$iterm getInst] getBBox]
@@ -157,26 +156,74 @@ proc chain_end {iterm} {
     list [expr {$px - [$box xMin] < [$box xMax] - $px ? [$box xMin] - $clearance : [$box xMax] + $clearance}] $py
 }
 
-proc build_chain {root iterm count master} {
-    set block [ord::get_db_block]
-    set inst  [$iterm getInst]
-    lassign [chain_end $iterm] ex py
-    lassign [[[driver_iterm $root] getInst] getLocation] sx sy
-
-    set net $root
-    set chain {}
-    for {set step 1} {$step <= $count} {incr step} {
-        set name "[$inst getName]_clock_$step"
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
-        $buffer setLocation [expr {$sx + ($ex - $sx) * $step / $count}] [expr {$sy + ($py - $sy) * $step / $count}]
-        $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $net
-        set net [odb::dbNet_create $block $name]
-        $net setSigType CLOCK
-        [$buffer findITerm Y] connect $net
-        lappend chain $buffer
+# A point a share of the way along a path that runs along the band first
+# and then up or down the channel beside the macro, clear of the macros
+proc path_point {from to share} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set run   [expr {abs($x1 - $x0)}]
+    set along [expr {$share * ($run + abs($y1 - $y0))}]
+    if {$along <= $run} {
+        return [list [expr {$x1 < $x0 ? $x0 - $along : $x0 + $along}] $y0]
     }
-    $iterm connect $net
+    set rise [expr {$along - $run}]
+    list $x1 [expr {$y1 < $y0 ? $y0 - $rise : $y0 + $rise}]
+}
+
+# Buffers and nets never share a name, since netlist readers refuse that.
+proc place_buffer {name master x y input} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buf]
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+# Trunk buffers evenly spaced east along the band from the root, at most a
+# pitch (um) apart, so that the last trunk net reaches the easternmost
+# chain end. Each trunk net is a tap {net west east y}, with the stretch of
+# the band that it serves.
+proc build_trunk {root pitch east master} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lassign [[[driver_iterm $root] getInst] getLocation] x y
+    set count [expr {max(1, int(ceil(double($east - $x) / ($pitch * $dbu))))}]
+    set step  [expr {double($east - $x) / $count}]
+    set taps  [list [list $root -inf [expr {$x + $step}] $y]]
+    for {set index 1} {$index < $count} {incr index} {
+        set at [expr {$x + $index * $step}]
+        set buffer [place_buffer macro_clock_trunk_$index $master $at $y [lindex $taps end 0]]
+        lappend taps [list [[$buffer findITerm Y] getNet] $at [expr {$at + $step}] $y]
+    }
+    lset taps end 2 inf
+    return $taps
+}
+
+proc tap_for {taps x} {
+    foreach tap $taps {
+        if {$x >= [lindex $tap 1] && $x <= [lindex $tap 2]} { return $tap }
+    }
+}
+
+# A chain starts with a buffer where its path leaves the trunk, so that no
+# tap is loaded with a long branch, and spaces the count of buffers after
+# that one evenly up to the pin edge. The last buffer stands at the pin
+# because the 25 fF SRAM pin would be slow at the end of a long wire.
+proc build_chain {tap iterm count master} {
+    lassign $tap net west east y
+    set end   [chain_end $iterm]
+    set start [list [expr {min(max([lindex $end 0], $west), $east)}] $y]
+    set name  [[$iterm getInst] getName]_clock
+    set chain [list [place_buffer ${name}_0 $master {*}$start $net]]
+    for {set step 1} {$step <= $count} {incr step} {
+        set input [[[lindex $chain end] findITerm Y] getNet]
+        lassign [path_point $start $end [expr {double($step) / $count}]] x y
+        lappend chain [place_buffer ${name}_$step $master $x $y $input]
+    }
+    $iterm connect [[[lindex $chain end] findITerm Y] getNet]
     return $chain
 }
 
@@ -189,90 +236,82 @@ proc remove_chain {iterm chain} {
     }
 }
 
-# Nets of the free-running register tree, from the port through buffers
-proc free_tree_nets {} {
-    set queue [list [[[ord::get_db_block] findBTerm clk_core] getNet]]
-    set nets {}
-    while {[llength $queue]} {
-        set net [lindex $queue 0]
-        set queue [lrange $queue 1 end]
-        lappend nets $net
-        foreach iterm [clock_sinks $net] {
-            set inst [$iterm getInst]
-            if {[regexp {^BUF} [[$inst getMaster] getName]]} { lappend queue [[$inst findITerm Y] getNet] }
-        }
+# The register tree waits behind a short chain of buffers beside its root
+# buffer. The east SRAMs could not lead the registers by the advance
+# otherwise, as the wire from the port to their pins, about 290 um with its
+# buffers, takes nearly as long as the register tree itself.
+proc delay_register_tree {count master} {
+    set port [[[ord::get_db_block] findBTerm clk_core] getNet]
+    set tree_roots [clock_sinks $port]
+    if {[llength $tree_roots] != 1} {
+        error "clk_core drives [llength $tree_roots] cells, not the register tree's root alone"
     }
-    lrange $nets 1 end
+    set input [lindex $tree_roots 0]
+    lassign [[$input getInst] getLocation] x y
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set net $port
+    for {set step 1} {$step <= $count} {incr step} {
+        set buffer [place_buffer register_clock_delay_$step $master [expr {$x - $step * $width}] $y $net]
+        set net [[$buffer findITerm Y] getNet]
+    }
+    $input disconnect
+    $input connect $net
 }
 
-# Buffers and nets never share a name, since netlist readers refuse that.
-# The SRAM clocks get a root buffer of their own at the clock port, so that
-# the register tree sees one more load there and keeps its balance. Each
-# SRAM is driven by a chain of its own, from that root or, where the root is
-# too far, from a net of the register tree within reach of the macro whose
-# clock is early enough; one buffer input there shifts the registers behind
-# it by a picosecond or two, where the 25 fF SRAM pin would have skewed them.
-# Root and chain length are picked so that the SRAM's early arrival comes
-# nearest to the registers' mean early arrival less the advance. The advance
-# is taken at the fast corner, where the macros' input hold binds.
-proc drive_macro_clocks {detached advance master longest reach} {
+# The SRAM clocks get a root buffer of their own on the port's wire, beside
+# the register tree's first cell, so that the register tree sees one more
+# load there and keeps its balance. A trunk carries the clock from there
+# along the band, and each SRAM is driven by a chain of its own that leaves
+# the trunk where the trunk passes the macro's pin edge. Root and trunk are
+# built of the first of the masters. The chain's master and length are
+# picked so that the SRAM's early arrival comes nearest to the registers'
+# mean early arrival less the advance. The advance is taken at the fast
+# corner, where the macros' input hold binds.
+proc drive_macro_clocks {detached advance masters longest pitch} {
     set block [ord::get_db_block]
-    set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
     set port  [$block findBTerm clk_core]
-    set box   [$port getBBox]
-    set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] macro_clock_root_buf]
-    $root_buffer setLocation [expr {[$box xMax] + round(2.0 * $dbu)}] [$box yMin]
-    $root_buffer setPlacementStatus PLACED
-    [$root_buffer findITerm A] connect [$port getNet]
-    set root [odb::dbNet_create $block macro_clock_root]
-    $root setSigType CLOCK
-    [$root_buffer findITerm Y] connect $root
+    set tree_root [[lindex [clock_sinks [$port getNet]] 0] getInst]
+
+    # Root and trunk
+    set x [expr {[lindex [$tree_root getLocation] 0] + [[$tree_root getMaster] getWidth]}]
+    set root_buffer [place_buffer macro_clock_root [lindex $masters 0] $x [[$port getBBox] yMin] [$port getNet]]
+    set east [tcl::mathfunc::max {*}[lmap iterm $detached { lindex [chain_end $iterm] 0 }]]
+    set taps [build_trunk [[$root_buffer findITerm Y] getNet] $pitch $east [lindex $masters 0]]
 
     estimate_parasitics -placement
     set target [expr {[mean_register_arrival clk_core] - $advance}]
-    set tree {}
-    foreach net [free_tree_nets] {
-        set driver [driver_iterm $net]
-        set arrival [get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_min]
-        if {$arrival < $target} { lappend tree [list $net [$driver getInst]] }
-    }
 
-    # The chains load the root together, so a second round tunes each
+    # The chains load the trunk together, so a second round tunes each
     # chain again with the others in place.
     set chains {}
     foreach round {1 2} {
         foreach iterm $detached {
             if {[dict exists $chains $iterm]} { remove_chain $iterm [lindex [dict get $chains $iterm] 1] }
             set pin [get_pins "[[$iterm getInst] getName]/clk"]
-            lassign [chain_end $iterm] ex ey
-            set roots [list $root]
-            foreach item $tree {
-                lassign $item net driver
-                lassign [$driver getLocation] dx dy
-                if {abs($dx - $ex) + abs($dy - $ey) <= $reach * $dbu} { lappend roots $net }
-            }
+            set tap [tap_for $taps [lindex [chain_end $iterm] 0]]
             set best {}
-            set best_error 1e30
-            foreach start $roots {
+            set best_error inf
+            foreach master $masters {
                 for {set count 1} {$count <= $longest} {incr count} {
-                    set chain [build_chain $start $iterm $count $master]
+                    set chain [build_chain $tap $iterm $count $master]
                     estimate_parasitics -placement
                     set error [expr {abs([get_property $pin arrival_min] - $target)}]
                     remove_chain $iterm $chain
                     if {$error < $best_error} {
-                        set best [list $start $count]
+                        set best [list $count $master]
                         set best_error $error
                     }
                 }
             }
-            lassign $best start count
-            dict set chains $iterm [list $start [build_chain $start $iterm $count $master]]
+            dict set chains $iterm [list $tap [build_chain $tap $iterm {*}$best]]
             estimate_parasitics -placement
         }
     }
+    puts "macro clock trunk of [llength $taps] nets: [lmap tap $taps { [lindex $tap 0] getName }]"
     dict for {iterm item} $chains {
-        lassign $item start chain
-        puts [format "macro clock %-34s %d buffers from %s" [[$iterm getInst] getName] [llength $chain] [$start getName]]
+        lassign $item tap chain
+        puts [format "macro clock %-34s %d x %s from %s" [[$iterm getInst] getName] [llength $chain] \
+            [[[lindex $chain 0] getMaster] getName] [[lindex $tap 0] getName]]
     }
     global_connect
 }

@@ -102,14 +102,21 @@ set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_skew_limit    30
 set clock_sink_slew     60
 
-# The SRAM clocks lead the registers by this much at the fast corner, which
-# meets the macros' 50 ps input hold without buffer chains on the data. Each
-# SRAM clock has its own chain of at most this many buffers, from the port
-# or from a register tree net within the reach (um) of the macro.
-set macro_clock_advance 60
-set macro_clock_buffer  BUFx16f_ASAP7_75t_L
-set macro_clock_chain   5
-set macro_clock_reach   80
+# The SRAM clocks lead the registers by the advance at the fast corner, which
+# meets the macros' 50 ps input hold without buffer chains on the data. It
+# lies 4 ps above the middle of the specification's range, because the
+# routed register tree comes out that much earlier against the SRAM chains
+# than the tree stage estimates. A trunk with a buffer at least every pitch
+# (um) runs along the band, and each SRAM clock leaves it by a chain of at
+# most this many buffers after the first, of whichever master comes nearer
+# the advance. The trunk takes the first master, SLVT, to reach the east
+# macros in time, and the register tree waits behind a buffer at its root.
+set macro_clock_advance 64
+set macro_clock_buffers {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L}
+set macro_clock_chain   7
+set macro_clock_pitch   100
+set tree_delay_buffer   BUFx4_ASAP7_75t_L
+set tree_delay_count    1
 set hold_margin         10
 
 # On extracted wires the repair pads hold only this far, as the 10 ps margin
