@@ -71,8 +71,11 @@ print-test-targets:
 OWN_CHECKS := check_floorplan outline scan_sim xcheck latency slvt_share idle_power clock_tree views
 
 .PHONY: signoff own-checks
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN); \
 	    status=$$?; \
 	    sh scripts/own_checks.sh signoff/pending $(OWN_CHECKS) || status=1; \
 	    exit $$status
