@@ -98,13 +98,13 @@ R14    A commit reaches only the bank   high      A commit loads the bank of eve
                                                   Already so in the frozen RTL
 R15    A page corrected in the last     high      Check pass at the limit: the         ``test=check_pass``, and the model's
        permitted iteration is reported            unconverged pages are read once      check that converged is set exactly
-       as failed, because the stop test           more through the 16 layers, and a    when the sent word's syndrome is 0
-       also needs an iteration without            page whose rows all have parity 0
-       a hard-decision change                     is reported converged
+       as failed, because the stop                more through the 16 layers, and a    when the sent word's syndrome is 0
+       test also needs an iteration               page whose rows all have parity 0
+       without a hard-decision change             is reported converged (``2f9188c``)
 R16    After a core reset the table     high      ``apb_regs`` keeps a committed copy  ``test=reset_reload``
-       words are sent again while                 of the table, loaded at each commit,
-       firmware is half-way through               and only that copy goes to the core
-       loading the next table, so a
+       words are sent again while                 of the table, loaded at each
+       firmware is half-way through               commit, and only that copy goes to
+       loading the next table, so a               the core (``2f9188c``)
        mixture is decoded as valid
 R17    An APB reset during a waiting    medium    The core loads only under the        ``test=apb_reset_wait``
        commit lets later table writes             synchronised request, which falls
@@ -113,8 +113,8 @@ R17    An APB reset during a waiting    medium    The core loads only under the 
                                                   load takes the committed copy.
                                                   Already so in the frozen RTL
 R18    A core reset shorter than an     high      ``need_table`` and ``cfg_valid``     ``test=short_reset``
-       APB period is never seen by the            are levels held from the reset until
-       APB side, so the table and the             the table and configuration are
-       configuration are not restored             restored. Already so in the frozen
-                                                  RTL
+       APB period is never seen by the            are levels held from the reset
+       APB side, so the table and the             until the table and configuration
+       configuration are not restored             are restored. Already so in the
+                                                  frozen RTL
 =====  ===============================  ========  ===================================  ======================================

@@ -753,4 +753,7 @@ nets carry 5% derates early and late, and the typical-only SRAM macros 10%.
 The RTL was frozen at commit ``3045e91``, with 16 lanes and the code table of
 ``rtl/qlc_code_pkg.sv``. After the freeze an RTL change needs a reason from a
 report, a review or a failing test, which is written in its commit message and
-in ``runs/``.
+in ``runs/``. One such change was made at commit ``2f9188c``: the check pass at
+the iteration limit (section 3.5) and the committed table copy in
+``apb_regs``, for the bench cases ``check_pass`` and ``reset_reload``, which
+failed on the frozen RTL (``runs/review-cases.rst``).

@@ -28,9 +28,14 @@ partial sign-off    3045e91    sign-off       +60.0     0       +9.0     0      
 second sign-off     3045e91    sign-off       +60.0     0       +9.0     0         156    12,898      ``signoff-second.rst``
 M5 every 5.4 um     3045e91    sign-off,      met       0       met      0         -      12,965      ``grid-m5.rst``
                                partial
+third sign-off      3045e91    sign-off,      +31.3     0       +9.1     0         156    12,965      ``signoff-third.rst``
+                               clean clone
+SRAM clock trunk    3045e91    routed, GDS    +19.5     0       +8.2     0         -      -           ``clock-trunk.rst``
+review RTL          2f9188c    placed         +56.8     0       -        -         -      12,499      ``review-cases.rst``
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
-The trial at 32 lanes of commit ``9f97149`` reported the placed cell area
+The M4 spacing markers of the second and third sign-off are explained in
+``drc-macros.rst``. The trial at 32 lanes of commit ``9f97149`` reported the placed cell area
 only with the macros, so its cell area is the difference from the utilisation
 report. The figures of the bench, the mutant runs and the unit benches are in
 ``bench-first.rst`` and ``mutants-first.rst``.
