@@ -1646,6 +1646,12 @@ module qlc_ldpc_tb;
       wait_cycles(200);
       set_ctrl(3, 1'b0);
       send_stripe(make_stripe(0.21, 0.0), 0);
+
+      // late parity at limit 3
+      // At limit 2 a page that converges one iteration late still reports
+      // iteration 2 after the check pass, so only a higher limit shows it.
+      late_parity_stripe(stripe);
+      send_stripe(stripe, 0);
       drain(1_000_000);
     endtask
 
