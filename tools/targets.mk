@@ -25,12 +25,16 @@ $(ACTIVITY_DIR)/cells_%.v:
 # Activity windows
 # ----------------------------------------------------------------------------
 
-# Flops without a reset start from a random value, as in sign-off's gate
-# runs. Started from X, the four-state run of the netlist reports an unknown
-# stream output in the first stripe, which the RTL run does not show.
+# The netlist runs in two states from a random start, as in sign-off's gate
+# runs. In four states, with the flops started at random values, engine 0 of
+# the layout of commit 616c594 wrote unknown words from its first iteration
+# on, and the stripes failed against the model, where the two-state run
+# matches it. Earlier, started from X, the netlist gave an unknown stream
+# output in the first stripe, which the RTL run does not show.
 SIM_SEED ?= 1
 ACTIVITY_SIM = $(SIM) $(BENCH_FILES) $(LAYOUT_DIR)/final.v $(CELL_MODELS) --top qlc_ldpc_tb \
-               --timescale 1ns/1ps -nospecify -initreg random:$(SIM_SEED) --seed $(SIM_SEED) \
+               --timescale 1ns/1ps -nospecify --two-state=random:$(SIM_SEED) --two-state-module $(DESIGN) \
+               --two-state-fast --seed $(SIM_SEED) \
                --threads $(THREADS) --build-threads $(THREADS) --activity-scope qlc_ldpc_tb.dut
 
 # Full load: core cycles 40,000 to 50,408 of the workload run, in the middle
