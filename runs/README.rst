@@ -32,6 +32,8 @@ third sign-off      3045e91    sign-off,      +31.3     0       +9.1     0      
                                clean clone
 SRAM clock trunk    3045e91    routed, GDS    +19.5     0       +8.2     0         -      -           ``clock-trunk.rst``
 review RTL          2f9188c    placed         +56.8     0       -        -         -      12,499      ``review-cases.rst``
+fourth sign-off     2f9188c    sign-off,      +78.9     0       +8.8     0         0      13,201      ``signoff-fourth.rst``
+                               clean clone
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The M4 spacing markers of the second and third sign-off are explained in

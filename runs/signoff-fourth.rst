@@ -99,4 +99,22 @@ every flop and macro changed nothing, so the unknowns do not come from the
 order of clock edges. The same run in two states from a random start, which
 is how sign-off runs the netlist (its gatesim check passed 24 of 24 runs),
 matched the model through the first packet. The activity runs were moved to
-two states. The cause of the unknown values in four states was not traced.
+two states (commit ``d5595f1``), and the check ran again on the layout of this
+run. Its full-load run took 36 minutes and ended without an error:
+
+.. code-block:: text
+
+                          full load       idle   (mW, typical corner)
+   standard cells            41.907      6.101
+     clock network            9.577      2.607
+     sequential              22.182      3.103
+     combinational           10.147      0.390
+   SRAM macros (estimate)    33.643     33.582
+   ok    idle standard-cell power 14.56 % of full load (limit 15 %)
+   PASS
+
+The ratio rose from 13.51% on the layout of ``84511e5``, mostly in the idle
+clock network (2.607 mW against 2.316 mW), which now holds the SRAM clock
+trunk and chains and the 576 flops of the committed table on the free-running
+APB clock. The margin to the limit is 0.44 points. The cause of the unknown
+values in four states was not traced.
