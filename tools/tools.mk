@@ -64,8 +64,8 @@ EQ_LIB_FILES = $(foreach vt,LVT SLVT,\
     $(foreach macro,fakeram7_256x256 fakeram_256x128 fakeram7_64x256,$(PLATFORM)/lib/NLDM/$(macro).lib)
 EQ_WALL ?= 3600
 
-.PHONY: eqcheck
-eqcheck: $(BUILD_DIR)/placed.odb
+.PHONY: equivalence
+equivalence: $(BUILD_DIR)/placed.odb
 	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
 	$(SYNTH) ref --top $(DESIGN) -G LANES=$(LANES) $(foreach lib,$(EQ_LIB_FILES),--lib $(lib)) \
 	    --remove-port scan_out -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1
