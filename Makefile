@@ -53,7 +53,7 @@ signoff-early: $(BUILD_DIR)/placed.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS := code unit signoff-function place check_floorplan xcheck latency eqcheck signoff-early
+TEST_TARGETS := code unit signoff-function place check_floorplan xcheck latency equivalence signoff-early
 
 .PHONY: test print-test-targets
 test: $(TEST_TARGETS)

@@ -2,7 +2,7 @@
 
 kind = "block"
 kit = "asap7"
-cells = 96000                       # ceiling, twice the 48,000-cell estimate
+cells = 96000                       # ceiling, twice the first 48,000-cell estimate
 
 [limits]
 ir_drop_pct = 2.0                   # static drop per rail
@@ -63,6 +63,13 @@ fakeram7_256x256 = 4.0
 fakeram_256x128 = 2.0
 fakeram7_64x256 = 2.0
 
+# throughput at 16 lanes per engine, the lane count accepted after trial synthesis
 [[goal]]
 figure = "bench_iteration_cycles"   # FIGURE iteration_cycles from the workload run
-max = 3000
+max = 5400
+
+# outline at the 52% starting utilisation, fixed at RTL freeze (320.5 x 214.9 um)
+[[goal]]
+figure = "die_area_um2"
+min = 67500
+max = 69000

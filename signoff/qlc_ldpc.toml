@@ -115,11 +115,6 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 from_ns = "load_from_ns"
 to_ns   = "load_to_ns"
 
-# At 16 lanes an iteration may take up to 5,400 cycles.
-[[goal]]
-figure = "bench_iteration_cycles"
-max    = 5400
-
 # ----------------------------------------------------------------------------
 # Structure
 # ----------------------------------------------------------------------------
