@@ -10,8 +10,8 @@ Integration notes
 Two instances serve the controller's 16 channels. The ports, registers and
 their behaviour are in the interface document, and the design in the
 specification. The figures here are from the layout of the run named in
-``runs/README.rst``, and the size follows the synthesised cell area of each
-build.
+``runs/README.rst``. The outline is fixed at 320.544 x 214.920 um
+(specification, section 9.1).
 
 1 Views
 =======

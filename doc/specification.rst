@@ -636,10 +636,28 @@ Signal                   Direction    Kind
 9.1 Outline
 -----------
 
-The outline is a rectangle of 3:2, sized for a starting utilisation of 52%,
-counted as the cell and macro area of the synthesised netlist over the core
-area. The ten macros take 23,916 um2. The core size follows the synthesised
-cell area at every run, so the figures of each run are in ``runs/``.
+The outline is fixed, so that the footprint that chip integration places does
+not move with each build. It was sized from the netlist frozen with the RTL
+for a starting utilisation of 52%, counted as the cell and macro area of the
+synthesised netlist over the core area, in a rectangle of 3:2. The derivation
+is given in the following table.
+
+==========================================  =====================
+Quantity                                    Value
+==========================================  =====================
+Standard cells of the frozen netlist        10,717 um2
+Ten macros                                  23,916 um2
+Core area at 52%                            66,602 um2
+Core height, sqrt(area / 1.5), to 0.270 um  210.600 um (780 rows)
+Core width, area / height, to 0.054 um      316.224 um (5,856 sites)
+Core margin on each side                    2.160 um
+Die                                         320.544 x 214.920 um
+Die area                                    68,891 um2
+==========================================  =====================
+
+The core height also leaves a band of at least 20 um between the two macro
+rows. A later netlist keeps this outline, and the outline check measures its
+starting utilisation and aspect against 52% and 3:2.
 
 9.2 Macros
 ----------

@@ -12,8 +12,20 @@ proc snap {value step} { expr {floor($value / $step + 1e-9) * $step} }
 # Outline
 # ----------------------------------------------------------------------------
 
-# The core is sized for the starting utilisation, counted as cell and macro
-# area of the synthesised netlist over the core, in a 3:2 rectangle.
+set row_height  0.270
+set site_width  0.054
+set tall        [expr {[[[ord::get_db] findMaster fakeram7_256x256] getHeight] / double($dbu)}]
+set least_band  20.0
+if {abs([snap $core_height $row_height] - $core_height) > 1e-6 || abs([snap $core_width $site_width] - $core_width) > 1e-6} {
+    error "floorplan: core $core_width x $core_height um is off the row and site grid"
+}
+if {$core_height < 2 * ($tall + $macro_halo_y) + $least_band} {
+    error "floorplan: core height $core_height um leaves no band between the macro rows"
+}
+set die_width   [expr {$core_width + 2 * $core_margin}]
+set die_height  [expr {$core_height + 2 * $core_margin}]
+
+# Starting utilisation of this netlist on the fixed core
 set cell_um2  0.0
 set macro_um2 0.0
 foreach inst [$block getInsts] {
@@ -25,17 +37,8 @@ foreach inst [$block getInsts] {
         set cell_um2 [expr {$cell_um2 + $area}]
     }
 }
-set core_um2    [expr {($cell_um2 + $macro_um2) / $utilisation}]
-set row_height  0.270
-set site_width  0.054
-set tall        [expr {[[[ord::get_db] findMaster fakeram7_256x256] getHeight] / double($dbu)}]
-set least_band  20.0
-set core_height [snap [expr {max(sqrt($core_um2 / $aspect), 2 * ($tall + $macro_halo_y) + $least_band)}] $row_height]
-set core_width  [snap [expr {$core_um2 / $core_height}] $site_width]
-set die_width   [expr {$core_width + 2 * $core_margin}]
-set die_height  [expr {$core_height + 2 * $core_margin}]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
-    $cell_um2 $macro_um2 $core_width $core_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilisation %.2f %%" \
+    $cell_um2 $macro_um2 $core_width $core_height [expr {100 * ($cell_um2 + $macro_um2) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 $die_width $die_height] \

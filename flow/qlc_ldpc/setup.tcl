@@ -51,8 +51,13 @@ set site            asap7sc7p5t
 # Floorplan targets
 # ----------------------------------------------------------------------------
 
+# The core is fixed, sized in the specification (section 9.1) from the
+# frozen netlist for a starting utilisation of 52% in a 3:2 rectangle, so
+# that the block's footprint does not move with each build.
 set utilisation     0.52
 set aspect          1.5
+set core_width      316.224
+set core_height     210.600
 set core_margin     2.16
 set macro_halo_x    4.0
 set macro_halo_y    2.0
