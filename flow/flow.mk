@@ -113,6 +113,16 @@ $(BUILD_DIR)/reports/final.png: $(BUILD_DIR)/final.odb scripts/layout_picture.py
 	    $(KLAYOUT) -r scripts/layout_picture.py > $(BUILD_DIR)/reports/picture_final.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/picture_final.log; exit 1)
 	@grep '^layout_picture' $(BUILD_DIR)/reports/picture_final.log
 
+# The unit picture colours the final layout's cells by the unit they belong to.
+.PHONY: picture_units
+picture_units: $(BUILD_DIR)/reports/units.png
+
+$(BUILD_DIR)/reports/units.png: $(BUILD_DIR)/final.odb scripts/unit_picture.py flow/$(DESIGN)/setup.tcl
+	@mkdir -p $(@D)
+	DESIGN=$(DESIGN) PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$@ \
+	    $(KLAYOUT) -r scripts/unit_picture.py > $(BUILD_DIR)/reports/units.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/units.log; exit 1)
+	@grep '^unit_picture' $(BUILD_DIR)/reports/units.log
+
 # ----------------------------------------------------------------------------
 # GDS
 # ----------------------------------------------------------------------------
