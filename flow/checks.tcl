@@ -61,6 +61,31 @@ proc check_endpoints {} {
 }
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The router writes its report even when it found nothing, so a missing
+# report is a fault.
+proc check_routing {drc_report antenna_report} {
+    set faults {}
+    if {[file exists $drc_report]} {
+        set channel [open $drc_report]
+        foreach line [split [read $channel] \n] {
+            if {[string match "violation type:*" $line]} { lappend faults [string trim $line] }
+        }
+        close $channel
+    } else {
+        lappend faults "no router report $drc_report"
+    }
+    stop_on_faults "router violations" $faults
+
+    set antennas [check_antennas -report_file $antenna_report]
+    set faults {}
+    if {$antennas} { lappend faults "$antennas nets break the antenna rules" }
+    stop_on_faults antennas $faults
+}
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 

@@ -3,7 +3,7 @@
 # ============================================================================
 
 set stage    final
-set previous route
+set previous eco
 set ::clock_tree_built 1
 source flow/open.tcl
 

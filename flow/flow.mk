@@ -51,6 +51,9 @@ $(STAMPS)/cts.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/cts.tcl flow/$(DESIGN)/cl
 $(STAMPS)/route.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/route.tcl FORCE
 	$(call content_stamp,THREADS=$(THREADS))
 
+$(STAMPS)/eco.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/eco.tcl flow/$(DESIGN)/eco.tcl FORCE
+	$(call content_stamp,THREADS=$(THREADS))
+
 $(STAMPS)/final.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/final.tcl FORCE
 	$(call content_stamp)
 
@@ -70,14 +73,18 @@ $(BUILD_DIR)/cts.odb: $(BUILD_DIR)/placed.odb $(STAMPS)/cts.sum
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/cts.odb $(STAMPS)/route.sum
 	$(FLOW_ENV) $(PNR) flow/route.tcl > $(BUILD_DIR)/route.log 2>&1 || (tail -20 $(BUILD_DIR)/route.log; exit 1)
 
-$(BUILD_DIR)/final.odb: $(BUILD_DIR)/route.odb $(STAMPS)/final.sum
+$(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(STAMPS)/eco.sum
+	$(FLOW_ENV) $(PNR) flow/eco.tcl > $(BUILD_DIR)/eco.log 2>&1 || (tail -20 $(BUILD_DIR)/eco.log; exit 1)
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/eco.odb $(STAMPS)/final.sum
 	$(FLOW_ENV) $(PNR) flow/final.tcl > $(BUILD_DIR)/final.log 2>&1 || (tail -20 $(BUILD_DIR)/final.log; exit 1)
 
-.PHONY: floorplan place cts route final check_floorplan
+.PHONY: floorplan place cts route eco final check_floorplan
 floorplan: $(BUILD_DIR)/floorplan.odb
 place: $(BUILD_DIR)/placed.odb
 cts: $(BUILD_DIR)/cts.odb
 route: $(BUILD_DIR)/route.odb
+eco: $(BUILD_DIR)/eco.odb
 final: $(BUILD_DIR)/final.odb
 
 # ----------------------------------------------------------------------------

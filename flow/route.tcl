@@ -35,39 +35,11 @@ detailed_route \
     -top_routing_layer    $top_layer
 
 # ----------------------------------------------------------------------------
-# Repair on extracted wires
+# Extraction and stage checks
 # ----------------------------------------------------------------------------
 
-# The repair runs again on extracted wires, and the changed nets are routed
-# anew.
 extract_for_timing $build/route.spef
-global_route -start_incremental
-repair_timing -setup
-repair_timing -hold -hold_margin $routed_hold_margin
-detailed_placement
-global_route -end_incremental
-file delete $drc_report
-detailed_route \
-    -output_drc           $drc_report \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer
-extract_for_timing $build/route.spef
-
-# ----------------------------------------------------------------------------
-# Stage checks
-# ----------------------------------------------------------------------------
-
-set violations {}
-if {[file exists $drc_report]} {
-    foreach line [split [read [open $drc_report]] \n] {
-        if {[string match "violation type:*" $line]} { lappend violations [string trim $line] }
-    }
-}
-stop_on_faults "router violations" $violations
-set antennas [check_antennas -report_file $build/reports/antennas.rpt]
-set faults {}
-if {$antennas} { lappend faults "$antennas nets break the antenna rules" }
-stop_on_faults antennas $faults
+check_routing $drc_report $build/reports/antennas.rpt
 check_macros
 check_supplies
 check_endpoints

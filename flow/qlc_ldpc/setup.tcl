@@ -124,10 +124,6 @@ set tree_delay_buffer   BUFx4_ASAP7_75t_L
 set tree_delay_count    1
 set hold_margin         10
 
-# On extracted wires the repair pads hold only this far, as the 10 ps margin
-# there cost over 2,000 buffers for ends that already met hold.
-set routed_hold_margin  2
-
 # ----------------------------------------------------------------------------
 # Routing and fill
 # ----------------------------------------------------------------------------
