@@ -82,3 +82,22 @@ signoff: gds
 
 own-checks:
 	sh scripts/own_checks.sh signoff/pending $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
+# Hand-off figures
+# ----------------------------------------------------------------------------
+
+# The tables of the integration notes are written from one build: its views,
+# its own-check reports and the report of the sign-off run on it. Nothing is
+# run here, and a missing report stops the target. HANDOFF_RUN names the run,
+# and the commit is read from git unless HANDOFF_COMMIT gives it.
+HANDOFF_RUN     ?=
+HANDOFF_COMMIT  ?=
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(DESIGN)/report.json
+
+.PHONY: handoff_tables
+handoff_tables:
+	@test -n "$(HANDOFF_RUN)" || { echo "handoff_tables: name the run with HANDOFF_RUN=NAME"; exit 1; }
+	$(PYTHON) scripts/handoff_tables.py --build $(BUILD_DIR) --design $(DESIGN) --run "$(HANDOFF_RUN)" \
+	    $(if $(HANDOFF_COMMIT),--commit "$(HANDOFF_COMMIT)") --signoff-report $(HANDOFF_SIGNOFF) \
+	    --output doc/handoff_figures.rst
