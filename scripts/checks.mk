@@ -64,11 +64,14 @@ slvt_share: $(LAYOUT_DEP)
 # ----------------------------------------------------------------------------
 
 # The activity files come from gate-level runs of the final netlist, whose
-# rules stand with the simulator's commands.
-idle_power: $(ACTIVITY_DIR)/busy.saif $(ACTIVITY_DIR)/idle.saif
+# rules stand with the simulator's commands. A second make runs the seeds
+# side by side, because the checks themselves are run one at a time. A run
+# that fails leaves no activity file, and the script then fails its seed.
+idle_power:
 	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
+	-@$(MAKE) --no-print-directory -k -j$(words $(SEEDS)) $(ACTIVITY_FILES)
 	@$(CHECK_ENV) REPORT=$(REPORTS)/$@.txt IDLE_LIMIT_PCT=$(IDLE_LIMIT_PCT) \
-	    BUSY_SAIF=$(ACTIVITY_DIR)/busy.saif IDLE_SAIF=$(ACTIVITY_DIR)/idle.saif \
+	    SEEDS="$(SEEDS)" ACTIVITY_DIR=$(ACTIVITY_DIR) \
 	    $(OPENROAD) scripts/idle_power.tcl > $(REPORTS)/$@.log 2>&1; \
 	$(call check_verdict,$(REPORTS)/$@.txt)
 

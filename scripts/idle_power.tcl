@@ -33,13 +33,22 @@ proc read_activity {path} {
     list [expr {$duration * 1e-12}] $nets
 }
 
-proc annotate {seconds nets} {
-    set counts {nets 0 missing 0 pins 0 unknown 0 names {}}
+# Pins of each net, looked up once for all windows
+proc net_pins {} {
+    if {[info exists ::net_pins]} { return $::net_pins }
     set supplies [dict values $::supply_nets]
+    set ::net_pins {}
     foreach net [get_nets *] {
         set name [string map {\\ {}} [get_full_name $net]]
         if {$name in $supplies} continue
-        set pins [get_pins -of_objects $net]
+        dict set ::net_pins $name [get_pins -of_objects $net]
+    }
+    return $::net_pins
+}
+
+proc annotate {seconds nets} {
+    set counts {nets 0 missing 0 pins 0 unknown 0 names {}}
+    dict for {name pins} [net_pins] {
         dict incr counts nets
         if {![dict exists $nets $name]} {
             dict incr counts missing
@@ -100,29 +109,30 @@ proc level {nets name} {
     dict get $nets $name
 }
 
-proc check_window {window path seconds nets state period} {
+proc check_window {seed window path seconds nets state period} {
+    set label "seed $seed $window"
     set cycles [expr {$seconds / $period}]
     note ""
-    note [format "%-4s window     %.0f core cycles (%.3f us), %s" $window $cycles [expr {$seconds * 1e6}] $path]
+    note [format "%s window     %.0f core cycles (%.3f us), %s" $label $cycles [expr {$seconds * 1e6}] $path]
     lassign [level $nets [dict get $state clk_core]] high unknown toggles
-    judge [expr {$toggles >= 2 * $cycles - 2}] "$window: clk_core runs ($toggles edges)"
+    judge [expr {$toggles >= 2 * $cycles - 2}] "$label: clk_core runs ($toggles edges)"
     lassign [level $nets [dict get $state clk_apb]] high unknown toggles
     set apb_period [expr {[get_property [get_clocks clk_apb] period] * 1e-12}]
-    judge [expr {$toggles >= 2 * $seconds / $apb_period - 2}] "$window: clk_apb runs ($toggles edges)"
+    judge [expr {$toggles >= 2 * $seconds / $apb_period - 2}] "$label: clk_apb runs ($toggles edges)"
     foreach reset {rst_core_n rst_apb_n} {
         lassign [level $nets [dict get $state $reset]] high unknown toggles
-        judge [expr {$high == round($seconds * 1e12)}] "$window: $reset released"
+        judge [expr {$high == round($seconds * 1e12)}] "$label: $reset released"
     }
     dict for {key net} [dict filter $state key gate:*] {
         lassign [level $nets $net] high unknown toggles
         set open [expr {100.0 * $toggles / (2 * $cycles)}]
         set gate [string range $key 5 end]
         if {$window eq "idle"} {
-            judge [expr {$toggles == 0}] [format "idle: %-28s closed (open %.1f %% of cycles)" $gate $open]
+            judge [expr {$toggles == 0}] [format "%s: %-28s closed (open %.1f %% of cycles)" $label $gate $open]
         } elseif {[string match *engine* $gate]} {
-            judge [expr {$open >= 50}] [format "busy: %-28s open %.1f %% of cycles" $gate $open]
+            judge [expr {$open >= 50}] [format "%s: %-28s open %.1f %% of cycles" $label $gate $open]
         } else {
-            note [format "info  busy: %-28s open %.1f %% of cycles" $gate $open]
+            note [format "info  %s: %-28s open %.1f %% of cycles" $label $gate $open]
         }
     }
     set running 0
@@ -131,13 +141,13 @@ proc check_window {window path seconds nets state period} {
         lassign [level $nets $net] high unknown toggles
         if {$toggles} { incr running }
     }
-    note "info  $window: $running of [dict size $srams] SRAM clocks run"
+    note "info  $label: $running of [dict size $srams] SRAM clocks run"
     if {$window eq "idle"} {
         lassign [level $nets [dict get $state table_loaded]] high unknown toggles
-        judge [expr {$high == round($seconds * 1e12)}] "idle: metric table loaded"
+        judge [expr {$high == round($seconds * 1e12)}] "$label: metric table loaded"
         foreach port {apb_psel bin_tvalid res_tvalid} {
             lassign [level $nets [dict get $state $port]] high unknown toggles
-            judge [expr {$high == 0 && $toggles == 0}] "idle: $port held at 0"
+            judge [expr {$high == 0 && $toggles == 0}] "$label: $port held at 0"
         }
     }
 }
@@ -160,12 +170,32 @@ proc power_groups {} {
 
 proc mw {watts} { format %7.3f [expr {$watts * 1e3}] }
 
+# Checks one window of one seed, annotates it and returns its power groups
+proc window_power {seed window state period} {
+    set path [file join $::env(ACTIVITY_DIR) seed$seed $window.saif]
+    if {![file readable $path]} {
+        error "no activity file $path, see [file rootname $path].log"
+    }
+    lassign [read_activity $path] seconds nets
+    check_window $seed $window $path $seconds $nets $state $period
+    set counts [annotate $seconds $nets]
+    set covered [expr {[dict get $counts nets] - [dict get $counts missing]}]
+    set share [expr {100.0 * $covered / [dict get $counts nets]}]
+    note [format "info  seed %s %s: activity on %d of %d nets (%.2f %%), %d pins, %d nets unknown for a time" \
+        $seed $window $covered [dict get $counts nets] $share [dict get $counts pins] [dict get $counts unknown]]
+    foreach name [lrange [dict get $counts names] 0 4] { note "info  seed $seed $window: no activity for net $name" }
+    judge [expr {$share >= 95}] "seed $seed $window: activity on at least 95 % of the nets"
+    power_groups
+}
+
 # ----------------------------------------------------------------------------
 # Run
 # ----------------------------------------------------------------------------
 
 finish {
     set limit_pct $env(IDLE_LIMIT_PCT)
+    set seeds $env(SEEDS)
+    if {![llength $seeds]} { error "no seeds given" }
     read_corner typical
     set renamed [read_layout]
     read_parasitics
@@ -176,36 +206,55 @@ finish {
     note "layout          $layout/final.def"
     note "parasitics      $env(CHECK_SPEF), extracted afresh ($renamed buffers renamed apart from their nets)"
     note "corner          typical (TT libraries, the macros' typical views), clocks propagated"
+    note "seeds           $seeds"
     note "info  [llength [unannotated_drivers]] driver pins without parasitics"
 
     set state [state_nets]
-    set power {}
-    foreach window {busy idle} {
-        set path $env([string toupper $window]_SAIF)
-        lassign [read_activity $path] seconds nets
-        check_window $window $path $seconds $nets $state $period
-        set counts [annotate $seconds $nets]
-        set share [expr {100.0 * ([dict get $counts nets] - [dict get $counts missing]) / [dict get $counts nets]}]
-        note [format "info  %s: activity on %d of %d nets (%.2f %%), %d pins, %d nets unknown for a time" \
-            $window [expr {[dict get $counts nets] - [dict get $counts missing]}] [dict get $counts nets] \
-            $share [dict get $counts pins] [dict get $counts unknown]]
-        foreach name [lrange [dict get $counts names] 0 4] { note "info  $window: no activity for net $name" }
-        judge [expr {$share >= 95}] "$window: activity on at least 95 % of the nets"
-        dict set power $window [power_groups]
+    set ratios {}
+
+    # A seed that cannot be measured is a miss of its own, and the other
+    # seeds are still measured.
+    foreach seed $seeds {
+        if {[catch {
+            set power {}
+            foreach window {busy idle} {
+                dict set power $window [window_power $seed $window $state $period]
+            }
+        } message]} {
+            judge 0 "seed $seed: cannot measure, [lindex [split $message \n] 0]"
+            continue
+        }
+
+        note ""
+        note "seed $seed                 full load       idle   (mW, typical corner)"
+        foreach {label index} {"standard cells" 0 "  clock network" 1 "  sequential" 2 "  combinational" 3 "SRAM macros (estimate)" 4} {
+            note [format "%-22s   %s    %s" $label [mw [lindex [dict get $power busy] $index]] [mw [lindex [dict get $power idle] $index]]]
+        }
+        foreach window {busy idle} {
+            lassign [dict get $power $window] cells clock
+            note [format "clock share, %-4s      %5.1f %% of standard-cell power" $window [expr {100.0 * $clock / $cells}]]
+        }
+        set busy [lindex [dict get $power busy] 0]
+        set idle [lindex [dict get $power idle] 0]
+        if {$busy <= 0} {
+            judge 0 "seed $seed: no full-load power"
+            continue
+        }
+        dict set ratios $seed [list [expr {100.0 * $idle / $busy}] $busy $idle]
     }
 
+    # Seeds side by side
     note ""
-    note "                       full load       idle   (mW, typical corner)"
-    foreach {label index} {"standard cells" 0 "  clock network" 1 "  sequential" 2 "  combinational" 3 "SRAM macros (estimate)" 4} {
-        note [format "%-22s   %s    %s" $label [mw [lindex [dict get $power busy] $index]] [mw [lindex [dict get $power idle] $index]]]
+    note "seed      full load       idle   idle share   (standard cells, mW)"
+    set worst ""
+    dict for {seed figures} $ratios {
+        lassign $figures ratio busy idle
+        note [format "%-6s      %s    %s     %6.2f %%" $seed [mw $busy] [mw $idle] $ratio]
+        if {$worst eq "" || $ratio > [lindex [dict get $ratios $worst] 0]} { set worst $seed }
     }
-    set busy [lindex [dict get $power busy] 0]
-    set idle [lindex [dict get $power idle] 0]
-    foreach window {busy idle} {
-        lassign [dict get $power $window] cells clock
-        note [format "clock share, %-4s      %5.1f %% of standard-cell power" $window [expr {100.0 * $clock / $cells}]]
-    }
-    if {$busy <= 0} { error "no full-load power" }
-    judge [expr {100.0 * $idle / $busy <= $limit_pct}] \
-        [format "idle standard-cell power %.2f %% of full load (limit %s %%)" [expr {100.0 * $idle / $busy}] $limit_pct]
+    if {$worst eq ""} { error "no seed was measured" }
+    set worst_ratio [lindex [dict get $ratios $worst] 0]
+    judge [expr {$worst_ratio <= $limit_pct}] \
+        [format "idle standard-cell power %.2f %% of full load at seed %s, the worst of %d (limit %s %%)" \
+            $worst_ratio $worst [dict size $ratios] $limit_pct]
 }
