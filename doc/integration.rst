@@ -9,23 +9,25 @@ Integration notes
 ``qlc_ldpc`` is delivered as a flat hard macro on ASAP7 with its SRAMs inside.
 Two instances serve the controller's 16 channels. The ports, registers and
 their behaviour are in the interface document, and the design in the
-specification. The figures here are from the layout of the run named in
-``runs/README.rst``. The outline is fixed at 320.544 x 214.920 um
-(specification, section 9.1).
+specification. The outline is fixed at 320.544 x 214.920 um (specification,
+section 9.1). The measured figures in section 7 are generated from the views
+and reports of one build, which that section names with its run and commit.
 
 1 Views
 =======
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/qlc_ldpc/views/``, and reads them back with a check that compares their
-ports with the netlist. The views are listed in the following table.
+ports with the netlist. The views of release 1.0 were built in the release
+sign-off, from a clean clone of commit ``1281d89`` (``runs/signoff-release.rst``),
+whose views check passed. The views are listed in the following table.
 
 =========================  =================================================
 File                       Contents
 =========================  =================================================
 ``qlc_ldpc.lef``           abstract: outline, M4 signal pins, M9 supply pins,
                            every layer in use blocked over the outline
-``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 2)
+``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 8)
 ``qlc_ldpc_ss.lib``        timing model at SS, functional mode
 ``qlc_ldpc_ff.lib``        timing model at FF, functional mode
 ``qlc_ldpc.v``             netlist without filler cells
@@ -41,13 +43,7 @@ The signal pins are on M4, the bins, APB, clock, reset and scan inputs on the
 west edge and the results, the interrupt and the scan outputs on the east
 edge. The block routes its signals on M2 to M7, and its power on M8 and M9.
 The supply pins VDD and VSS are the block's M9 straps, and the parent joins
-them on M9.
-
-The ten SRAM cells in the GDS carry only their outline. The kit ships no
-layout for the fakeram macros, and drawn from their LEF view they break the
-M4 spacing rule inside the macro (``runs/drc-macros.rst``). The parent streams
-the SRAM layouts in by cell name (``fakeram7_256x256``, ``fakeram_256x128``,
-``fakeram7_64x256``).
+them on M9. The pins and straps are placed as listed in sections 7.2 and 7.3.
 
 3 Timing models
 ===============
@@ -58,8 +54,7 @@ clock-to-output and hides hold misses at the parent. The models are written
 from the functional constraints without the port driving cells, which the
 parent's own drivers replace. They contain the block's 5% derates and the 10%
 on the typical-only SRAM views, so the parent must not derate the model cell
-again. The SRAM timing rests on a typical-only view, so every figure that
-passes through a macro is an estimate.
+again.
 
 The model keeps no exception that ends on a register pin. The reset ports
 ``rst_core_n`` and ``rst_apb_n`` therefore have a plain setup arc and no hold
@@ -70,20 +65,63 @@ shift mode is given by ``qlc_ldpc_shift.sdc`` with the netlist and the SPEF.
 4 Clocks and resets
 ===================
 
+4.1 Clocks
+----------
+
 ``clk_core`` runs at 833 ps and ``clk_apb`` at 10 ns, asynchronous to each
 other. The port budgets count from the mean clock arrival at the block's
 registers, which the timing models carry as the clock latency, so the parent
-balances its own tree against that latency. The resets are asserted
-asynchronously and enter each domain through a two-stage synchroniser inside
-the block. Each domain can be reset alone (interface, section 6).
+balances its own tree against that latency. The latency of each clock and
+corner is listed in section 7.4, and the port budgets in section 7.5.
+
+4.2 Reset sequence
+------------------
+
+``rst_core_n`` and ``rst_apb_n`` are active low and can be asserted at any
+time, without regard to either clock. Each enters its domain through a
+two-stage synchroniser on its own clock, and the registers behind it are reset
+on clock edges. Both clocks must therefore run while a reset is low, and a
+reset must be held low for at least two periods of its clock to be seen. Each
+domain can be reset alone. The sequence at the ports is listed in the
+following table (interface, section 6). Its cycle counts are read from the
+RTL and were not measured by a testbench.
+
+====================  ==========================================================
+Port edge             Behaviour at the ports
+====================  ==========================================================
+``rst_core_n`` falls  Within four ``clk_core`` cycles ``bin_tready``,
+                      ``res_tvalid`` and ``irq`` are low. Stripes in progress
+                      end, held beats are dropped and the result packet in
+                      progress stops.
+``rst_core_n`` rises  The internal core reset ends about seven ``clk_core``
+                      cycles later (two synchroniser stages and five of
+                      stretch). The APB side then sends the configuration and
+                      the committed table again without any register access,
+                      and ``bin_tready`` rises once the table is loaded.
+``rst_apb_n`` falls   ``apb_pready`` is low, so no transfer completes. The core
+                      keeps decoding with the configuration and tables it
+                      holds.
+``rst_apb_n`` rises   The internal APB reset ends about six ``clk_apb`` cycles
+                      later (two stages and four of stretch). The first
+                      transfer after that completes normally, and the APB side
+                      sends its configuration to the core, which sets
+                      ``ITER_LIMIT`` to 16 and ``IRQ_EN`` to 0.
+====================  ==========================================================
+
+At power-up both resets are asserted together and can be released in either
+order. A table must then be committed before the first stripe, because
+``bin_tready`` stays low until a bank holds a table (interface, section 5.4).
+While ``scan_mode`` is 1 the synchronisers are bypassed and each reset port
+acts on its registers directly.
 
 5 Power
 =======
 
 The static IR-drop limit of 2% per rail is shared between the block and the
 parent, since their drops add. The block's own drop, fed over its M9 pins
-with the SRAM power counted as the specification states, is given in the
-sign-off records, and the parent's grid must keep the sum within the limit.
+with the SRAM power counted as the specification states, is listed in section
+7.3 with what it leaves to the parent's grid, which must keep the sum within
+the limit.
 
 6 Scan
 ======
@@ -93,4 +131,22 @@ hold the ``clk_core`` registers and chain 15 the ``clk_apb`` registers, so no
 chain crosses a domain. ``scan_mode`` bypasses the reset synchronisers, and
 ``scan_en`` selects the shift path and holds every clock gate open. The
 chains are stitched after placement, so their order is given by the layout
-(``build/qlc_ldpc/reports/scan_chains.txt``).
+(``build/qlc_ldpc/reports/scan_chains.txt``). The length, domain, polarity and
+shift time of each chain are listed in section 7.6.
+
+.. include:: handoff_figures.rst
+
+8 Limits of the views
+=====================
+
+The views leave out or estimate the following.
+
+* The SRAM timing rests on the macros' typical-only views, so every figure
+  that passes through a macro is an estimate.
+* The ten SRAM cells in the GDS carry only their outline. The kit ships no
+  layout for the fakeram macros, and drawn from their LEF view they break the
+  M4 spacing rule inside the macro (``runs/drc-macros.rst``). The parent
+  streams the SRAM layouts in by cell name (``fakeram7_256x256``,
+  ``fakeram_256x128``, ``fakeram7_64x256``).
+* The sign-off run printed the notes listed in section 7.7 on what its checks
+  left out or estimated.

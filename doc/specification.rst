@@ -507,6 +507,21 @@ the check pass (section 3.5) was added, the bench measures an iteration as the
 difference of the packet periods at the limits 16 and 1, divided by 15, which
 gives 5,204 cycles at 16 lanes (``runs/review-cases.rst``).
 
+The release build at 16 lanes, with the check pass and the committed table
+copy of the later RTL, is listed in the following table (run
+``signoff-release`` in ``runs/``).
+
+=====================  ==========
+Figure                 16 lanes
+=====================  ==========
+Synthesised cells      72,325
+Registers              18,988
+Cells, final layout    82,494
+Cell area              13,201 um2
+Setup slack at SS      +78.9 ps
+Cycles an iteration    5,204
+=====================  ==========
+
 The top is set to 16 lanes, whose placed count is nearer the 48,000 cells of
 the first estimate. Both counts are far above that estimate, because the
 check-node state of 32 rows and two pages (old state, prefetched old state,

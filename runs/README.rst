@@ -34,10 +34,20 @@ SRAM clock trunk    3045e91    routed, GDS    +19.5     0       +8.2     0      
 review RTL          2f9188c    placed         +56.8     0       -        -         -      12,499      ``review-cases.rst``
 fourth sign-off     2f9188c    sign-off,      +78.9     0       +8.8     0         0      13,201      ``signoff-fourth.rst``
                                clean clone
+fixed outline       2f9188c    routed, GDS    -         -       -        -         -      13,201      ``signoff-release.rst``
+ECO stage           2f9188c    sign-off,      +78.9     0       +8.8     -         -      13,201      ``eco-stage.rst``
+                               partial
+four-state trace    2f9188c    simulation     -         -       -        -         -      -           ``x-trace.rst``
+idle, three seeds   2f9188c    idle power     -         -       -        -         -      -           ``idle-seeds.rst``
+release sign-off    2f9188c    sign-off,      +78.9     0       +8.8     0         0      13,201      ``signoff-release.rst``
+                               clean clone,
+                               release
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The M4 spacing markers of the second and third sign-off are explained in
-``drc-macros.rst``. The trial at 32 lanes of commit ``9f97149`` reported the placed cell area
+``drc-macros.rst``. The fixed outline gave a final DEF equal to that of the
+computed outline at 8 threads. The release sign-off ran on commit
+``1281d89``. The trial at 32 lanes of commit ``9f97149`` reported the placed cell area
 only with the macros, so its cell area is the difference from the utilisation
 report. The figures of the bench, the mutant runs and the unit benches are in
 ``bench-first.rst`` and ``mutants-first.rst``.
