@@ -63,13 +63,13 @@ fakeram7_256x256 = 4.0
 fakeram_256x128 = 2.0
 fakeram7_64x256 = 2.0
 
-# throughput at 16 lanes per engine, the lane count accepted after trial synthesis
+# throughput at the planned 32 lanes per engine
 [[goal]]
 figure = "bench_iteration_cycles"   # FIGURE iteration_cycles from the workload run
-max = 5400
+max = 3000
 
-# outline at the 52% starting utilisation, fixed at RTL freeze (320.5 x 214.9 um)
+# outline at the 52% starting utilisation and 3:2, derived from the 32-lane netlist
 [[goal]]
 figure = "die_area_um2"
-min = 67500
-max = 69000
+min = 69500
+max = 72000
