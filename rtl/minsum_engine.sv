@@ -74,7 +74,9 @@ module minsum_engine #(
   // select is decoded first, so one copy serves a whole lane. Selects with
   // more than 16 copies are fed by a first row of EARLY copies one stage
   // ahead. The check flag sets 8 bits of a lane's initial state, so it is
-  // copied like the first-circulant flag, one copy for two lanes.
+  // copied like the first-circulant flag, one copy for two lanes. At 32
+  // lanes the update stage's first-circulant flag selects a lane's whole
+  // initial state, so it gets one copy a lane there.
   localparam int SLICES               = 32;
   localparam int EDGE_SLICES          = 32;
   localparam int STATE_SLICES         = 30;
@@ -85,6 +87,8 @@ module minsum_engine #(
   localparam int LANES_PER_FLAG       = LANES / FLAG_COPIES;
   localparam int FIRST_COPIES         = LANES / 2;
   localparam int LANES_PER_FIRST      = LANES / FIRST_COPIES;
+  localparam int U_FIRST_COPIES       = (LANES == 32) ? LANES : LANES / 2;
+  localparam int LANES_PER_U_FIRST    = LANES / U_FIRST_COPIES;
   localparam int STATE_COPIES         = (LANES == 32) ? 2 : 1;
   localparam int POSITION_COPIES      = 4;
   localparam int LANES_PER_POSITION   = LANES / POSITION_COPIES;
@@ -260,7 +264,7 @@ module minsum_engine #(
   logic [LANES-1:0]             u_page_rep;
   logic [LANES-1:0]             u_half_rep;
   logic [FLAG_COPIES-1:0]       u_pass_rep;
-  logic [FIRST_COPIES-1:0]      u_first_rep;
+  logic [U_FIRST_COPIES-1:0]    u_first_rep;
   logic [FIRST_COPIES-1:0]      u_check_rep;
   logic [5:0]                   u_position_rep [POSITION_COPIES];
   logic [1:0]                   old_load_early_rep [EARLY];
@@ -304,7 +308,7 @@ module minsum_engine #(
     q_first_rep           <= {FIRST_COPIES{control[STAGE_Q-1].position == 6'd0}};
     u_valid_rep           <= {FLAG_COPIES{control[STAGE_U-1].valid}};
     u_pass_rep            <= {FLAG_COPIES{control[STAGE_U-1].pass}};
-    u_first_rep           <= {FIRST_COPIES{control[STAGE_U-1].position == 6'd0}};
+    u_first_rep           <= {U_FIRST_COPIES{control[STAGE_U-1].position == 6'd0}};
     u_check_rep           <= {FIRST_COPIES{control[STAGE_U-1].check}};
     for (int c = 0; c < R_POSITION_COPIES; c++)
       r_position_rep[c] <= control[STAGE_R-1].position;
@@ -498,7 +502,7 @@ module minsum_engine #(
         .u_page            (u_page_rep[j]),
         .u_half            (u_half_rep[j]),
         .u_pass            (u_pass_rep[j / LANES_PER_FLAG]),
-        .u_first           (u_first_rep[j / LANES_PER_FIRST]),
+        .u_first           (u_first_rep[j / LANES_PER_U_FIRST]),
         .u_check           (u_check_rep[j / LANES_PER_FIRST]),
         .u_position        (u_position_rep[j / LANES_PER_POSITION]),
         .old_load          (old_load_rep[j]),

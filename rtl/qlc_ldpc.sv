@@ -3,7 +3,7 @@
 // ============================================================================
 
 module qlc_ldpc #(
-  parameter int LANES = 16
+  parameter int LANES = 32
 ) (
   // Clocks and resets
   input  logic         clk_core,
