@@ -85,3 +85,58 @@ random_start:
 	if [ -z "$$overall" ]; then echo PASS >> $$report; else echo "FAIL$$overall" >> $$report; fi; \
 	cat $$report; \
 	[ "$$(tail -1 $$report)" = PASS ]
+
+# ----------------------------------------------------------------------------
+# First bin beat after a core reset
+# ----------------------------------------------------------------------------
+
+# Each run of the bench has tests/first_beat_probe.sv as a second top, which
+# follows every core reset to the first accepted bin beat and fails a beat
+# accepted while the bank of its buffer is not valid. A run is given as
+# NAME:RESETS, where RESETS lists the resets, counted from 1 with the
+# start-up reset first, that must offer a beat in the first cycle after the
+# reset ends. The runs go side by side, one thread each.
+FIRST_BEAT_RUNS ?= core_reset:2,3,4 short_reset:2 reset_reload:
+FIRST_BEAT_RTL  ?= $(RTL_FILES)
+FIRST_BEAT_WALL ?= 1800
+FIRST_BEAT_DIR   = $(BUILD_DIR)/first_beat
+
+# A run passes only with exit status 0, a BENCH PASS line, the probe's PASS
+# line and no ERROR or FAIL line. A time-out or a missing log fails it.
+.PHONY: first_beat
+first_beat:
+	@rm -rf $(FIRST_BEAT_DIR) && mkdir -p $(FIRST_BEAT_DIR) $(REPORT_DIR)
+	@report=$(REPORT_DIR)/first_beat.txt; \
+	echo "first bin beat after each core reset, runs $(FIRST_BEAT_RUNS)" > $$report; \
+	printf '%s\n' $(filter %_pkg.sv,$(FIRST_BEAT_RTL)) tb/qlc_model_pkg.sv $(filter-out %_pkg.sv,$(FIRST_BEAT_RTL)) \
+	    $(RTL_MODELS) tb/qlc_ldpc_tb.sv tests/first_beat_probe.sv > $(FIRST_BEAT_DIR)/files.f; \
+	for pair in $(FIRST_BEAT_RUNS); do \
+	    run=$${pair%%:*}; resets=$${pair#*:}; \
+	    ( status=0; start=$$(date +%s); \
+	      timeout $(FIRST_BEAT_WALL) $(SIM) -f $(FIRST_BEAT_DIR)/files.f --top qlc_ldpc_tb --top first_beat_probe \
+	          --timescale 1ns/1ps --seed 1 --threads 1 --build-threads 1 +test=$$run \
+	          $${resets:++first_beat_resets=$$resets} > $(FIRST_BEAT_DIR)/$$run.log 2>&1 || status=$$?; \
+	      echo "$$(( $$(date +%s) - start )) s" > $(FIRST_BEAT_DIR)/$$run.time; \
+	      echo $$status > $(FIRST_BEAT_DIR)/$$run.status ) & \
+	done; \
+	wait; \
+	overall=""; \
+	for pair in $(FIRST_BEAT_RUNS); do \
+	    run=$${pair%%:*}; \
+	    log=$(FIRST_BEAT_DIR)/$$run.log; \
+	    status=$$(cat $(FIRST_BEAT_DIR)/$$run.status 2>/dev/null || echo missing); \
+	    probe=$$(grep -E '^(PASS|FAIL)' $$log 2>/dev/null | tail -1); \
+	    if [ "$$status" = 124 ]; then verdict="FAIL time-out after $(FIRST_BEAT_WALL) s"; \
+	    elif [ ! -s $$log ]; then verdict="FAIL missing log, exit status $$status"; \
+	    elif grep -q 'ERROR\|BENCH FAIL' $$log; then verdict="FAIL $$(grep -c ERROR $$log) errors, first: $$(grep -m1 ERROR $$log | cut -c1-160)"; \
+	    elif ! grep -q '^BENCH PASS' $$log; then verdict="FAIL no BENCH PASS line, exit status $$status"; \
+	    elif [ "$$probe" != PASS ]; then verdict="FAIL probe verdict '$$probe', exit status $$status"; \
+	    elif [ "$$status" != 0 ]; then verdict="FAIL exit status $$status after both PASS lines"; \
+	    else verdict=PASS; fi; \
+	    grep -E '^(reset [0-9]+ of|first_beat:)' $$log >> $$report 2>/dev/null; \
+	    echo "$$run: $$verdict, $$(cat $(FIRST_BEAT_DIR)/$$run.time 2>/dev/null || echo 'no time')" >> $$report; \
+	    [ "$$verdict" = PASS ] || overall="$$overall $$run;"; \
+	done; \
+	if [ -z "$$overall" ]; then echo PASS >> $$report; else echo "FAIL$$overall" >> $$report; fi; \
+	cat $$report; \
+	[ "$$(tail -1 $$report)" = PASS ]

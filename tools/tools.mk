@@ -9,8 +9,8 @@ EQCHECK   ?= eqcheck
 SIM       ?= poppy sim
 
 DESIGN    ?= qlc_ldpc
-LANES     ?= 16
-VARIANT   ?= $(if $(filter 16,$(LANES)),$(DESIGN),$(DESIGN)-lanes$(LANES))
+LANES     ?= 32
+VARIANT   ?= $(if $(filter 32,$(LANES)),$(DESIGN),$(DESIGN)-lanes$(LANES))
 BUILD     ?= build
 BUILD_DIR ?= $(BUILD)/$(VARIANT)
 THREADS   ?= 4
