@@ -3,8 +3,8 @@
 # ============================================================================
 
 DESIGN    ?= qlc_ldpc
-LANES     ?= 16
-VARIANT   ?= $(if $(filter 16,$(LANES)),$(DESIGN),$(DESIGN)-lanes$(LANES))
+LANES     ?= 32
+VARIANT   ?= $(if $(filter 32,$(LANES)),$(DESIGN),$(DESIGN)-lanes$(LANES))
 BUILD     ?= build
 BUILD_DIR ?= $(BUILD)/$(VARIANT)
 THREADS   ?= 4
@@ -13,7 +13,7 @@ FLOW_SDC  ?= constraints/flow.sdc
 STAMPS    := $(BUILD_DIR)/stamps
 NETLIST   := $(BUILD_DIR)/synth/$(DESIGN).v
 SDC_FILES := $(FLOW_SDC) constraints/common.tcl
-FLOW_ENV   = DESIGN=$(DESIGN) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC)
+FLOW_ENV   = DESIGN=$(DESIGN) LANES=$(LANES) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) SDC_FILE=$(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -109,6 +109,20 @@ $(BUILD_DIR)/reports/placed.png: $(BUILD_DIR)/placed.odb scripts/layout_picture.
 	DESIGN=$(DESIGN) PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE_PNG=$@ \
 	    $(KLAYOUT) -r scripts/layout_picture.py > $(BUILD_DIR)/reports/picture.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/picture.log; exit 1)
 	@grep '^layout_picture' $(BUILD_DIR)/reports/picture.log
+
+# The placement is routed globally once more, without saving, and the full
+# and overflowing routing cells are drawn on the placed picture.
+.PHONY: congestion
+congestion: $(BUILD_DIR)/reports/placed_congestion.png
+
+$(BUILD_DIR)/reports/placed_congestion.png: $(BUILD_DIR)/placed.odb flow/congestion.tcl scripts/layout_picture.py
+	@mkdir -p $(@D)
+	$(FLOW_ENV) $(PNR) flow/congestion.tcl > $(BUILD_DIR)/reports/placed_congestion.log 2>&1 || (tail -20 $(BUILD_DIR)/reports/placed_congestion.log; exit 1)
+	@grep -iE 'total|overflow' $(BUILD_DIR)/reports/placed_congestion.log | tail -12
+	DESIGN=$(DESIGN) PICTURE_DEF=$(BUILD_DIR)/placed.def PICTURE_PNG=$@ \
+	    PICTURE_CONGESTION=$(BUILD_DIR)/reports/placed_congestion.rpt \
+	    $(KLAYOUT) -r scripts/layout_picture.py > $(BUILD_DIR)/reports/picture_congestion.log 2>&1 || (tail -5 $(BUILD_DIR)/reports/picture_congestion.log; exit 1)
+	@grep '^layout_picture' $(BUILD_DIR)/reports/picture_congestion.log
 
 # The routed picture shows the final layout with its wires.
 .PHONY: picture_final

@@ -3,6 +3,7 @@
 # ============================================================================
 
 import os
+import re
 import subprocess
 
 import pya
@@ -11,6 +12,7 @@ design = os.environ["DESIGN"]
 layout_file = os.environ["PICTURE_DEF"]
 picture_file = os.environ["PICTURE_PNG"]
 width = int(os.environ.get("PICTURE_WIDTH", "800"))
+congestion_file = os.environ.get("PICTURE_CONGESTION")
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -59,6 +61,8 @@ styles = {
     "macro_pins": (0xc02020, 0xc02020),
     "ports":      (0xd08000, 0xd08000),
     "die":        (0xffffff, 0x000000),
+    "full":       (0xf0a000, 0xf0a000),
+    "overflow":   (0xe00000, 0xe00000),
 }
 layers = {name: picture.layer(pya.LayerInfo(number, 0, name)) for number, name in enumerate(styles, 1)}
 
@@ -90,6 +94,28 @@ for shape in top.shapes(pin_layer).each():
 die = top.bbox()
 canvas.shapes(layers["die"]).insert(die)
 
+# Routing cells from the global router's report: full in orange, over
+# capacity in red, grown so that a single cell shows.
+full = 0
+overflow = 0
+if congestion_file:
+    usage = None
+    for line in open(congestion_file):
+        found = re.search(r"capacity:(\d+) usage:(\d+)", line)
+        if found:
+            usage = (int(found.group(1)), int(found.group(2)))
+            continue
+        found = re.search(r"bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", line)
+        if found:
+            if usage is None:
+                raise SystemExit(f"layout_picture: box without usage in {congestion_file}: {line.strip()}")
+            box = pya.DBox(*(float(value) for value in found.groups())).to_itype(source.dbu)
+            name = "overflow" if usage[1] > usage[0] else "full"
+            canvas.shapes(layers[name]).insert(box.enlarged(grow // 2, grow // 2))
+            full += name == "full"
+            overflow += name == "overflow"
+            usage = None
+
 # ----------------------------------------------------------------------------
 # Image
 # ----------------------------------------------------------------------------
@@ -113,3 +139,5 @@ view.zoom_fit()
 height = round(width * die.height() / die.width())
 view.save_image(picture_file, width, height)
 print(f"layout_picture: {cells} cells, {macros} macros, {ports} port shapes, {width} x {height} px in {picture_file}")
+if congestion_file:
+    print(f"layout_picture: {full} routing cells full and {overflow} over capacity, from {congestion_file}")

@@ -51,13 +51,22 @@ set site            asap7sc7p5t
 # Floorplan targets
 # ----------------------------------------------------------------------------
 
-# The core is fixed, sized in the specification (section 9.1) from the
-# frozen netlist for a starting utilisation of 52% in a 3:2 rectangle, so
-# that the block's footprint does not move with each build.
+# The core is fixed for each lane count, sized in the specification (section
+# 9.1) from that count's frozen netlist for a starting utilisation of 52% in a
+# 3:2 rectangle, so that the block's footprint does not move with each build.
+# The 16-lane outline is that of release 1.0.
+set lanes           [expr {[info exists ::env(LANES)] ? $::env(LANES) : 32}]
 set utilisation     0.52
 set aspect          1.5
-set core_width      316.224
-set core_height     210.600
+set core_outlines {
+    32  {320.220  213.300}
+    16  {316.224  210.600}
+}
+if {![dict exists $core_outlines $lanes]} {
+    error "setup: no outline for $lanes lanes"
+}
+set core_width      [lindex [dict get $core_outlines $lanes] 0]
+set core_height     [lindex [dict get $core_outlines $lanes] 1]
 set core_margin     2.16
 set macro_halo_x    4.0
 set macro_halo_y    2.0
