@@ -161,7 +161,14 @@ module decode_control_tb;
   // ==========================================================================
 
   // The demapper pass leaves the posteriors as they are; its length is the
-  // specification's 576 cycles and 12 of latency.
+  // specification's 576 cycles and 12 of latency. The demapper itself gives
+  // its done pulse 585 cycles after the start pulse, so an iteration here is
+  // 3 cycles longer than in the block. The posterior window is the
+  // demapper's, from the first read at the port 3 cycles after the start
+  // pulse to the last write 584 cycles after it.
+  localparam int DEMAP_FIRST_ACCESS = 3;
+  localparam int DEMAP_LAST_ACCESS  = 584;
+
   int  demap_count = 0;
   bit  demap_busy = 1'b0;
   int  demap_passes = 0;
@@ -251,6 +258,69 @@ module decode_control_tb;
       errors++;
     end
   end
+
+  // ==========================================================================
+  // Iteration parts
+  // ==========================================================================
+
+  // A record opens each time the sequencer starts and closes with the
+  // demapper pass after its last command.
+  typedef struct {
+    int start;
+    int first_command;
+    int last_command;
+    int operations;
+    int stalls;
+    int last_write;
+    int demap_first;
+    int demap_last;
+  } iteration_record_t;
+
+  localparam int PARTS = 6;
+  localparam string PART_NAMES [PARTS] = '{"operation", "stall", "fill", "drain", "handover", "demapper"};
+
+  iteration_record_t iteration_records [$];
+  logic              running_before = 1'b0;
+
+  always @(posedge clk) begin
+    int last;
+    running_before <= u_control.running;
+    if (u_control.running && !running_before)
+      iteration_records.push_back('{cycle, -1, -1, 0, 0, -1, -1, -1});
+    last = iteration_records.size() - 1;
+    if (last >= 0) begin
+      if (eng_slot) begin
+        if (iteration_records[last].first_command < 0)
+          iteration_records[last].first_command = cycle;
+        iteration_records[last].last_command = cycle;
+        iteration_records[last].operations++;
+      end
+      if (running_before && !eng_slot)
+        iteration_records[last].stalls++;
+      if (|(post_ce & post_we))
+        iteration_records[last].last_write = cycle;
+      if (demap_busy && demap_count >= DEMAP_FIRST_ACCESS && demap_count <= DEMAP_LAST_ACCESS) begin
+        if (iteration_records[last].demap_first < 0)
+          iteration_records[last].demap_first = cycle;
+        iteration_records[last].demap_last = cycle;
+      end
+    end
+  end
+
+  // Parts of the period from one first command to the next. The fill is the
+  // next iteration's, which lies inside the period.
+  function automatic void iteration_parts(input iteration_record_t current, input iteration_record_t next,
+                                          output int parts [PARTS], output int handover_out,
+                                          output int handover_back);
+    handover_out  = current.demap_first - current.last_write - 1;
+    handover_back = next.start - current.demap_last - 1;
+    parts[0] = current.operations;
+    parts[1] = current.stalls;
+    parts[2] = next.first_command - next.start;
+    parts[3] = current.last_write - current.last_command;
+    parts[4] = handover_out + handover_back;
+    parts[5] = current.demap_last - current.demap_first + 1;
+  endfunction
 
   // ==========================================================================
   // Model of the decode without demapper passes
@@ -350,6 +420,11 @@ module decode_control_tb;
     int          period_max;
     int          normal;
     logic [43:0] status;
+    int          parts [PARTS];
+    int          part_sum;
+    int          handover_out;
+    int          handover_back;
+    bit          shown;
 
     run_model(limit);
     normal = model_passes;
@@ -364,6 +439,43 @@ module decode_control_tb;
     if (normal > 1 && period_max > BUDGET) begin
       $error("%s: iteration takes %0d cycles, budget %0d", name, period_max, BUDGET);
       errors++;
+    end
+
+    // Parts of every iteration against its period, shown for the longest
+    shown = 1'b0;
+    for (int i = 1; i < normal && i < first_commands.size(); i++) begin
+      period = first_commands[i] - first_commands[i-1];
+      if (i >= iteration_records.size() || iteration_records[i-1].first_command != first_commands[i-1]
+          || iteration_records[i].first_command != first_commands[i] || iteration_records[i-1].last_write < 0
+          || iteration_records[i-1].demap_first < 0) begin
+        $error("%s: iteration %0d has no complete record of its parts", name, i);
+        errors++;
+        continue;
+      end
+      iteration_parts(iteration_records[i-1], iteration_records[i], parts, handover_out, handover_back);
+      part_sum = 0;
+      for (int k = 0; k < PARTS; k++) begin
+        part_sum += parts[k];
+        if (parts[k] < 0) begin
+          $error("%s: iteration %0d part %s is %0d cycles", name, i, PART_NAMES[k], parts[k]);
+          errors++;
+        end
+      end
+      if (handover_out < 0 || handover_back < 0) begin
+        $error("%s: iteration %0d hand-over is %0d and %0d cycles", name, i, handover_out, handover_back);
+        errors++;
+      end
+      if (part_sum != period) begin
+        $error("%s: iteration %0d parts add up to %0d cycles, period %0d", name, i, part_sum, period);
+        errors++;
+      end
+      if (period == period_max && !shown) begin
+        shown = 1'b1;
+        for (int k = 0; k < PARTS; k++)
+          $display("%s: FIGURE iteration_part_%s_%0d %0d", name, PART_NAMES[k], LANES, parts[k]);
+        $display("%s: iteration %0d, hand-over %0d cycles to the demapper and %0d back, parts sum %0d", name, i,
+                 handover_out, handover_back, part_sum);
+      end
     end
 
     for (int p = 0; p < 4; p++) begin
@@ -426,6 +538,7 @@ module decode_control_tb;
     first_checks.delete();
     demap_first_seen.delete();
     demap_frozen_seen.delete();
+    iteration_records.delete();
     demap_passes = 0;
   endtask
 
