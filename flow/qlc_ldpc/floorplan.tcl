@@ -89,12 +89,12 @@ set narrow [expr {double([[[find_macro u_bins 0] getMaster] getWidth]) / $dbu}]
 # piece is left between them. The ingress column and the engine channels keep
 # their release 1.0 widths at 16 lanes. At 32 lanes each channel is widened by
 # its own engine's cell growth in the synthesis by module (lanes, rotator and
-# engine control, 436 um2 for each of the two identical engines), spread over
+# engine control, 441 um2 for each of the two identical engines), spread over
 # the core height at the starting utilisation. The ingress column keeps its
 # width, and the east column takes the rest.
 set pair_gap  [snap $macro_halo_x $site_width]
 set ingress   27.594
-set channel_growth [dict get {16 0.0 32 436.2} $lanes]
+set channel_growth [dict get {16 0.0 32 441.3} $lanes]
 set channel   [snap [expr {56.052 + $channel_growth / ($core_height * $utilisation)}] $site_width]
 set east      [expr {$core_width - $narrow - 4 * $wide - $pair_gap - $ingress - 2 * $channel}]
 puts [format "columns: ingress %.3f um, channels %.3f um, east %.3f um" $ingress $channel $east]
