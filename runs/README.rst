@@ -42,7 +42,19 @@ idle, three seeds   2f9188c    idle power     -         -       -        -      
 release sign-off    2f9188c    sign-off,      +78.9     0       +8.8     0         0      13,201      ``signoff-release.rst``
                                clean clone,
                                release
+placed, 32 lanes    f8ba425    placed         +42.7     0       -        4         -      13,577      ``lanes-32.rst``
+first pass 32       f8ba425    sign-off,      +45.2     0       +8.8     0         -      14,377      ``lanes-32.rst``
+                               partial
+mutants 32          f8ba425    simulation     -         -       -        -         -      -           ``mutants-32.rst``
+recorded 32         f8ba425    sign-off,      +32.3     0       +8.7     0         0      14,227      ``signoff-32-record.rst``
+                               clean clone,
+                               record
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
+
+The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
+overflow is that of the global route preview of the placement, 4 tracks on
+4 routing cell edges, and the recorded sign-off ran on commit ``07bdf67``.
+The first pass at 32 lanes ran the sign-off command's timing checks only.
 
 The M4 spacing markers of the second and third sign-off are explained in
 ``drc-macros.rst``. The fixed outline gave a final DEF equal to that of the
