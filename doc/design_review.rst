@@ -118,3 +118,47 @@ R18    A core reset shorter than an     high      ``need_table`` and ``cfg_valid
        configuration are not restored             are restored. Already so in the
                                                   frozen RTL
 =====  ===============================  ========  ===================================  ======================================
+
+4 Release 2.0 review
+====================
+
+The change to 32 lanes per engine (specification section 7.5) was reviewed
+against the requirements and the whole plan by a reviewer who had no part in
+it. Nothing showable was found in the engine schedule at 32 lanes, the
+demapper's port sharing, the iteration limits 1 and 16, frozen pages, scan
+shift, result back-pressure, the select fan-out, the SRAM read path, the scan
+chain lengths or the routing layers. The four findings are listed in the
+following table.
+
+=====  ===============================  ========  ===================================  ======================================
+#      Failing case                     Severity  Fix                                  Covered by
+=====  ===============================  ========  ===================================  ======================================
+R19    The engine channels were         medium    Each channel is widened by its own   Synthesis by module at both lane
+       widened for a doubled lane                 engine's growth in the synthesis by  counts, the channel widths in
+       area that the die does not                 module (441 um2, 3.9 um of width),   ``flow/qlc_ldpc/floorplan.tcl``,
+       hold, robbing the band and the             the ingress column keeps its width   ``make check_floorplan`` and the
+       ingress column or pushing the              and the band grows with the core     placed congestion picture
+       die outside its goal                                                            (``runs/lanes-32.rst``)
+R20    The trial's 2,934 cycles an      low       The iteration is measured as the     ``test=workload`` (FIGURE
+       iteration was read as over                 bench does, with its parts           iteration_cycles 2,900), and the
+       budget                                     counted                              parts counted in
+                                                                                       ``tests/decode_control_tb.sv``
+                                                                                       (2,304 + 576 + 20)
+R21    A stripe offered in the first    medium    None needed: ``bin_tready`` stays    ``test=core_reset`` offers a beat
+       cycle after a core reset could             low while the bank of the buffer to  at every core reset's end, and
+       decode before the table is                 be filled is not valid               ``make first_beat`` shows it held
+       resent                                                                          off until the bank is valid, 12 to
+                                                                                       29 cycles after the internal reset
+                                                                                       ends
+R22    The 16-lane build kept beside    low       Only 32 lanes is signed off. The     README and ``runs/lanes-32.rst``
+       the design cannot meet the 2.0             16-lane build (``LANES=16``) keeps
+       limits                                     the 1.0 outline and is not signed
+                                                  off
+=====  ===============================  ========  ===================================  ======================================
+
+For R21 the top-level bench alone is not enough. With a copy of the RTL in
+which ``bin_tready`` ignores the bank valid bit, the bench reports errors only
+at start-up, before any table is committed, and none after the core resets,
+where the probe counts 384 to 768 beats taken into a bank that is not valid.
+The probe of ``make first_beat`` is therefore part of the project's own checks.
+The bench is locked for this release, so the gap stays listed.

@@ -9,18 +9,25 @@ Integration notes
 ``qlc_ldpc`` is delivered as a flat hard macro on ASAP7 with its SRAMs inside.
 Two instances serve the controller's 16 channels. The ports, registers and
 their behaviour are in the interface document, and the design in the
-specification. The outline is fixed at 320.544 x 214.920 um (specification,
+specification. The outline is fixed at 324.540 x 217.620 um (specification,
 section 9.1). The measured figures in section 7 are generated from the views
 and reports of one build, which that section names with its run and commit.
+
+Release 2.0 runs 32 lanes an engine. Its footprint, its pin positions and its
+scan chain lengths differ from those of release 1.0 (16 lanes, commit
+``1281d89``, die 320.544 x 214.920 um, chains of 1,185 to 1,203 flops), so a
+parent laid out for release 1.0 must take the new abstract and rebalance its
+scan connections. The ports, registers, clocks, modes and latencies are
+unchanged.
 
 1 Views
 =======
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/qlc_ldpc/views/``, and reads them back with a check that compares their
-ports with the netlist. The views of release 1.0 were built in the release
-sign-off, from a clean clone of commit ``1281d89`` (``runs/signoff-release.rst``),
-whose views check passed. The views are listed in the following table.
+ports with the netlist. The views of release 2.0 were built in the recorded
+sign-off at 32 lanes, from a clean clone of commit ``07bdf67``
+(``runs/signoff-32-record.rst``), whose views check passed. The views are listed in the following table.
 
 =========================  =================================================
 File                       Contents
@@ -107,6 +114,10 @@ Port edge             Behaviour at the ports
                       sends its configuration to the core, which sets
                       ``ITER_LIMIT`` to 16 and ``IRQ_EN`` to 0.
 ====================  ==========================================================
+
+In the bench's core reset runs, ``bin_tready`` rose 20 to 37 ``clk_core``
+cycles after ``rst_core_n`` rose, and a beat offered from the first cycle was
+held until then (``make first_beat``, on the RTL at 32 lanes).
 
 At power-up both resets are asserted together and can be released in either
 order. A table must then be committed before the first stripe, because

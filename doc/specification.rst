@@ -13,7 +13,8 @@ qlc_ldpc block specification
 wordline stripe of 4,608 cells. The stripe holds one codeword of each of its
 four pages. The block is hardened as one flat macro on ASAP7 at 1.2 GHz
 (833 ps) with ten single-port SRAMs. Two copies serve the controller's 16
-channels, and only reads that the hard decoder gave up on reach it.
+channels, and only reads that the hard decoder gave up on reach it. Each of
+its two min-sum engines has 32 lanes, and an iteration takes 2,900 cycles.
 
 A stripe arrives as 5-bit read bins on a 64-bit AXI4-Stream input and is
 written to one of two bin buffers. The demapper turns each cell's bin into four
@@ -235,7 +236,7 @@ word that is sent is then a codeword. Without the check pass a page corrected
 in the last permitted iteration would be reported as failed. The check pass
 runs the engines' usual two passes of every layer with every check message
 forced to 0, so pass 2 writes back the posterior that it read. It takes one
-engine iteration with its drain (4,617 cycles at 16 lanes) and has no demapper
+engine iteration with its drain (2,313 cycles at 32 lanes) and has no demapper
 pass.
 
 A page's iteration count in its status beat is the iteration in which it
@@ -282,7 +283,8 @@ Edge states     ``144 +     check-node states of 16 rows (15 bits each) of layer
 -------------
 
 The RTL is one module per file under ``rtl/``. The units are listed in the
-following table. Counts are from the first synthesis (``runs/``).
+following table. Their cells, registers and area at both lane counts are
+listed in ``runs/lanes-32.rst``.
 
 =====================  =============================================================
 Module                 Function
@@ -471,26 +473,42 @@ stalls with the generated code. The generator checks this at both lane counts.
 7.4 Iteration budget
 --------------------
 
-The iteration budget at 32 lanes is derived in the following table.
+The iteration at 32 lanes is derived in the following table.
 
 =============================================================  ======
 Item                                                           Cycles
 =============================================================  ======
 Engine operations, 16 layers x 2 passes x 36 circulants x 2    2,304
 Demapper pass, 4,608 cells / 8                                 576
-Engine drain, demapper latency and hand-over                   40
-Total (specification's limit 3,000)                            2,920
+Fill, engine drain, demapper latency and hand-over             20
+Total (specification's limit 3,000)                            2,900
 =============================================================  ======
 
-At 16 lanes the engine operations take 4,608 cycles and the total is about
-5,224, against the specification's 5,400 at that lane count.
+The 20 cycles are 1 of fill from the demapper's done pulse to the first engine
+command, 8 from the last command to the last posterior write, 4 from there to
+the demapper's first posterior read (the stop test, its start pulse and the
+demapper's first two steps), 6 from the last read slot to the last posterior
+write of the demapper and 1 to hand back. They are counted in the sequencer's
+unit bench (``tests/decode_control_tb.sv``), which checks that the parts add up
+to the period. Its stand-in demapper gives its done pulse 3 cycles later than
+the demapper, so the bench measures 2,903, and the top-level workload 2,900.
+The bench's budget is 2,920. At 16 lanes the engine operations take 4,608
+cycles, the drain one cycle less and the stop test one cycle more, so the total
+is 5,204.
 
 7.5 Lane count
 --------------
 
 ``LANES`` is a parameter of the top and the engines, with the values 32 and 16.
-Both were synthesised and placed at the first trial, with the results in the
-following table (run ``trial-lanes`` in ``runs/``).
+The top is set to 32 lanes, because only there does an iteration meet the
+specification's 3,000 cycles. Release 1.0 (commit ``1281d89``) ran 16 lanes,
+with 5,204 cycles an iteration against the 5,400 that the specification
+allows at that lane count. The 16-lane configuration can still be built
+through the flow with ``LANES=16`` and the release 1.0 outline, and it is not
+signed off.
+
+Both lane counts were synthesised and placed at the first trial, with the
+results in the following table (run ``trial-lanes`` in ``runs/``).
 
 =====================  ==========  ==========
 Figure                 32 lanes    16 lanes
@@ -502,32 +520,35 @@ Placed WNS at SS       +55.4 ps    +60.4 ps
 Cycles an iteration    2,934       5,238
 =====================  ==========  ==========
 
-The iteration figures of this table are the packet period divided by 16. Since
-the check pass (section 3.5) was added, the bench measures an iteration as the
-difference of the packet periods at the limits 16 and 1, divided by 15, which
-gives 5,204 cycles at 16 lanes (``runs/review-cases.rst``).
+The iteration figures of this table are the packet period divided by 16,
+which carries the per-stripe overhead. The bench measures an iteration as the
+difference of the packet periods at the limits 16 and 1, divided by 15.
 
-The release build at 16 lanes, with the check pass and the committed table
-copy of the later RTL, is listed in the following table (run
-``signoff-release`` in ``runs/``).
+The release builds are compared in the following table. Release 1.0 is its
+release sign-off (run ``signoff-release``), and release 2.0 the recorded
+sign-off at 32 lanes (run ``signoff-32-record``).
 
-=====================  ==========
-Figure                 16 lanes
-=====================  ==========
-Synthesised cells      72,325
-Registers              18,988
-Cells, final layout    82,494
-Cell area              13,201 um2
-Setup slack at SS      +78.9 ps
-Cycles an iteration    5,204
-=====================  ==========
+=====================  ===============  ===============
+Figure                 1.0, 16 lanes    2.0, 32 lanes
+=====================  ===============  ===============
+Synthesised cells      72,325           78,479
+Registers              18,988           20,477
+Synthesised cell area  10,717 um2       11,601 um2
+Cells, final layout    82,494           88,539
+Cell area              13,201 um2       14,227 um2
+Setup slack at SS      +78.9 ps         +32.3 ps
+Cycles an iteration    5,204            2,900
+=====================  ===============  ===============
 
-The top is set to 16 lanes, whose placed count is nearer the 48,000 cells of
-the first estimate. Both counts are far above that estimate, because the
-check-node state of 32 rows and two pages (old state, prefetched old state,
-running and final state, 60 bits a row and page) is held in registers at either
-lane count, and the engines keep 5,200 to 6,400 registers each. The 32-lane
-option stays tested by the unit benches.
+The synthesised cell area grows by 884 um2, about 8%. The lanes' arithmetic
+doubles, but their check-node state does not, because a lane at 32 lanes
+holds one row of each page instead of two. Most of the growth is in the
+lanes (735 um2), the rotators (81 um2) and the engines' select copies
+(67 um2), which is 441 um2 an engine (``runs/lanes-32.rst``). Both counts are
+far above the 48,000 cells of the first estimate, because the check-node
+state of 32 rows and two pages (old state, prefetched old state, running and
+final state, 60 bits a row and page) is held in registers at either lane
+count, and the engines keep about 6,500 registers each.
 
 7.6 Fixed latencies
 -------------------
@@ -655,24 +676,29 @@ The outline is fixed, so that the footprint that chip integration places does
 not move with each build. It was sized from the netlist frozen with the RTL
 for a starting utilisation of 52%, counted as the cell and macro area of the
 synthesised netlist over the core area, in a rectangle of 3:2. The derivation
-is given in the following table.
+is given in the following table, for the 32-lane netlist of commit
+``f8ba425`` and for release 1.0 at 16 lanes, whose outline the 16-lane build
+keeps.
 
-==========================================  =====================
-Quantity                                    Value
-==========================================  =====================
-Standard cells of the frozen netlist        10,717 um2
-Ten macros                                  23,916 um2
-Core area at 52%                            66,602 um2
-Core height, sqrt(area / 1.5), to 0.270 um  210.600 um (780 rows)
-Core width, area / height, to 0.054 um      316.224 um (5,856 sites)
-Core margin on each side                    2.160 um
-Die                                         320.544 x 214.920 um
-Die area                                    68,891 um2
-==========================================  =====================
+==========================================  =====================  =====================
+Quantity                                    32 lanes               16 lanes, release 1.0
+==========================================  =====================  =====================
+Standard cells of the frozen netlist        11,601 um2             10,717 um2
+Ten macros                                  23,916 um2             23,916 um2
+Core area at 52%                            68,302 um2             66,602 um2
+Core height, sqrt(area / 1.5), to 0.270 um  213.300 um (790 rows)  210.600 um (780 rows)
+Core width, area / height, to 0.054 um      320.220 um (5,930      316.224 um (5,856
+                                            sites)                 sites)
+Core margin on each side                    2.160 um               2.160 um
+Die                                         324.540 x 217.620 um   320.544 x 214.920 um
+Die area                                    70,626 um2             68,891 um2
+==========================================  =====================  =====================
 
 The core height also leaves a band of at least 20 um between the two macro
 rows. A later netlist keeps this outline, and the outline check measures its
-starting utilisation and aspect against 52% and 3:2.
+starting utilisation and aspect against 52% and 3:2. The footprint, the pin
+positions and the scan chain lengths of release 2.0 therefore differ from
+those of release 1.0.
 
 9.2 Macros
 ----------
@@ -697,6 +723,23 @@ Instance            Row     Orient  Pins face    Serves
 ``u_post[3]``       north   R0      west         engine 1 channel
 ``u_edge[1]``       south   R0      west         engine 1 channel
 ==================  ======  ======  ===========  ====================================
+
+The widths of the columns between the macros are listed in the following
+table. At 16 lanes they are those of release 1.0. At 32 lanes each engine
+channel is widened by its own engine's growth in the synthesis by module,
+441 um2 spread over the core height at 52%, the ingress column keeps its
+width, and the column east of the last macros takes the rest.
+
+===================================  ==========  ==========
+Column                               32 lanes    16 lanes
+===================================  ==========  ==========
+Ingress, between the bin buffers     27.594 um   27.594 um
+and engine 0
+Engine 0 channel                     59.994 um   56.052 um
+Engine 1 channel                     59.994 um   56.052 um
+East of the last macros              18.922 um   22.810 um
+Band between the macro rows, height  41.300 um   38.600 um
+===================================  ==========  ==========
 
 Each engine's two posterior macros face each other across the engine's
 channel, which holds the rotator and lanes, and its edge macro faces the
@@ -790,3 +833,12 @@ in ``runs/``. One such change was made at commit ``2f9188c``: the check pass at
 the iteration limit (section 3.5) and the committed table copy in
 ``apb_regs``, for the bench cases ``check_pass`` and ``reset_reload``, which
 failed on the frozen RTL (``runs/review-cases.rst``).
+
+For release 2.0 the top was set to 32 lanes at commit ``f8ba425``, because
+only at 32 lanes does an iteration meet the specification's 3,000 cycles
+(section 7.4). The same commit gives the update stage's first-circulant flag
+one copy a lane at 32 lanes, because one copy for two lanes drove 37 to 38
+sinks after placement, over the limit of 32. The 16-lane netlist is
+unchanged by it. The first full pass at 32 lanes routed without an RTL change
+for timing, and the RTL was frozen again at commit ``f8ba425``
+(``runs/lanes-32.rst``).

@@ -3,7 +3,7 @@
 `qlc_ldpc` is a joint soft detector and layered LDPC decoder for one QLC
 wordline stripe of 4,608 cells, which holds one codeword of each of its four
 pages. A demapper turns 5-bit read bins into page LLRs with the other pages'
-extrinsic information, and two min-sum engines decode the rate-8/9
+extrinsic information, and two min-sum engines of 32 lanes decode the rate-8/9
 quasi-cyclic code (circulant 32, 16 layers, 144 block columns) until every page
 converges or the iteration limit is reached. The block is a flat hard macro on
 ASAP7 at 1.2 GHz with ten single-port SRAMs, an AXI4-Stream input and output,
@@ -11,63 +11,76 @@ an APB4 register port and one interrupt.
 
 ![Final layout coloured by unit](runs/qlc_ldpc_units.png)
 
-The final layout of the release, with its cells coloured by unit over the ten
-SRAM macros and the pin groups (`make picture_units`). The bins enter on the
-west edge, the demapper fills the band between the macro rows, each engine
-with its rotator and lanes sits in the channel between its posterior and edge
-macros, and the results leave the east edge.
+The final layout at 32 lanes an engine, with its cells coloured by unit over
+the ten SRAM macros and the pin groups (`make picture_units`). The bins enter
+on the west edge, the demapper fills the band between the macro rows, each
+engine with its rotator and lanes sits in the channel between its posterior
+and edge macros, and the results leave the east edge.
 
-**Release 1.0 is commit `1281d89`.** Its release sign-off
-(`runs/signoff-release.rst`) ran `make signoff` with the command's release
-bars on a clean clone of that commit and ended **SIGNOFF PASS** with 29
-checks passed, nothing open and every own check passing. The hand-off views
-and the figures of the integration notes come from that build.
+**Release 2.0 runs 32 lanes an engine.** Its recorded sign-off
+(`runs/signoff-32-record.rst`) ran `make signoff` on a clean clone of commit
+`07bdf67` and ended **SIGNOFF PASS** with 28 checks passed, nothing open and
+all eleven own checks passing. An iteration takes 2,900 cycles against the
+specification's 3,000.
+
+**Release 1.0 is commit `1281d89`, at 16 lanes an engine.** Its release
+sign-off (`runs/signoff-release.rst`) ended SIGNOFF PASS, with 5,204 cycles
+an iteration against the 5,400 that the specification allows at 16 lanes.
+The 16-lane configuration can still be built with `LANES=16` and the release
+1.0 outline, but it is not signed off against the present limits, which it
+cannot meet (5,204 cycles, a die of 68,891 um2). Release 1.0 is its
+signed-off form.
 
 ## Targets and results
 
-The specification's targets against the measured results of the release run
-(`signoff-release`, commit `1281d89`) are listed below.
+The specification's targets against the measured results of the recorded
+sign-off at 32 lanes (`signoff-32-record`, commit `07bdf67`) are listed
+below.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS and FF, both modes | 833 ps | +78.9 ps worst slack on extracted parasitics | `signoff-release`, `1281d89` |
-| Hold at SS and FF, both modes | met | +8.8 ps | `signoff-release` |
-| Cycles an iteration at 16 lanes | at most 5,400 | 5,204 | `signoff-release` (bench `test=workload`) |
-| Die area | 67,500 to 69,000 um2 | 68,891 um2 (320.544 x 214.920 um, fixed) | `signoff-release` |
-| Placed cells | about 48,000, at most 96,000 | 82,494 in the final layout, 152 tie cells among them (72,325 synthesised) | `signoff-release` |
-| Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads at the SRAM wrapper ports | `signoff-release` (`latency`) |
-| Demapper latency | at most 12 cycles | 11 at the SRAM wrapper ports | `signoff-release` (`latency`) |
-| SLVT share | at most 35% | 4.14% of cells, 3.15% of cell area | `signoff-release` (`slvt_share`) |
-| Idle standard-cell power | at most 15% of full load | 14.57% at the worst of three seeds (14.55% to 14.57%) | `signoff-release` (`idle_power`) |
-| Static IR drop | 2% per rail | 1.35% VDD, 1.27% VSS | `signoff-release` |
-| Power at full load | none | 109.7 mW at TT, SRAMs estimated | `signoff-release` |
-| Starting utilisation, outline | 52%, about 3:2 | 52.00%, 1.502 | `signoff-release` (`outline`) |
-| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 25.2 ps at SS, insertion 307.0 ps, SRAM lead 56.9 to 65.7 ps at FF | `signoff-release` (`clock_tree`) |
-| Port register skew | 41.7 ps | 16.6 ps at SS | `signoff-release` |
-| DRC beyond a stock block's | none | none (146 of 726 windows) | `signoff-release` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff-release` |
-| Coverage, lines and branches | 90% | 100% and 99.7% | `signoff-release` |
-| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 29 passed | `signoff-release` |
+| Core clock, setup at SS and FF, both modes | 833 ps | +32.3 ps worst slack on extracted parasitics | `signoff-32-record` |
+| Hold at SS and FF, both modes | met | +8.7 ps | `signoff-32-record` |
+| Cycles an iteration | at most 3,000 | 2,900 | `signoff-32-record` (bench `test=workload`) |
+| Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | `signoff-32-record` |
+| Placed cells | about 48,000, at most 96,000 | 88,539 in the final layout (78,479 synthesised) | `signoff-32-record` |
+| Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads at the SRAM wrapper ports | `signoff-32-record` (`latency`) |
+| Demapper latency | at most 12 cycles | 11 at the SRAM wrapper ports | `signoff-32-record` (`latency`) |
+| SLVT share | at most 35% | 3.63% of cells, 2.50% of cell area | `signoff-32-record` (`slvt_share`) |
+| Idle standard-cell power | at most 15% of full load | 12.05% at the worst of three seeds (12.02% to 12.05%) | `signoff-32-record` (`idle_power`) |
+| Static IR drop | 2% per rail | 1.36% VDD, 1.21% VSS | `signoff-32-record` |
+| Power at full load | none | 117.4 mW at TT, SRAMs estimated | `signoff-32-record` |
+| Starting utilisation, outline | 52%, about 3:2 | 52.00%, 1.501 | `signoff-32-record` (`outline`) |
+| Layer-control fan-out after placement | at most 32 sinks | 27 at most, on 2,490 registers | `signoff-32-record` (`check_floorplan`) |
+| Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,284 to 1,285 flops, chain 15 of 1,203 on `clk_apb`, 0 bits missed | `signoff-32-record` (`scan_sim`) |
+| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 16.0 ps at SS, insertion 299.8 ps, SRAM lead 56.2 to 63.5 ps at FF | `signoff-32-record` (`clock_tree`) |
+| Port register skew | 41.7 ps | 7.1 ps at SS | `signoff-32-record` |
+| Signal layers | M1 to M7 | M2 to M7, power on M8 and M9 | `signoff-32-record` |
+| DRC beyond a stock block's | none | none (146 of 726 windows) | `signoff-32-record` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff-32-record` |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff-32-record` |
+| Sign-off (all checks) | SIGNOFF PASS | PASS, 28 passed, 11 own checks passed | `signoff-32-record` |
 
 ## Closed and open
 
 Closed: the specification, interface, integration and review documents, the
 code table generator with its checks, the reference model and the
-self-checking testbench (twelve runs, bit-exact), the RTL at full size with all
-ten macros, the floorplan with a fixed outline and the power grid, scan swap
-and 16 chains, the clock tree with the SRAM clocks ahead of the registers,
-routing, the ECO stage on extracted wires, fill, GDS and the hand-off views.
-The unknown values of the four-state gate-level runs were traced to the cell
-models' pessimism, and the RTL and netlist pass from random register and SRAM
-contents (`runs/x-trace.rst`). The idle check judges the worst of three seeds
-(`runs/idle-seeds.rst`).
+self-checking testbench (twelve runs, bit-exact), the RTL at full size with
+32 lanes an engine and all ten macros, the floorplan with a fixed outline and
+the power grid, scan swap and 16 chains, the clock tree with the SRAM clocks
+ahead of the registers, routing, the ECO stage on extracted wires, fill, GDS
+and the hand-off views. The change from 16 to 32 lanes, its synthesis by
+module, outline and first full pass are recorded in `runs/lanes-32.rst`, and
+its review cases R19 to R22 in `doc/design_review.rst`.
 
 Open: nothing is listed in `signoff/pending`. The weaknesses that remain are
-written down in the run records: the idle ratio has a margin of about 0.4
-points on one workload, four mutants survive (`runs/mutants-second.rst`),
-the SRAM timing and power rest on typical-only views and the specification's
-estimates, and the placed cell count is far above the 48,000-cell estimate
-(specification, section 7.5).
+written down in the run records: five mutants survive the top-level bench,
+two of which only the unit benches catch (`runs/mutants-32.rst`), the
+top-level bench does not see a beat taken before the table after a core
+reset, which only the `first_beat` probe checks, the SRAM timing and power
+rest on typical-only views and the specification's estimates, and the placed
+cell count is far above the 48,000-cell estimate (specification, section
+7.5).
 
 ## Using the repository
 
@@ -78,9 +91,11 @@ and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: code table, unit benches, sign-off function checks with mutants, placement with its gates, floorplan check, equivalence of the placed netlist, early sign-off |
-| `make place` | synthesis, floorplan and placement at the chosen 16 lanes |
-| `make place LANES=32` | the same at 32 lanes, in `build/qlc_ldpc-lanes32` |
+| `make test` | the checks that CI runs: code table, unit benches, the first-beat probe, sign-off function checks with mutants, placement with its gates, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make place` | synthesis, floorplan and placement at 32 lanes |
+| `make place LANES=16` | the same at 16 lanes with the release 1.0 outline, in `build/qlc_ldpc-lanes16` (not signed off) |
+| `make congestion` | a global route of the placement, without saving, drawn on the placed picture |
+| `make first_beat` | the bench's core reset runs with a probe that follows each reset to the first accepted bin beat |
 | `make gds` | clock tree, routing, the ECO stage on extracted wires, fill and the merged GDS |
 | `make picture_units` | the picture of the final layout coloured by unit |
 | `make random_start` | the RTL and the final netlist from random register and SRAM contents |
