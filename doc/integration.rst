@@ -25,9 +25,9 @@ unchanged.
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/qlc_ldpc/views/``, and reads them back with a check that compares their
-ports with the netlist. The views of release 2.0 were built in the recorded
-sign-off at 32 lanes, from a clean clone of commit ``07bdf67``
-(``runs/signoff-32-record.rst``), whose views check passed. The views are listed in the following table.
+ports with the netlist. The views of release 2.0 were built in its release
+sign-off, from a clean clone of commit ``5bf3bda``
+(``runs/signoff-32-release.rst``), whose views check passed. The views are listed in the following table.
 
 =========================  =================================================
 File                       Contents

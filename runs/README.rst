@@ -49,11 +49,15 @@ mutants 32          f8ba425    simulation     -         -       -        -      
 recorded 32         f8ba425    sign-off,      +32.3     0       +8.7     0         0      14,227      ``signoff-32-record.rst``
                                clean clone,
                                record
+release 2.0         f8ba425    sign-off,      +32.3     0       +8.7     0         0      14,227      ``signoff-32-release.rst``
+                               clean clone,
+                               release
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
 overflow is that of the global route preview of the placement, 4 tracks on
-4 routing cell edges, and the recorded sign-off ran on commit ``07bdf67``.
+4 routing cell edges. The recorded sign-off ran on commit ``07bdf67`` and the
+release sign-off of release 2.0 on commit ``5bf3bda``.
 The first pass at 32 lanes ran the sign-off command's timing checks only.
 
 The M4 spacing markers of the second and third sign-off are explained in

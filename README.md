@@ -17,11 +17,14 @@ on the west edge, the demapper fills the band between the macro rows, each
 engine with its rotator and lanes sits in the channel between its posterior
 and edge macros, and the results leave the east edge.
 
-**Release 2.0 runs 32 lanes an engine.** Its recorded sign-off
-(`runs/signoff-32-record.rst`) ran `make signoff` on a clean clone of commit
-`07bdf67` and ended **SIGNOFF PASS** with 28 checks passed, nothing open and
-all eleven own checks passing. An iteration takes 2,900 cycles against the
-specification's 3,000.
+**Release 2.0 is commit `5bf3bda`, at 32 lanes an engine.** Its release
+sign-off (`runs/signoff-32-release.rst`) ran `make signoff` with the
+command's release bars on a clean clone of that commit and ended **SIGNOFF
+PASS** with 29 checks passed, nothing open and all eleven own checks passing.
+Every figure equals that of the recorded sign-off (`runs/signoff-32-record.rst`,
+commit `07bdf67`), and the final layout is the same. An iteration takes 2,900
+cycles against the specification's 3,000. The hand-off views and the figures
+of the integration notes come from the release build.
 
 **Release 1.0 is commit `1281d89`, at 16 lanes an engine.** Its release
 sign-off (`runs/signoff-release.rst`) ended SIGNOFF PASS, with 5,204 cycles
@@ -33,33 +36,34 @@ signed-off form.
 
 ## Targets and results
 
-The specification's targets against the measured results of the recorded
-sign-off at 32 lanes (`signoff-32-record`, commit `07bdf67`) are listed
-below.
+The specification's targets against the measured results of the release run
+(`signoff-32-release`, commit `5bf3bda`) are listed below. Its worst paths
+and the own checks' details are in the recorded sign-off's record, whose
+figures are the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS and FF, both modes | 833 ps | +32.3 ps worst slack on extracted parasitics | `signoff-32-record` |
-| Hold at SS and FF, both modes | met | +8.7 ps | `signoff-32-record` |
-| Cycles an iteration | at most 3,000 | 2,900 | `signoff-32-record` (bench `test=workload`) |
-| Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | `signoff-32-record` |
-| Placed cells | about 48,000, at most 96,000 | 88,539 in the final layout (78,479 synthesised) | `signoff-32-record` |
-| Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads at the SRAM wrapper ports | `signoff-32-record` (`latency`) |
-| Demapper latency | at most 12 cycles | 11 at the SRAM wrapper ports | `signoff-32-record` (`latency`) |
-| SLVT share | at most 35% | 3.63% of cells, 2.50% of cell area | `signoff-32-record` (`slvt_share`) |
-| Idle standard-cell power | at most 15% of full load | 12.05% at the worst of three seeds (12.02% to 12.05%) | `signoff-32-record` (`idle_power`) |
-| Static IR drop | 2% per rail | 1.36% VDD, 1.21% VSS | `signoff-32-record` |
-| Power at full load | none | 117.4 mW at TT, SRAMs estimated | `signoff-32-record` |
-| Starting utilisation, outline | 52%, about 3:2 | 52.00%, 1.501 | `signoff-32-record` (`outline`) |
-| Layer-control fan-out after placement | at most 32 sinks | 27 at most, on 2,490 registers | `signoff-32-record` (`check_floorplan`) |
-| Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,284 to 1,285 flops, chain 15 of 1,203 on `clk_apb`, 0 bits missed | `signoff-32-record` (`scan_sim`) |
-| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 16.0 ps at SS, insertion 299.8 ps, SRAM lead 56.2 to 63.5 ps at FF | `signoff-32-record` (`clock_tree`) |
-| Port register skew | 41.7 ps | 7.1 ps at SS | `signoff-32-record` |
-| Signal layers | M1 to M7 | M2 to M7, power on M8 and M9 | `signoff-32-record` |
-| DRC beyond a stock block's | none | none (146 of 726 windows) | `signoff-32-record` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff-32-record` |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff-32-record` |
-| Sign-off (all checks) | SIGNOFF PASS | PASS, 28 passed, 11 own checks passed | `signoff-32-record` |
+| Core clock, setup at SS and FF, both modes | 833 ps | +32.3 ps worst slack on extracted parasitics | `signoff-32-release` |
+| Hold at SS and FF, both modes | met | +8.7 ps | `signoff-32-release` |
+| Cycles an iteration | at most 3,000 | 2,900 | `signoff-32-release` (bench `test=workload`) |
+| Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | `signoff-32-release` |
+| Placed cells | about 48,000, at most 96,000 | 88,539 in the final layout (78,479 synthesised) | `signoff-32-release` |
+| Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads at the SRAM wrapper ports | `signoff-32-release` (`latency`) |
+| Demapper latency | at most 12 cycles | 11 at the SRAM wrapper ports | `signoff-32-release` (`latency`) |
+| SLVT share | at most 35% | 3.63% of cells, 2.50% of cell area | `signoff-32-release` (`slvt_share`) |
+| Idle standard-cell power | at most 15% of full load | 12.05% at the worst of three seeds (12.02% to 12.05%) | `signoff-32-release` (`idle_power`) |
+| Static IR drop | 2% per rail | 1.36% VDD, 1.21% VSS | `signoff-32-release` |
+| Power at full load | none | 117.4 mW at TT, SRAMs estimated | `signoff-32-release` |
+| Starting utilisation, outline | 52%, about 3:2 | 52.00%, 1.501 | `signoff-32-release` (`outline`) |
+| Layer-control fan-out after placement | at most 32 sinks | 27 at most, on 2,490 registers | `signoff-32-release` (`check_floorplan`) |
+| Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,284 to 1,285 flops, chain 15 of 1,203 on `clk_apb`, 0 bits missed | `signoff-32-release` (`scan_sim`) |
+| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 16.0 ps at SS, insertion 299.8 ps, SRAM lead 56.2 to 63.5 ps at FF | `signoff-32-release` (`clock_tree`) |
+| Port register skew | 41.7 ps | 7.1 ps at SS | `signoff-32-release` |
+| Signal layers | M1 to M7 | M2 to M7, power on M8 and M9 | `signoff-32-release` |
+| DRC beyond a stock block's | none | none (146 of 726 windows) | `signoff-32-release` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | `signoff-32-release` |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff-32-release` |
+| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 29 passed, 11 own checks passed | `signoff-32-release` |
 
 ## Closed and open
 
