@@ -11,6 +11,7 @@
     "rtl/post_port.sv",
     "rtl/bin_ingress.sv",
     "rtl/metric_shadow.sv",
+    "rtl/version_id.sv",
     "rtl/apb_regs.sv",
     "rtl/result_egress.sv",
     "rtl/demap_cell.sv",

@@ -30,7 +30,9 @@ module apb_regs (
   output logic [7:0]   table_generation
 );
 
-  localparam logic [31:0] ID_VALUE      = 32'h514C_4401;
+  // The ID register reads 0x514C44 above the version byte, which comes from
+  // the tie cells of the version module (specification section 11).
+  localparam logic [23:0] ID_VALUE      = 24'h514C_44;
   localparam logic [4:0]  LIMIT_DEFAULT = 5'd16;
   localparam logic [4:0]  LIMIT_MAX     = 5'd16;
 
@@ -149,11 +151,18 @@ module apb_regs (
   assign apb_pready  = apb_rst_n;
   assign apb_pslverr = transfer & (~in_map | (apb_pwrite & refused));
 
+  // Version byte
+  logic [7:0] version;
+
+  version_id #(.VALUE(8'd1)) u_version (
+    .version (version)
+  );
+
   // Read data
   always_comb begin
     apb_prdata = '0;
     if (select_id)
-      apb_prdata = ID_VALUE;
+      apb_prdata = {ID_VALUE, version};
     if (select_ctrl)
       apb_prdata = {23'd0, irq_enable, 3'd0, limit};
     if (select_status)
