@@ -8,7 +8,7 @@ CHECK_WALL   ?= 1800
 CHECK_SIM     = timeout $(CHECK_WALL) $(SIM) --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 4
 CELL_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SRAM_MODELS  := tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
-RTL_MODELS   := tb/models/ICGx2_ASAP7_75t_L.sv $(SRAM_MODELS)
+RTL_MODELS   := tb/models/ICGx2_ASAP7_75t_L.sv tests/models/TIEHIx1_ASAP7_75t_L.sv tests/models/TIELOx1_ASAP7_75t_L.sv $(SRAM_MODELS)
 VERDICT       = sh scripts/check_verdict.sh
 
 # Each check writes reports/NAME.txt, whose last line is PASS or FAIL with

@@ -76,6 +76,10 @@ if {$by_module} {
 read_rtl -top $top -parameter LANES=$lanes {*}$sources
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
+# Both tie cells of each version bit stay, the one that drives nothing too,
+# so that a metal change can move the bit to the other cell of its pair.
+set_dont_touch [get_cells -hierarchical *u_version*]
+
 set_layout_estimate -figures [list leak_price $env(SLVT_PRICE)]
 if {$by_module} {
     synthesize -effort $env(SYNTH_EFFORT)
