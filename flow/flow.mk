@@ -39,10 +39,10 @@ COMMON_SCRIPTS := flow/open.tcl flow/checks.tcl flow/report.tcl flow/$(DESIGN)/s
 $(STAMPS)/netlist.sum: $(NETLIST) FORCE
 	$(call content_stamp)
 
-$(STAMPS)/floorplan.sum: $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/scan_swap.tcl FORCE
+$(STAMPS)/floorplan.sum: $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl FORCE
 	$(call content_stamp)
 
-$(STAMPS)/place.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl FORCE
+$(STAMPS)/place.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl FORCE
 	$(call content_stamp,THREADS=$(THREADS))
 
 $(STAMPS)/cts.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/cts.tcl flow/$(DESIGN)/clock.tcl FORCE

@@ -26,6 +26,10 @@ buffer_ports -inputs -outputs
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# The version byte's tie cells stand in pairs by the read multiplexer.
+source flow/spare_cells.tcl
+pair_version_ties $version_ties
+
 # ----------------------------------------------------------------------------
 # Legalise and repair
 # ----------------------------------------------------------------------------

@@ -19,6 +19,7 @@ set core_flops {}
 set chain_apb  {}
 foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} continue
+    if {[string match ${spare_prefix}* [$inst getName]]} continue
     if {[dict exists $apb_flops $inst]} {
         lappend chain_apb $inst
     } else {

@@ -205,3 +205,61 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 place_pins -hor_layers $pin_layer -ver_layers M5
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Islands of spare cells for changes in the metal and via layers alone
+# (specification section 12). The mix serves the changes that this block
+# most likely needs late: a control bit from the APB registers through the
+# configuration handshake into the sequencer, a status or interrupt term in
+# the egress, or a fix to a select. Two scan flops of the kind that the scan
+# swap makes give registers; they have only an inverted output, so three
+# NAND2, three NOR2, two AND2 and two OR2 build the gates around them, two
+# AO22 with an inverter give a 2:1 multiplexer, an XOR2 a compare or toggle,
+# and the x4 buffer drives a long net. All are LVT at drive 1 or 2 (the
+# buffer x4), with one tie-low cell for the inputs: 19 cells.
+set spare_mix {
+    SDFHx1_ASAP7_75t_L  2
+    NAND2x1_ASAP7_75t_L 3
+    NOR2x1_ASAP7_75t_L  3
+    INVx1_ASAP7_75t_L   2
+    AND2x2_ASAP7_75t_L  2
+    OR2x2_ASAP7_75t_L   2
+    AO22x1_ASAP7_75t_L  2
+    XOR2x1_ASAP7_75t_L  1
+    BUFx4_ASAP7_75t_L   1
+}
+set spare_tie   TIELOx1_ASAP7_75t_L
+set spare_clock clk_core
+# Every register lies within 30 um of an island along the wires, and every
+# register of the four control units within 20 um. An island is one row of
+# 8.4 um. On a grid whose rows are offset by half a pitch, the farthest point
+# lies a row pitch from the nearest island, and as far along the row past
+# the island's end, so rows 27.6 um apart with islands 63.6 um apart in a
+# row keep 30 um less a 2.4 um margin, and rows 17.6 um apart with islands
+# 43.6 um apart keep 20 um less the same margin.
+set spare_pitch       {63.6 27.6}
+set spare_dense_pitch {43.6 17.6}
+# A grid point off the rows, in a halo or at a macro's edge, moves to the
+# nearest room for a whole island within 8 um, else it is left out. Where
+# the grid then leaves a point of the standard-cell area beyond the reach,
+# at the macros' edges and in the narrow columns, islands are added.
+set spare_snap        8
+set spare_reach       30
+set spare_dense_reach 20
+# The dense zones are the 20 um squares of the die where release 2.0 placed
+# registers of apb_regs, decode_control, result_egress and bin_ingress
+# (its final placement, grouped by unit), joined into rectangles: the APB
+# registers in the west engine's channel and the band, the sequencer, egress
+# and ingress registers in the east engine's channel and the band, the
+# egress at the east edge and the ingress at the west pins.
+set spare_dense_zones {
+    {80 60 180 140}
+    {180 80 282 200}
+    {282 100 323 160}
+    {2 100 22 140}
+}
+source flow/spare_cells.tcl
+build_spare_islands

@@ -85,6 +85,10 @@ set supply_nets     {POWER VDD GROUND VSS}
 # ----------------------------------------------------------------------------
 
 set scan_chains     16
+# Spare cells lie outside the chains until a change uses them.
+set spare_prefix    spare_
+# The version byte's tie cells
+set version_ties    u_regs.u_version.g_bit*
 set apb_chain       15
 set scan_clock_apb  clk_apb
 
