@@ -254,9 +254,11 @@ set spare_dense_reach 20
 # (its final placement, grouped by unit), joined into rectangles: the APB
 # registers in the west engine's channel and the band, the sequencer, egress
 # and ingress registers in the east engine's channel and the band, the
-# egress at the east edge and the ingress at the west pins.
+# egress at the east edge and the ingress at the west pins. The first
+# placement with the islands put APB registers up to 172 um high in the west
+# channel, so that zone reaches 180 um.
 set spare_dense_zones {
-    {80 60 180 140}
+    {80 60 180 180}
     {180 80 282 200}
     {282 100 323 160}
     {2 100 22 140}
