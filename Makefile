@@ -53,7 +53,7 @@ signoff-early: $(BUILD_DIR)/placed.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS := code unit first_beat signoff-function place check_floorplan xcheck latency equivalence signoff-early
+TEST_TARGETS := code unit first_beat signoff-function place check_islands_placed check_floorplan xcheck latency equivalence signoff-early
 
 .PHONY: test print-test-targets
 test: $(TEST_TARGETS)
@@ -68,7 +68,7 @@ print-test-targets:
 # From a clean checkout this builds every stage to the GDS, runs the sign-off
 # command on it and then the project's own checks. An own check that fails is
 # open only where signoff/pending lists its name.
-OWN_CHECKS := check_floorplan outline scan_sim xcheck random_start first_beat latency slvt_share idle_power clock_tree views
+OWN_CHECKS := check_floorplan outline scan_sim xcheck random_start first_beat latency slvt_share idle_power clock_tree views check_islands
 
 .PHONY: signoff own-checks
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.

@@ -20,6 +20,11 @@ IDLE_LIMIT_PCT     := 15
 ASPECT_TOLERANCE   := 0.03
 UTILISATION_MARGIN := 1.0
 
+# Every register lies within this reach of a spare-cell island along the
+# wires, and those of the four control units within the closer one (um).
+ISLAND_REACH       := 30
+ISLAND_UNIT_REACH  := 20
+
 # Skew among the registers of one clock is held to 5% of its period, and
 # the insertion delay at the slow corner to 350 ps. The SRAM clocks lead the
 # registers by 60 ps at the fast corner, so that the macros' 50 ps input
@@ -46,7 +51,7 @@ endef
 # Writes a failed report for a step that stopped before its check ran.
 check_stopped = { printf '%s\nFAIL\n' "$(2)" > $(REPORTS)/$(1).txt; cat $(REPORTS)/$(1).txt; exit 1; }
 
-.PHONY: slvt_share idle_power clock_tree outline layout_checks
+.PHONY: slvt_share idle_power clock_tree outline check_islands check_islands_placed layout_checks
 layout_checks: slvt_share idle_power clock_tree outline
 
 # ----------------------------------------------------------------------------
@@ -106,4 +111,26 @@ outline: $(LAYOUT_DEP)
 	@$(CHECK_ENV) REPORT=$(REPORTS)/$@.txt SYNTH_NETLIST=$(LAYOUT_DIR)/synth/$(DESIGN).v \
 	    ASPECT_TOLERANCE=$(ASPECT_TOLERANCE) UTILISATION_MARGIN=$(UTILISATION_MARGIN) \
 	    $(OPENROAD) scripts/outline.tcl > $(REPORTS)/$@.log 2>&1; \
+	$(call check_verdict,$(REPORTS)/$@.txt)
+
+# ----------------------------------------------------------------------------
+# Spare-cell islands
+# ----------------------------------------------------------------------------
+
+# The placed layout has the flops' clocks on the port net, the final layout
+# on leaf nets of the clock tree, so each is checked with its own rule.
+ISLAND_ARGS = --design $(DESIGN) --reach $(ISLAND_REACH) --unit-reach $(ISLAND_UNIT_REACH)
+
+check_islands: $(LAYOUT_DEP)
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
+	@$(PYTHON) scripts/check_islands.py $(ISLAND_ARGS) --stage final --def $(LAYOUT_DIR)/final.def \
+	    --islands $(LAYOUT_DIR)/reports/spare_islands.txt --chains $(LAYOUT_DIR)/reports/scan_chains.txt \
+	    > $(REPORTS)/$@.txt 2> $(REPORTS)/$@.log; \
+	$(call check_verdict,$(REPORTS)/$@.txt)
+
+check_islands_placed: $(BUILD_DIR)/placed.odb
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
+	@$(PYTHON) scripts/check_islands.py $(ISLAND_ARGS) --stage placed --def $(BUILD_DIR)/placed.def \
+	    --islands $(REPORTS)/spare_islands.txt --chains $(REPORTS)/scan_chains.txt \
+	    > $(REPORTS)/$@.txt 2> $(REPORTS)/$@.log; \
 	$(call check_verdict,$(REPORTS)/$@.txt)
