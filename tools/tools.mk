@@ -49,6 +49,21 @@ synth_modules: $(BUILD_DIR)/stamps/synth.sum
 	    $(SYNTH) tools/synth.tcl > $(BUILD_DIR)/synth_modules/synth.log 2>&1 || (tail -20 $(BUILD_DIR)/synth_modules/synth.log; exit 1)
 
 # ----------------------------------------------------------------------------
+# Synthesis of a metal change's patched RTL
+# ----------------------------------------------------------------------------
+
+# The patched copy in the change folder is synthesised as the base was. Its
+# netlist is the reference of the change's equivalence check.
+CHANGE     ?=
+CHANGE_DIR ?= $(BUILD)/$(VARIANT)-$(CHANGE)
+
+$(CHANGE_DIR)/synth/$(DESIGN).v: $(CHANGE_DIR)/rtl/.patched tools/synth.tcl $(FLOW_SDC) constraints/common.tcl
+	@mkdir -p $(@D)
+	@{ ls $(CHANGE_DIR)/rtl/*_pkg.sv; ls $(CHANGE_DIR)/rtl/*.sv | grep -v '_pkg\.sv$$'; } > $(@D)/rtl.f
+	$(SYNTH_ENV) SYNTH_DIR=$(@D) RTL_LIST=$(@D)/rtl.f $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	@grep -E '^cells|^registers|^area' $(@D)/synth.log
+
+# ----------------------------------------------------------------------------
 # Equivalence of the placed netlist with the RTL
 # ----------------------------------------------------------------------------
 
