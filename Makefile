@@ -8,6 +8,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/checks.mk
 include flow/flow.mk
+include flow/change.mk
 include tools/targets.mk
 include scripts/checks.mk
 

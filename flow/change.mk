@@ -1,0 +1,89 @@
+# ============================================================================
+# change.mk : metal-only changes on the routed base and the base digest
+# ============================================================================
+
+CHANGE      ?=
+CHANGE_DIR  ?= $(BUILD)/$(VARIANT)-$(CHANGE)
+BASE_DIGEST ?= eco/base.digest
+DIGEST_PY   ?= $(PYTHON_EXE)
+
+ifneq ($(filter metal_change signoff-change,$(MAKECMDGOALS)),)
+ifeq ($(CHANGE),)
+$(error name the change with CHANGE=NAME, a folder of eco/)
+endif
+ifeq ($(wildcard eco/$(CHANGE)/change.tcl),)
+$(error eco/$(CHANGE)/change.tcl does not exist)
+endif
+endif
+
+# ----------------------------------------------------------------------------
+# Base digest
+# ----------------------------------------------------------------------------
+
+# The digest lists every instance and a checksum of each base layer of the
+# GDS. A rebuilt base must give the committed digest before any change is
+# made on it.
+.PHONY: base_digest check_base
+base_digest: $(BUILD_DIR)/base.digest
+
+$(BUILD_DIR)/base.digest: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def scripts/base_digest.py
+	$(DIGEST_PY) scripts/base_digest.py --def $(BUILD_DIR)/final.def --gds $(BUILD_DIR)/final.gds --output $@
+
+check_base: $(BUILD_DIR)/base.digest
+	@if [ ! -f $(BASE_DIGEST) ]; then \
+	    echo "check_base: $(BASE_DIGEST) does not exist, so the rebuilt base cannot be checked"; exit 1; fi
+	@if ! cmp -s $(BASE_DIGEST) $<; then \
+	    diff $(BASE_DIGEST) $< > $<.diff; \
+	    echo "check_base: the rebuilt base $< differs from $(BASE_DIGEST) in $$(grep -c '^>' $<.diff) lines"; \
+	    echo "check_base: first differing lines of each kind (< committed, > rebuilt), all in $<.diff"; \
+	    for kind in '#' layer instances; do grep -m 4 "^[<>] $$kind" $<.diff; done; exit 1; fi
+	@echo "check_base: $< equals $(BASE_DIGEST)"
+
+# ----------------------------------------------------------------------------
+# Change stage
+# ----------------------------------------------------------------------------
+
+CHANGE_PATCH := $(wildcard eco/$(CHANGE)/rtl.patch)
+CHANGE_ENV    = $(FLOW_ENV) CHANGE=$(CHANGE) CHANGE_DIR=$(CHANGE_DIR) CHANGE_SCRIPT=eco/$(CHANGE)/change.tcl
+
+# The RTL and tests are copied and patched, never edited in place.
+$(CHANGE_DIR)/stamps/patch.sum: $(shell find rtl tests -type f | sort) $(CHANGE_PATCH) FORCE
+	$(call content_stamp)
+
+$(CHANGE_DIR)/rtl/.patched: $(CHANGE_DIR)/stamps/patch.sum
+	rm -rf $(CHANGE_DIR)/rtl $(CHANGE_DIR)/tests
+	mkdir -p $(CHANGE_DIR)
+	cp -r rtl tests $(CHANGE_DIR)/
+	$(if $(CHANGE_PATCH),patch -p1 -s -t -N -d $(CHANGE_DIR) -i $(CURDIR)/$(CHANGE_PATCH))
+	touch $@
+
+$(CHANGE_DIR)/final.odb: $(BUILD_DIR)/final.odb $(CHANGE_DIR)/stamps/change.sum
+	@mkdir -p $(CHANGE_DIR)/reports
+	rm -rf $(CHANGE_DIR)/final.gds $(CHANGE_DIR)/views
+	$(CHANGE_ENV) $(PNR) flow/metal_change.tcl > $(CHANGE_DIR)/metal_change.log 2>&1 || (tail -30 $(CHANGE_DIR)/metal_change.log; exit 1)
+
+$(CHANGE_DIR)/stamps/change.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/metal_change.tcl eco/$(CHANGE)/change.tcl FORCE
+	$(call content_stamp,THREADS=$(THREADS))
+
+# The GDS and the views come from flow.mk's own rules run on the change
+# folder. Its final database is taken as given (-o), so that make does not
+# look for the stages before it there.
+CHANGE_MAKE = $(MAKE) --no-print-directory CHANGE= BUILD_DIR=$(CHANGE_DIR) THREADS=$(THREADS) -o $(CHANGE_DIR)/final.odb
+
+.PHONY: metal_change signoff-change
+metal_change: check_base
+	$(MAKE) --no-print-directory CHANGE=$(CHANGE) THREADS=$(THREADS) $(CHANGE_DIR)/synth/$(DESIGN).v $(CHANGE_DIR)/final.odb
+	$(CHANGE_MAKE) gds views
+	@sed -n '1,12p' $(CHANGE_DIR)/reports/change.txt
+
+# ----------------------------------------------------------------------------
+# Sign-off of a change
+# ----------------------------------------------------------------------------
+
+# A change that needs entries of its own (crossings) has its own file, which
+# includes signoff/qlc_ldpc-change.toml.
+CHANGE_SIGNOFF = $(firstword $(wildcard signoff/$(DESIGN)-$(CHANGE).toml) signoff/$(DESIGN)-change.toml)
+
+signoff-change:
+	$(SIGNOFF) run $(CHANGE_SIGNOFF) -D build=$(CHANGE_DIR) -D base=$(BUILD_DIR) \
+	    --only frozen,equiv,crossings,slack -j $(THREADS) --out $(BUILD)/signoff/change-$(CHANGE)
