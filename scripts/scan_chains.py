@@ -187,6 +187,8 @@ def main():
     parser.add_argument("--chains", type=int, default=16)
     parser.add_argument("--include", required=True, type=Path)
     parser.add_argument("--table", required=True, type=Path)
+    parser.add_argument("--spare-prefix", default="spare_",
+                        help="spare flops of this prefix whose outputs are all open stay out of the chains")
     options = parser.parse_args()
 
     for path in (options.models, options.netlist, options.report):
@@ -220,9 +222,20 @@ def main():
         seen.update(flops)
         rows.append((chain, clocks.pop(), len(flops), buffers, inverters))
 
+    # A spare flop stays out of the chains until a change uses it, and a
+    # used one has a connected output, so it must then be in a chain.
+    def idle_spare(name):
+        master, pins = instances[name]
+        outputs = models.get(master, {}).get("outputs", [])
+        return name.startswith(options.spare_prefix) and not any(pins.get(pin) for pin in outputs)
+
     unchained = scan_flops - seen
+    spares = {name for name in unchained if idle_spare(name)}
+    unchained -= spares
     if unchained:
         fail(f"{len(unchained)} scan flops on no chain, such as {sorted(unchained)[0]}")
+    if spares:
+        print(f"scan_chains: {len(spares)} spare flops with open outputs are on no chain")
 
     lengths = ", ".join(str(row[2]) for row in rows)
     inverts = ", ".join(str(row[4] % 2) for row in rows)
