@@ -162,3 +162,41 @@ at start-up, before any table is committed, and none after the core resets,
 where the probe counts 384 to 768 beats taken into a bank that is not valid.
 The probe of ``make first_beat`` is therefore part of the project's own checks.
 The bench is locked for this release, so the gap stays listed.
+
+5 Release 2.1 review
+====================
+
+The spare cells, the version field and the metal-only change stage
+(specification section 12) were reviewed against the requirements, the whole
+plan and the sign-off command's documentation by a reviewer who had no part
+in them. The five findings are listed in the following table.
+
+=====  ===============================  ========  ===================================  ======================================
+#      Failing case                     Severity  Fix                                  Covered by
+=====  ===============================  ========  ===================================  ======================================
+R23    Spare flops with tied clocks     high      Only D, SI and SE are tied. Each     The placement stage's endpoint check
+       are unclocked registers, about             spare flop's clock pin is a sink of  (CI target ``place``), the clock item
+       300 unconstrained endpoints                the core clock tree, and a change    of ``make check_islands`` (152 flops
+       that fail the timer's checks               may move it in the metal             on 63 leaf nets), sign-off's
+                                                                                       ``constrained`` and ``slack`` checks,
+                                                                                       and ``make idle_power`` with the
+                                                                                       added sinks
+R24    The frozen check compared a      high      A digest of the routed base is       ``make check_base``, which stopped on
+       change with a rebuild, not with            committed at the release, and the    a planted one-site move and on a
+       the released base                          change stage stops when a rebuild    missing digest
+                                                  differs from it                      (``runs/metal-change.rst``), and the
+                                                                                       digests of the recorded and release
+                                                                                       builds (``runs/spare-cells.rst``)
+R25    A trial of the version byte      medium    The trial is the planned change      The trial of ``CTRL.FULL_ITER``
+       alone does not show that the               (``CTRL.FULL_ITER``) through the     through ``make metal_change`` with
+       islands serve a real change                stage, and the mix has three NAND2,  sign-off's ``frozen``, ``equiv``,
+                                                  three NOR2, two AND2 and two OR2     ``crossings`` and ``slack`` checks
+                                                                                       (``runs/trial-full-iter.rst``)
+R26    Spare flops used by a change     medium    A change splices each used spare     The scan shift simulation on the
+       would be outside the scan                  flop into a chain of its own clock,  trial's netlist with the longer
+       chains                                     with its enable on ``scan_en``       chains (``runs/trial-full-iter.rst``)
+R27    The island figures did not add   low       19 cells an island; 20 um reach      ``make check_islands``: largest
+       up: the mix was 15 cells, and a            over the four control units and      distance for each unit
+       30 um grid cannot keep the                 distances along the wires; a grid    (``runs/island-check.rst``)
+       control units within 20 um                 offset by half a pitch
+=====  ===============================  ========  ===================================  ======================================

@@ -140,7 +140,8 @@ following table.
 ======  ===============  ======  ==========  ===================================
 Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  ===================================
-0x000   ``ID``           RO      0x514C4401  block identifier and version
+0x000   ``ID``           RO      0x514C4401  block identifier [31:8], version
+                                             [7:0], set in the metal
 0x004   ``CTRL``         RW      0x00000010  ``ITER_LIMIT`` [4:0], ``IRQ_EN`` [8]
 0x008   ``STATUS``       RO      0           ``CFG_BUSY`` [0], ``COMMIT_BUSY``
                                              [1], ``CORE_READY`` [2],

@@ -15,6 +15,9 @@ four pages. The block is hardened as one flat macro on ASAP7 at 1.2 GHz
 (833 ps) with ten single-port SRAMs. Two copies serve the controller's 16
 channels, and only reads that the hard decoder gave up on reach it. Each of
 its two min-sum engines has 32 lanes, and an iteration takes 2,900 cycles.
+From release 2.1 the base layers carry islands of spare cells, and the
+version byte of ``ID`` can be set in the metal, so that a small functional
+change can be made in the metal and via layers alone (section 12).
 
 A stripe arrives as 5-bit read bins on a 64-bit AXI4-Stream input and is
 written to one of two bin buffers. The demapper turns each cell's bin into four
@@ -842,3 +845,138 @@ sinks after placement, over the limit of 32. The 16-lane netlist is
 unchanged by it. The first full pass at 32 lanes routed without an RTL change
 for timing, and the RTL was frozen again at commit ``f8ba425``
 (``runs/lanes-32.rst``).
+
+For release 2.1 the version byte of ``ID`` (bits 7 to 0) comes from a module
+of its own, ``version_id``, at commit ``259d718``. Each bit is a tie-high
+and a tie-low cell side by side, one of them wired to the bit, so that a
+change in the metal and via layers alone can set the version (section 12.3).
+Without it a metal change could not be told apart from the base by
+firmware. The value stays 1, and ``ID`` reads ``0x514C4401`` as before. The
+first full pass with the spare-cell islands routed and passed sign-off timing
+(+18.8 ps setup at SS, +9.0 ps hold at FF) without a further RTL change, and
+the RTL was frozen again at commit ``259d718`` (``runs/spare-cells.rst``).
+
+12 Spare cells and metal-only changes
+=====================================
+
+12.1 Islands
+------------
+
+Spare cells stand in islands of a fixed mix of 19 cells, chosen for the
+changes that this block most likely needs late: a control bit from the APB
+registers through the configuration handshake into ``decode_control``, a
+status or interrupt term in ``result_egress``, or a fix to a select. The mix
+is listed in the following table. All cells are LVT.
+
+==========================  =====  ==================================================
+Cell                        Count  Use
+==========================  =====  ==================================================
+``SDFHx1_ASAP7_75t_L``      2      registers, of the kind that the scan swap makes,
+                                   so that a used one can join a scan chain; output
+                                   ``QN`` only
+``NAND2x1_ASAP7_75t_L``     3      gates around the flops, whose output is inverted
+``NOR2x1_ASAP7_75t_L``      3      the same
+``INVx1_ASAP7_75t_L``       2      polarity, and with the AO22 a 2:1 multiplexer
+``AND2x2_ASAP7_75t_L``      2      enables and masks
+``OR2x2_ASAP7_75t_L``       2      sets and read-data terms
+``AO22x1_ASAP7_75t_L``      2      a multiplexer or a masked set
+``XOR2x1_ASAP7_75t_L``      1      a compare or a toggle
+``BUFx4_ASAP7_75t_L``       1      a long net
+``TIELOx1_ASAP7_75t_L``     1      ties the island's inputs
+==========================  =====  ==================================================
+
+The data, scan-in and scan-enable inputs of the flops and every gate input
+are tied to the island's tie-low cell, and the outputs are open. Each spare
+flop's clock pin is a sink of the core clock tree, so that the tree builder
+hangs it on the nearest leaf and every spare register is clocked and timed
+like any other. A change may move it to another leaf, of either clock, in
+the metal. The spares are not in the scan chains. The cells of an island
+stand in one row, 8.4 um long, and are named ``spare_rRRR_cCCCC_`` after the
+row and site of the island's first cell, followed by the cell's kind and
+number (``spare_r431_c4201_nand2_0``); the tie-low net is
+``spare_rRRR_cCCCC_lo``. The repair steps keep every spare but the flops
+(``dont_touch``), and the flops have no path to repair.
+
+12.2 Count and places
+---------------------
+
+The islands are placed and fixed at the floorplan, before global placement,
+so that the design places around them and the layout still repeats exactly.
+Measured along the wires (Manhattan, from a register's centre to the nearest
+point of an island's outline), every register lies within 30 um of an
+island, and every register of ``apb_regs``, ``decode_control``,
+``result_egress`` and ``bin_ingress`` within 20 um. The islands lie on a
+regular grid whose rows are offset by half a pitch against each other, which
+covers a Manhattan reach with the fewest islands: the farthest point then
+lies one row pitch from an island, and as far again along the row past the
+island's end. The grid and the dense zones are listed in the following
+table.
+
+===============================  ===================  ==================================
+Item                             Value                Reason
+===============================  ===================  ==================================
+Grid, rows and islands a row     27.6 um, 63.6 um     30 um reach less a 2.4 um margin
+Dense grid                       17.6 um, 43.6 um     20 um reach less the same margin
+Dense zones (um, die)            80-180 x 60-180,     the 20 um squares that held
+                                 180-282 x 80-200,    registers of the four units in
+                                 282-323 x 100-160,   release 2.0's final placement,
+                                 2-22 x 100-140       and the west channel up to 180 um
+                                                      where the first 2.1 placement put
+                                                      APB registers
+Snap of a grid point             8 um at most         a point in a halo or at a macro
+                                                      edge moves to the nearest room
+===============================  ===================  ==================================
+
+Where the grid leaves a point of the standard-cell area beyond the reach,
+at the macros' edges and in the narrow ingress and east columns, an island
+is added at the farthest point until no point is left: 60 islands stand on
+the grid and 16 are added, 76 islands and 1,444 cells in all, 43 of them in
+the dense zones (``flow/qlc_ldpc/floorplan.tcl`` holds these numbers). That
+is more than the plan's estimate of about 50: the estimate assumed a square
+grid of 30 um over the standard-cell area and small dense zones, while the
+bound holds here for every point of the area, not only for the registers of
+one placement. The spares are 1.6% of the cells, add 152 clock sinks and
+take 173 um2, 0.25% of the core. ``make check_islands``
+measures the islands on the final layout (``runs/island-check.rst``).
+
+12.3 Version field
+------------------
+
+``version_id`` gives the version byte of ``ID`` from eight pairs of a
+``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` cell. Synthesis and
+the repair steps keep both cells of each pair, the one that drives nothing
+too, and the placement stands each pair side by side next to the cell that
+drives its bit, by the APB read multiplexer. One metal change per bit moves
+the bit's load to the other cell of its pair.
+
+12.4 Metal-only change stage
+----------------------------
+
+A change keeps the released design's RTL and scripts as they are, so that
+make rebuilds its routed database, and is a script on that database:
+
+- ``eco/NAME/change.tcl`` connects and disconnects pins of existing and
+  spare cells, and never creates, removes, moves or resizes a cell.
+- An RTL or test change is ``eco/NAME/rtl.patch``, which make applies to a
+  copy of ``rtl/`` and ``tests/`` in the change's build folder. The copy is
+  synthesised, and its netlist is the reference of the equivalence check.
+- ``make metal_change CHANGE=NAME`` first rebuilds the base and compares its
+  digest with ``eco/base.digest``, and stops on any difference. It then runs
+  ``flow/metal_change.tcl``, which checks that no cell changed, routes only
+  the nets whose pins changed, extracts and checks the result, and writes the
+  GDS and the views. Fill stays.
+- ``make signoff-change CHANGE=NAME`` signs the change off with
+  ``signoff/qlc_ldpc-change.toml`` (or the change's own file that includes
+  it): the same limits, a ``[frozen]`` table that holds the base layers,
+  pins, pin order and outline against the rebuilt base, and goals of no cell
+  added, removed, moved or resized.
+
+A used spare flop is spliced into a scan chain of its own clock, with its
+scan enable on ``scan_en``, so that scan stays full. A new crossing is listed
+in the change's configuration under the spare's name.
+
+The digest of the routed base lists every instance's name, master, place and
+orientation, in checksummed groups of 1,000 by name, and a checksum of each
+base layer of the GDS, every layer below M1. It is written by
+``scripts/base_digest.py`` (``make base_digest``) from the release build and
+committed with the release.

@@ -52,9 +52,16 @@ recorded 32         f8ba425    sign-off,      +32.3     0       +8.7     0      
 release 2.0         f8ba425    sign-off,      +32.3     0       +8.7     0         0      14,227      ``signoff-32-release.rst``
                                clean clone,
                                release
+islands, first      259d718    sign-off,      +32.2     0       +9.0     4         -      14,500      ``spare-cells.rst``
+                               partial
+islands, zone       259d718    sign-off,      +18.8     0       +9.0     3         -      -           ``spare-cells.rst``
+to 180 um                      partial
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
-The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
+The runs with spare-cell islands have the RTL of commit ``259d718``, the
+first with the floorplan of ``2544171`` (73 islands) and the second with
+that of ``710cbcf`` (76 islands); their overflow is that of the global route
+preview of the placement. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
 overflow is that of the global route preview of the placement, 4 tracks on
 4 routing cell edges. The recorded sign-off ran on commit ``07bdf67`` and the
 release sign-off of release 2.0 on commit ``5bf3bda``.
