@@ -13,6 +13,11 @@ specification. The outline is fixed at 324.540 x 217.620 um (specification,
 section 9.1). The measured figures in section 7 are generated from the views
 and reports of one build, which that section names with its run and commit.
 
+Release 2.1 keeps release 2.0's footprint, pin positions, ports, clocks,
+modes, scan chains and latencies, so a parent laid out for release 2.0 takes
+it unchanged. It adds spare cells to the base layers and a version byte that
+a metal change can set (section 9).
+
 Release 2.0 runs 32 lanes an engine. Its footprint, its pin positions and its
 scan chain lengths differ from those of release 1.0 (16 lanes, commit
 ``1281d89``, die 320.544 x 214.920 um, chains of 1,185 to 1,203 flops), so a
@@ -34,7 +39,7 @@ File                       Contents
 =========================  =================================================
 ``qlc_ldpc.lef``           abstract: outline, M4 signal pins, M9 supply pins,
                            every layer in use blocked over the outline
-``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 8)
+``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 10)
 ``qlc_ldpc_ss.lib``        timing model at SS, functional mode
 ``qlc_ldpc_ff.lib``        timing model at FF, functional mode
 ``qlc_ldpc.v``             netlist without filler cells
@@ -147,8 +152,57 @@ shift time of each chain are listed in section 7.6.
 
 .. include:: handoff_figures.rst
 
-8 Limits of the views
-=====================
+9 Spare cells and metal-only changes
+===================================
+
+The base layers hold 76 islands of 19 spare cells each, 1,444 cells in all,
+on a grid over the standard-cell area (specification section 12). Every
+register lies within 30 um of an island along the wires, and every register
+of the APB registers, sequencer, egress and ingress within 20 um. An island
+has two scan flops, three NAND2, three NOR2, two inverters, two AND2, two
+OR2, two AO22, an XOR2 and an x4 buffer, all LVT, with a tie-low cell that
+ties their inputs. Their outputs are open, and the flops' clock pins hang on
+leaves of the core clock tree. The cells are named ``spare_rRRR_cCCCC_``
+after their island's row and site. The spares are not in the scan chains
+and change nothing that the parent sees: their leakage and the 152 added
+clock sinks are in the power and idle figures of section 7.
+
+The version byte of ``ID`` (bits 7 to 0) is 1 in release 2.1. Each bit is a
+tie-high and a tie-low cell side by side by the APB read multiplexer, so a
+metal change can set the byte, and firmware can tell a changed block from
+the base.
+
+A change in the metal and via layers alone is made and signed off as
+follows.
+
+1. The change is a folder ``eco/NAME/`` with ``change.tcl``, which connects
+   and disconnects pins of existing and spare cells and never adds, removes,
+   moves or resizes a cell, and ``rtl.patch`` for the RTL (and tests) that
+   the change implies.
+2. ``make metal_change CHANGE=NAME`` rebuilds the released base from the
+   committed files, compares its digest with ``eco/base.digest`` and stops on
+   any difference, so that the new masks can only fit the base that was
+   released. It then patches and synthesises a copy of the RTL, runs the
+   change on the routed base, routes only the touched nets, extracts,
+   checks, and writes the GDS and views in ``build/qlc_ldpc-NAME``.
+3. ``make signoff-change CHANGE=NAME`` runs sign-off on the change with the
+   same limits: the base layers, pins, pin order and outline are held
+   against the rebuilt base, no cell may be added, removed, moved or
+   resized, the changed netlist must equal the patched RTL's, and crossings
+   and timing must pass. A new crossing is listed in the change's own
+   configuration under the spare's name. A whole ``signoff`` run of the
+   change is needed before its masks are released.
+4. A used spare flop is spliced into a scan chain of its own clock (chain 15
+   for ``clk_apb``), with its scan enable on the ``scan_en`` tree, which
+   lengthens that chain. The parent's scan patterns must take the new length
+   and polarity from the change's chain listing.
+
+The planned first change, ``CTRL.FULL_ITER``, was laid out this way on the
+release 2.1 base as a trial (``runs/trial-full-iter.rst``); it is not part of
+release 2.1.
+
+10 Limits of the views
+======================
 
 The views leave out or estimate the following.
 

@@ -119,6 +119,11 @@ to_ns   = "load_to_ns"
 # Structure
 # ----------------------------------------------------------------------------
 
+# The spare cells (open outputs, tied inputs, flops that the RTL lacks) and
+# the version byte's unloaded tie cells need no entry here or under
+# equivalence: the structure, equivalence and crossing checks passed on the
+# layout with the islands without one.
+
 [[allow]]
 what   = "constant_output"
 names  = ["apb_prdata[6]", "apb_prdata[7]", "apb_prdata[23]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[29]", "apb_prdata[31]"]
