@@ -5,6 +5,7 @@
 set failures {}
 proc fail {text} { lappend ::failures $text; puts "FAIL $text" }
 proc pass {text} { puts "ok   $text" }
+proc note {text} { puts "info $text" }
 
 proc main {} {
     global env
@@ -12,7 +13,7 @@ proc main {} {
     set layout $env(CHECK_DEF)
     source flow/$design/setup.tcl
     foreach name {utilisation aspect macro_halo_x macro_halo_y signal_layers clock_layers
-                  pin_layer supply_layer scan_chains apb_chain fanout_limit layer_control} {
+                  pin_layer supply_layer scan_chains apb_chain fanout_limit layer_control spare_prefix} {
         upvar #0 $name value
         set value [set $name]
     }
@@ -212,12 +213,22 @@ proc clock_port {inst} {
 proc check_chains {} {
     set scan {}
     set plain 0
+    set spares 0
     foreach inst [$::block getInsts] {
         set master [[$inst getMaster] getName]
+        # A spare flop stays off the chains while its output is open.
+        if {[string match SDF* $master] && [string match ${::spare_prefix}* [$inst getName]]} {
+            set net [[$inst findITerm QN] getNet]
+            if {$net eq "NULL" || $net eq "" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+                incr spares
+                continue
+            }
+        }
         if {[string match SDF* $master]} { dict set scan $inst 0 }
         if {[regexp {^DFF|^DHL|^DLL} $master]} { incr plain }
     }
     if {$plain} { fail "$plain flops without scan" }
+    if {$spares} { note "$spares spare flops with open outputs, off the chains" }
 
     set listed 0
     for {set chain 0} {$chain < $::scan_chains} {incr chain} {
