@@ -90,6 +90,9 @@ chains as stitched.
 Base digest
 ===========
 
-``scripts/base_digest.py`` gave the same digest, byte for byte, for the
-``/var/cache/qlc_ldpc/s8`` build (working tree of ``710cbcf``) and the
-recorded run's clean clone (``0107880``), two rebuilds of the same base.
+``scripts/base_digest.py`` gave the same digest, byte for byte, for three
+rebuilds of the same base: the ``/var/cache/qlc_ldpc/s8`` build (working
+tree of ``710cbcf``), the recorded run's clean clone (``0107880``), whose
+digest is committed as ``eco/base.digest``, and the base that ``make
+check_base`` built from an empty folder for the trial change
+(``trial-full-iter.rst``), which ended ``equals eco/base.digest``.
