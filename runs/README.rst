@@ -56,12 +56,20 @@ islands, first      259d718    sign-off,      +32.2     0       +9.0     4      
                                partial
 islands, zone       259d718    sign-off,      +18.8     0       +9.0     3         -      -           ``spare-cells.rst``
 to 180 um                      partial
+recorded 2.1        259d718    sign-off,      +18.8     0       +9.0     0         0      14,312      ``signoff-21-record.rst``
+                               clean clone,
+                               record
+trial FULL_ITER     259d718    metal change,  +18.8     0       +9.0     0         -      14,312      ``trial-full-iter.rst``
+                               sign-off,
+                               partial
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the
 first with the floorplan of ``2544171`` (73 islands) and the second with
-that of ``710cbcf`` (76 islands); their overflow is that of the global route
-preview of the placement. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
+that of ``710cbcf`` (76 islands); the overflow of the partial runs is that
+of the global route preview of the placement. The recorded sign-off of
+release 2.1 ran on commit ``0107880``, and the trial change on its base
+(``eae9c52``) with the patched RTL. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
 overflow is that of the global route preview of the placement, 4 tracks on
 4 routing cell edges. The recorded sign-off ran on commit ``07bdf67`` and the
 release sign-off of release 2.0 on commit ``5bf3bda``.
