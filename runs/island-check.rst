@@ -130,6 +130,28 @@ APB reach failures above, which are left out here.
 A missing DEF, a component with an unknown ``+`` keyword and a DEF without
 spare cells each gave ``FAIL`` lines and status 1 as well.
 
+After the zone change
+=====================
+
+The APB zone was extended to 180 um (commit ``710cbcf``, 76 islands). On
+that layout, built by the recorded sign-off of release 2.1 from a clean
+clone of ``0107880``, ``make check_islands`` passed as an own check of the
+run, as did ``check_islands_placed`` in CI:
+
+.. code-block:: text
+
+   ok   islands: 76 islands of 19 cells (1444 cells), equal to the 76 of the floorplan listing
+   ok   ties: 2964 spare inputs on 76 nets driven by a tie-low cell alone
+   ok   clocks: 152 flops from clk_core on 63 distinct leaf nets, at most 7 on one
+   ok   outputs: 1368 spare outputs open
+   ok   scan: no spare among the 20477 cells of the 16 chains, 152 spare flops with SI tied and QN open
+   info reach apb_regs         1211 registers, largest  15.52 um
+   info reach decode_control    302 registers, largest  16.88 um
+   info reach result_egress     294 registers, largest  17.42 um
+   info reach bin_ingress       348 registers, largest  12.91 um
+   info reach all             20477 registers, largest  28.03 um
+   PASS
+
 Limits
 ======
 

@@ -45,6 +45,7 @@ units = {
     "engine 1 lanes":   0xf6b98a,
     "egress":           0xd2337c,
     "top level":        0x8d6e63,
+    "spare cells":      0x00d6a0,
     "clock tree":       0x3a3a3a,
     "other":            0x9a9a9a,
     "fill and taps":    0xe6e6e6,
@@ -63,6 +64,7 @@ prefixes = [
     (r"u_egress\.", "egress"),
     (r"(u_post|u_bins|u_edge)\[\d\]\.|u_llr_main\.|u_llr_tail\.", "top level"),
     (r"u_core_reset\.|u_apb_reset\.|u_gate_\w+\.", "top level"),
+    (r"spare_", "spare cells"),
 ]
 prefixes = [(re.compile(pattern), unit) for pattern, unit in prefixes]
 
