@@ -945,9 +945,13 @@ measures the islands on the final layout (``runs/island-check.rst``).
 ``version_id`` gives the version byte of ``ID`` from eight pairs of a
 ``TIEHIx1_ASAP7_75t_L`` and a ``TIELOx1_ASAP7_75t_L`` cell. Synthesis and
 the repair steps keep both cells of each pair, the one that drives nothing
-too, and the placement stands each pair side by side next to the cell that
-drives its bit, by the APB read multiplexer. One metal change per bit moves
-the bit's load to the other cell of its pair.
+too. After global placement each pair is put together beside the gate that
+reads its bit, and legalisation leaves the two cells within 0.8 um of each
+other (release 2.1's layout). For bits 0 to 5 that gate is in the APB read
+multiplexer, near the APB registers. Bits 6 and 7 are read by no other
+register, so their gate is an AND with the ``ID`` select at their output
+pins on the west edge, and their pairs stand there. One metal change per bit
+moves the bit's load to the other cell of its pair.
 
 12.4 Metal-only change stage
 ----------------------------
