@@ -168,7 +168,7 @@ and change nothing that the parent sees: their leakage and the 152 added
 clock sinks are in the power and idle figures of section 7.
 
 The version byte of ``ID`` (bits 7 to 0) is 1 in release 2.1. Each bit is a
-tie-high and a tie-low cell side by side by the APB read multiplexer, so a
+tie-high and a tie-low cell side by side by the gate that reads it, so a
 metal change can set the byte, and firmware can tell a changed block from
 the base.
 
