@@ -759,6 +759,15 @@ The bins, APB, clock, reset and scan control pins are on the west edge,
 centred on the band between the bin buffers. The results, the interrupt and
 the scan outputs leave the middle of the east edge. All pins are on M4.
 
+The pin placer orders the pins of a group by the netlist, so a new netlist
+moves them along the edge. At 32 lanes every signal pin therefore keeps the
+place and shape that it has in release 2.0: the floorplan reads them from
+``flow/qlc_ldpc/pins_32.txt``, written by ``scripts/pin_table.py`` from
+release 2.0's final layout, and ``make check_floorplan`` compares the
+placement's pins with that table. The first 2.1 layouts (commits ``2544171``
+to ``7fa7047``) were placed by the pin placer and have their pins in other
+places along the same edges.
+
 9.4 Keep-outs, taps and power
 -----------------------------
 

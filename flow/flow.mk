@@ -39,7 +39,7 @@ COMMON_SCRIPTS := flow/open.tcl flow/checks.tcl flow/report.tcl flow/$(DESIGN)/s
 $(STAMPS)/netlist.sum: $(NETLIST) FORCE
 	$(call content_stamp)
 
-$(STAMPS)/floorplan.sum: $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl FORCE
+$(STAMPS)/floorplan.sum: $(COMMON_SCRIPTS) flow/floorplan.tcl flow/$(DESIGN)/floorplan.tcl flow/scan_swap.tcl flow/spare_cells.tcl flow/$(DESIGN)/pins_32.txt FORCE
 	$(call content_stamp)
 
 $(STAMPS)/place.sum: $(COMMON_SCRIPTS) $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl FORCE
@@ -92,7 +92,7 @@ final: $(BUILD_DIR)/final.odb
 # ----------------------------------------------------------------------------
 
 check_floorplan: $(BUILD_DIR)/placed.odb
-	DESIGN=$(DESIGN) CHECK_DEF=$(BUILD_DIR)/placed.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
+	DESIGN=$(DESIGN) LANES=$(LANES) CHECK_DEF=$(BUILD_DIR)/placed.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/check_floorplan.txt 2>&1; \
 	status=$$?; grep -E '^(ok|FAIL|info)|check_floorplan' $(BUILD_DIR)/reports/check_floorplan.txt; exit $$status
 
 # ----------------------------------------------------------------------------

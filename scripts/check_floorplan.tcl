@@ -13,7 +13,7 @@ proc main {} {
     set layout $env(CHECK_DEF)
     source flow/$design/setup.tcl
     foreach name {utilisation aspect macro_halo_x macro_halo_y signal_layers clock_layers
-                  pin_layer supply_layer scan_chains apb_chain fanout_limit layer_control spare_prefix} {
+                  pin_layer supply_layer scan_chains apb_chain fanout_limit layer_control spare_prefix pin_tables lanes} {
         upvar #0 $name value
         set value [set $name]
     }
@@ -148,6 +148,42 @@ proc check_pins {} {
         if {!$supply && ![llength [$bterm getBPins]]} { fail "pin $name not placed"; incr wrong }
     }
     if {!$wrong} { pass "$count signal pins on their edges on $::pin_layer, supply pins on $::supply_layer" }
+
+    # Where the lane count has a pin table, every signal pin has the table's
+    # layer and shape, so the pins are those of the release that it names.
+    if {![dict exists $::pin_tables $::lanes]} {
+        note "no pin table for $::lanes lanes, pin places not compared"
+        return
+    }
+    set table [dict get $::pin_tables $::lanes]
+    set rows {}
+    set channel [open $table]
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x y xl yl xh yh
+        dict set rows $name [list $layer [expr {$x + $xl}] [expr {$y + $yl}] [expr {$x + $xh}] [expr {$y + $yh}]]
+    }
+    close $channel
+    set moved 0
+    set seen 0
+    foreach bterm [$::block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        if {![dict exists $rows $name]} { fail "pin $name is not in $table"; incr moved; continue }
+        incr seen
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {$shapes ne [list [dict get $rows $name]]} {
+            fail "pin $name is at $shapes, not at [dict get $rows $name] as $table gives"
+            incr moved
+        }
+    }
+    if {$seen != [dict size $rows]} { fail "$table has [dict size $rows] pins, the layout $seen of them"; incr moved }
+    if {!$moved} { pass "$seen signal pins in the places and shapes of $table" }
 }
 
 # ----------------------------------------------------------------------------

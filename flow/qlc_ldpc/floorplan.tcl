@@ -204,7 +204,37 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-place_pins -hor_layers $pin_layer -ver_layers M5
+# At 32 lanes every signal pin keeps the shape and place that it had in
+# release 2.0, read from the pin table that was written from that release's
+# final layout, so that a parent laid out for release 2.0 takes a later
+# release unchanged. A port without a row stops the floorplan. Without a
+# table the pins are placed in their groups as above.
+if {[dict exists $pin_tables $lanes]} {
+    set table [dict get $pin_tables $lanes]
+    set rows {}
+    foreach line [split [read [set channel [open $table]]] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} continue
+        lassign $line name layer x y xl yl xh yh
+        dict set rows $name [list $layer $x $y [expr {$xh - $xl}] [expr {$yh - $yl}]]
+    }
+    close $channel
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $rows [$bterm getName]]} { lappend missing [$bterm getName] }
+    }
+    if {[llength $missing]} { error "floorplan: $table has no row for [llength $missing] pins: [lrange $missing 0 4]" }
+    dict for {name row} $rows {
+        lassign $row layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} { error "floorplan: $table names $name, which is no port" }
+        place_pin -pin_name $name -layer $layer -placed_status \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+    }
+    puts "pins: [dict size $rows] signal pins from $table"
+} else {
+    place_pins -hor_layers $pin_layer -ver_layers M5
+}
 
 # ----------------------------------------------------------------------------
 # Spare cells

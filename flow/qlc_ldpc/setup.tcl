@@ -67,6 +67,12 @@ if {![dict exists $core_outlines $lanes]} {
 }
 set core_width      [lindex [dict get $core_outlines $lanes] 0]
 set core_height     [lindex [dict get $core_outlines $lanes] 1]
+# Signal pin tables by lane count: at 32 lanes the pins of release 2.0
+# (flow/qlc_ldpc/pins_32.txt, written by scripts/pin_table.py from that
+# release's final layout).
+set pin_tables {
+    32  flow/qlc_ldpc/pins_32.txt
+}
 set core_margin     2.16
 set macro_halo_x    4.0
 set macro_halo_y    2.0
