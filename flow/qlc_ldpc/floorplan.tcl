@@ -286,12 +286,14 @@ set spare_dense_reach 20
 # and ingress registers in the east engine's channel and the band, the
 # egress at the east edge and the ingress at the west pins. The first
 # placement with the islands put APB registers up to 172 um high in the west
-# channel, so that zone reaches 180 um.
+# channel, so that zone reaches 180 um. With the pins of release 2.0 the
+# ingress put its bin write address registers up to 27 um from the west
+# edge, so the ingress zone reaches 32 um.
 set spare_dense_zones {
     {80 60 180 180}
     {180 80 282 200}
     {282 100 323 160}
-    {2 100 22 140}
+    {2 100 32 140}
 }
 source flow/spare_cells.tcl
 build_spare_islands
