@@ -176,8 +176,8 @@ in them. The five findings are listed in the following table.
 =====  ===============================  ========  ===================================  ======================================
 R23    Spare flops with tied clocks     high      Only D, SI and SE are tied. Each     The placement stage's endpoint check
        are unclocked registers, about             spare flop's clock pin is a sink of  (CI target ``place``), the clock item
-       300 unconstrained endpoints                the core clock tree, and a change    of ``make check_islands`` (152 flops
-       that fail the timer's checks               may move it in the metal             on 63 leaf nets), sign-off's
+       300 unconstrained endpoints                the core clock tree, and a change    of ``make check_islands`` (154 flops
+       that fail the timer's checks               may move it in the metal             on 65 leaf nets), sign-off's
                                                                                        ``constrained`` and ``slack`` checks,
                                                                                        and ``make idle_power`` with the
                                                                                        added sinks

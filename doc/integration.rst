@@ -15,7 +15,8 @@ and reports of one build, which that section names with its run and commit.
 
 Release 2.1 keeps release 2.0's footprint, pin positions, ports, clocks,
 modes, scan chains and latencies, so a parent laid out for release 2.0 takes
-it unchanged. It adds spare cells to the base layers and a version byte that
+it unchanged. Release 2.1 is not signed off yet: the figures of section 7 and
+the views named there are those of release 2.0 (see the README). It adds spare cells to the base layers and a version byte that
 a metal change can set (section 9).
 
 Release 2.0 runs 32 lanes an engine. Its footprint, its pin positions and its
@@ -155,7 +156,7 @@ shift time of each chain are listed in section 7.6.
 9 Spare cells and metal-only changes
 ===================================
 
-The base layers hold 76 islands of 19 spare cells each, 1,444 cells in all,
+The base layers hold 77 islands of 19 spare cells each, 1,463 cells in all,
 on a grid over the standard-cell area (specification section 12). Every
 register lies within 30 um of an island along the wires, and every register
 of the APB registers, sequencer, egress and ingress within 20 um. An island
@@ -164,8 +165,8 @@ OR2, two AO22, an XOR2 and an x4 buffer, all LVT, with a tie-low cell that
 ties their inputs. Their outputs are open, and the flops' clock pins hang on
 leaves of the core clock tree. The cells are named ``spare_rRRR_cCCCC_``
 after their island's row and site. The spares are not in the scan chains
-and change nothing that the parent sees: their leakage and the 152 added
-clock sinks are in the power and idle figures of section 7.
+and change nothing that the parent sees: their leakage and the 154 added
+clock sinks are part of the block's power and idle figures.
 
 The version byte of ``ID`` (bits 7 to 0) is 1 in release 2.1. Each bit is a
 tie-high and a tie-low cell side by side by the gate that reads it, so a

@@ -864,6 +864,8 @@ firmware. The value stays 1, and ``ID`` reads ``0x514C4401`` as before. The
 first full pass with the spare-cell islands routed and passed sign-off timing
 (+18.8 ps setup at SS, +9.0 ps hold at FF) without a further RTL change, and
 the RTL was frozen again at commit ``259d718`` (``runs/spare-cells.rst``).
+The later changes of release 2.1, the pins of release 2.0 and a wider
+ingress zone, are in the layout scripts only.
 
 12 Spare cells and metal-only changes
 =====================================
@@ -929,9 +931,12 @@ Dense grid                       17.6 um, 43.6 um     20 um reach less the same 
 Dense zones (um, die)            80-180 x 60-180,     the 20 um squares that held
                                  180-282 x 80-200,    registers of the four units in
                                  282-323 x 100-160,   release 2.0's final placement,
-                                 2-22 x 100-140       and the west channel up to 180 um
+                                 2-32 x 100-140       the west channel up to 180 um
                                                       where the first 2.1 placement put
-                                                      APB registers
+                                                      APB registers, and the band up to
+                                                      32 um from the west edge where
+                                                      the ingress put registers with
+                                                      release 2.0's pins
 Snap of a grid point             8 um at most         a point in a halo or at a macro
                                                       edge moves to the nearest room
 ===============================  ===================  ==================================
@@ -939,13 +944,13 @@ Snap of a grid point             8 um at most         a point in a halo or at a 
 Where the grid leaves a point of the standard-cell area beyond the reach,
 at the macros' edges and in the narrow ingress and east columns, an island
 is added at the farthest point until no point is left: 60 islands stand on
-the grid and 16 are added, 76 islands and 1,444 cells in all, 43 of them in
+the grid and 17 are added, 77 islands and 1,463 cells in all, 44 of them in
 the dense zones (``flow/qlc_ldpc/floorplan.tcl`` holds these numbers). That
 is more than the plan's estimate of about 50: the estimate assumed a square
 grid of 30 um over the standard-cell area and small dense zones, while the
 bound holds here for every point of the area, not only for the registers of
-one placement. The spares are 1.6% of the cells, add 152 clock sinks and
-take 173 um2, 0.25% of the core. ``make check_islands``
+one placement. The spares are 1.6% of the cells, add 154 clock sinks and
+take 175 um2, 0.26% of the core. ``make check_islands``
 measures the islands on the final layout (``runs/island-check.rst``).
 
 12.3 Version field
