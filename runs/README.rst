@@ -62,6 +62,11 @@ recorded 2.1        259d718    sign-off,      +18.8     0       +9.0     0      
 trial FULL_ITER     259d718    metal change,  +18.8     0       +9.0     0         -      14,312      ``trial-full-iter.rst``
                                sign-off,
                                partial
+release run 2.1     259d718    sign-off,      +18.8     0       +9.0     0         0      14,312      ``signoff-21-release.rst``
+candidate                      clean clone,
+                               release
+pins of 2.0,        259d718    sign-off,      +14.6     0       +9.3     -         -      -           ``spare-cells.rst``
+77 islands                     partial
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the
@@ -69,7 +74,10 @@ first with the floorplan of ``2544171`` (73 islands) and the second with
 that of ``710cbcf`` (76 islands); the overflow of the partial runs is that
 of the global route preview of the placement. The recorded sign-off of
 release 2.1 ran on commit ``0107880``, and the trial change on its base
-(``eae9c52``) with the patched RTL. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
+(``eae9c52``) with the patched RTL. The release run of the 2.1 candidate
+ran on commit ``7fa7047`` and passed, and the candidate was not released
+because its pins had moved; the last row has the floorplan of ``8c62ba1``
+with release 2.0's pins. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
 overflow is that of the global route preview of the placement, 4 tracks on
 4 routing cell edges. The recorded sign-off ran on commit ``07bdf67`` and the
 release sign-off of release 2.0 on commit ``5bf3bda``.

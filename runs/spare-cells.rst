@@ -72,6 +72,36 @@ it are in ``worst-path.rst``. The first full pass with the islands routed and
 met timing without a further RTL change, and the RTL was frozen again at
 commit ``259d718``.
 
+Third layout, release 2.0's pins, 77 islands
+============================================
+
+The release run of the second layout showed that the pin placer had moved
+296 of the 326 signal pins along their edges against release 2.0
+(``signoff-21-release.rst``). The floorplan now places every signal pin from
+release 2.0's pin table (commit ``4474211``). With those pins the island
+check failed on four registers of the ingress, its bin write address 24.5 to
+25.0 um from an island, placed up to 27 um from the west edge, so the
+ingress zone now reaches 32 um (commit ``8c62ba1``): 77 islands, 60 on the
+grid and 17 added, 1,463 cells, 44 in the dense zones. Build
+``/var/cache/qlc_ldpc/s10``, 8 threads:
+
+* Placed: WNS +56.9 ps, utilisation 55.1%.
+* ``make check_floorplan`` passed, with every signal pin in the place and
+  shape of the table, 154 spare flops off the chains and 20,477 scan flops
+  on them. ``make scan_sim`` passed.
+* Island check passed: largest distances 16.6 um (``apb_regs``), 17.0 um
+  (``decode_control``), 17.4 um (``result_egress``), 17.8 um
+  (``bin_ingress``) and 25.3 um (all registers); 154 spare flops on 65 leaf
+  nets.
+* Sign-off, partial (``structure``, ``equiv``, ``crossings``,
+  ``parasitics``, ``corners``, ``slack``, ``electrical``): all passed.
+  Setup +14.6 ps at SS (lane 24 of engine 0, ``rnew_parity`` to
+  ``p_new[4]``), hold +9.3 ps at FF and +26.8 ps at SS, setup +205.5 ps at
+  FF, shift setup +901 ps at SS.
+
+The whole recorded and release sign-off runs of this layout have not been
+made yet.
+
 What sign-off saw in the spares
 ===============================
 
@@ -90,9 +120,16 @@ chains as stitched.
 Base digest
 ===========
 
+The committed ``eco/base.digest`` is now that of the third layout, written
+from the ``/var/cache/qlc_ldpc/s10`` build (working tree of ``8c62ba1``). A
+clean rebuild of commit ``167babd`` in an empty folder for the trial change
+(``/var/cache/qlc_ldpc/h-trial3``) gave it again: ``make check_base`` ended
+``equals eco/base.digest``. For the second layout:
+
 ``scripts/base_digest.py`` gave the same digest, byte for byte, for three
 rebuilds of the same base: the ``/var/cache/qlc_ldpc/s8`` build (working
 tree of ``710cbcf``), the recorded run's clean clone (``0107880``), whose
-digest is committed as ``eco/base.digest``, and the base that ``make
-check_base`` built from an empty folder for the trial change
-(``trial-full-iter.rst``), which ended ``equals eco/base.digest``.
+digest was committed then, and the base that ``make check_base`` built from
+an empty folder for the trial change (``trial-full-iter.rst``), which ended
+``equals eco/base.digest``. The release run's clean clone of ``7fa7047``
+gave the same digest too.

@@ -16,6 +16,23 @@ crossing in ``signoff/qlc_ldpc-full_iter.toml``. It was laid on the release
 ``/var/cache/qlc_ldpc/h-trial2`` with 8 threads, and is not released. Every
 figure below comes from that build unless named otherwise.
 
+On the base with release 2.0's pins and 77 islands (commit ``167babd``),
+the change has not been laid yet. ``make check_base`` rebuilt that base in
+an empty folder (``/var/cache/qlc_ldpc/h-trial3``) and ended ``equals
+eco/base.digest``. ``make metal_change CHANGE=full_iter`` then patched and
+synthesised the copy (78,335 cells, 20,481 registers), and the change script
+stopped before its first edit: the APB and the core registers now lie
+nearest to the same island (``spare_r478_c3797``, 10.4 and 1.4 um), and the
+script refuses to give two groups of gates one island. Its checks on base
+pins, run by hand on that base with the island stop bypassed, also stop it:
+five of them find other nets (repair steps rewired an inverter pair and
+renamed or removed buffers), and one that passes, on ``net327``, now carries
+``apb_pwdata[21]`` rather than ``[9]``, so the script must pick that net by
+its port, not by name. The islands and nets are to be chosen by rules that
+hold on any rebuild (each group the nearest free island, each tapped net by
+the base pin or port that it serves) before the change is laid again. The
+figures below are those of the ``eae9c52`` base.
+
 A first trial laid the same RTL change on the candidate of ``2544171`` (73
 islands) and passed frozen, equiv, crossings and slack there. Its script
 named islands, repair buffers, clock leaves, scan-enable nets and chain
