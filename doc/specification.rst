@@ -989,6 +989,13 @@ make rebuilds its routed database, and is a script on that database:
   pins, pin order and outline against the rebuilt base, and goals of no cell
   added, removed, moved or resized.
 
+A change script finds each base net by the register, port or gate pin that
+it serves, and each island as the nearest free one to the registers that its
+gates copy, never by a name that placement's repair gave: repair renames and
+rewires its buffers and inverter pairs from one layout to the next. It stops
+where a rule finds no net or more than one, and the equivalence check proves
+what it built.
+
 A used spare flop is spliced into a scan chain of its own clock, with its
 scan enable on ``scan_en``, so that scan stays full. A new crossing is listed
 in the change's configuration under the spare's name.

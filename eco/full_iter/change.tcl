@@ -69,12 +69,139 @@ proc distance {inst x y} {
 }
 
 # ----------------------------------------------------------------------------
+# Netlist rules
+# ----------------------------------------------------------------------------
+
+# Base nets are found by the register, port or gate pin that they serve, never
+# by the names that placement's repair gave them, since a rebuilt or new base
+# renames and rewires repair buffers and inverter pairs.
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+    return ""
+}
+proc master_of {inst} { return [[$inst getMaster] getName] }
+proc is_buffer {inst} { return [regexp {^(BUF|HB)} [master_of $inst]] }
+proc is_inverter {inst} { return [string match INV* [master_of $inst]] }
+
+proc pin_net {path} {
+    set net [[find_pin $path] getNet]
+    if {$net eq "NULL" || $net eq ""} { error "change: $path is open" }
+    return $net
+}
+
+# A register's true value: the output of the one inverter on its QN.
+proc true_value {register} {
+    set found {}
+    foreach iterm [[pin_net $register/QN] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [is_inverter $inst]} { lappend found [[$inst findITerm Y] getNet] }
+    }
+    if {[llength $found] != 1} { error "change: $register/QN drives [llength $found] inverters, not one" }
+    return [lindex $found 0]
+}
+
+# The gate on a register's D pin. Its product terms are its pin groups
+# A1 A2 ..., B1 B2 ... (AO and AND-OR gates).
+proc d_gate {register} {
+    set driver [driver_of [pin_net $register/D]]
+    if {$driver eq ""} { error "change: $register/D has no driver" }
+    return [$driver getInst]
+}
+proc term_of {iterm} {
+    regexp {^([A-Z])} [[$iterm getMTerm] getName] -> term
+    return $term
+}
+proc terms_of {gate} {
+    set terms {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [term_of $iterm] ni $terms} { lappend terms [term_of $iterm] }
+    }
+    return $terms
+}
+proc term_nets {gate term} {
+    set nets {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [term_of $iterm] eq $term && [$iterm getNet] ni $nets} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    return $nets
+}
+proc term_with {gate net} {
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $net} { return [term_of $iterm] }
+    }
+    error "change: [$gate getName] does not read [$net getName]"
+}
+# The other nets of the term that reads a net; exactly COUNT of them.
+proc term_partners {gate net count what} {
+    set others {}
+    foreach n [term_nets $gate [term_with $gate $net]] { if {$n ne $net} { lappend others $n } }
+    if {[llength $others] != $count} {
+        error "change: $what: [$gate getName] has [llength $others] other nets in the term of [$net getName], not $count"
+    }
+    return $others
+}
+
+# The input port that a net carries through buffers and inverters, or "".
+proc source_port {net} {
+    for {set step 0} {$step < 32} {incr step} {
+        foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+        set driver [driver_of $net]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![is_buffer $inst] && ![is_inverter $inst]} { return "" }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+# The nets behind an input port's buffers (buffers only, so each carries the
+# port's value); the port's own net is left out.
+proc buffer_tree {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || $bterm eq ""} { error "change: no port $port" }
+    set nets [list [$bterm getNet]]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach iterm [[lindex $nets $i] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} { lappend nets [[$inst findITerm Y] getNet] }
+        }
+    }
+    return [lrange $nets 1 end]
+}
+
+# The net that the logic drives towards an output port, ahead of the port's
+# buffers.
+proc logic_output {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || $bterm eq ""} { error "change: no port $port" }
+    set net [$bterm getNet]
+    for {set step 0} {$step < 32} {incr step} {
+        set driver [driver_of $net]
+        if {$driver eq ""} { error "change: $port has no driver" }
+        set inst [$driver getInst]
+        if {![is_buffer $inst]} { return $net }
+        set net [[$inst findITerm A] getNet]
+    }
+    error "change: $port is behind more than 32 buffers"
+}
+
+proc gate_reach {inst box} {
+    lassign [$inst getLocation] x y
+    lassign $box x0 y0 x1 y1
+    set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+    set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+    return [expr {($dx + $dy) / double($::microns)}]
+}
+
+proc name_of {net} { return [string map {\\ {}} [$net getName]] }
+
+# ----------------------------------------------------------------------------
 # Islands
 # ----------------------------------------------------------------------------
 
-# Each island is the one nearest to a base register that its logic serves,
-# measured from the register's origin to the island's outline, so that a
-# rebuilt base with moved islands gives a new choice rather than a stale name.
 set island_boxes {}
 foreach inst [$block getInsts] {
     if {![regexp {^(spare_r\d+_c\d+)_} [$inst getName] -> island]} continue
@@ -87,35 +214,40 @@ foreach inst [$block getInsts] {
     }
     dict set island_boxes $island $edges
 }
-if {![dict size $island_boxes]} { error "change: the base has no spare islands" }
+if {[dict size $island_boxes] < 3} { error "change: the base has [dict size $island_boxes] spare islands" }
 
-proc nearest_island {register} {
-    lassign [[find_inst $register] getLocation] x y
-    set best ""
-    dict for {island edges} $::island_boxes {
-        lassign $edges x0 y0 x1 y1
-        set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
-        set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
-        set reach [expr {($dx + $dy) / double($::microns)}]
-        if {$best eq "" || $reach < $best_reach} { set best $island; set best_reach $reach }
+# Each group of gates takes a whole island near the base register that its
+# logic copies, measured from the register's origin to the island's outline.
+# The pairs are taken nearest first, each group and each island once, so that
+# two groups never share an island and a rebuilt base gives a new choice
+# rather than a stale name.
+set anchors [dict create \
+    apb  {u_regs.irq_enable$_DFFE_PP_} \
+    core {u_regs.irq_enable_core$_DFF_P_} \
+    page {u_control.converged[1]$_DFFE_PP_}]
+set pairs {}
+dict for {group register} $anchors {
+    set inst [find_inst $register]
+    dict for {island edges} $island_boxes {
+        lappend pairs [list [gate_reach $inst $edges] $group $island]
     }
-    puts [format "change: %s is the island nearest to %s, %.1f um" $best $register $best_reach]
-    return $best
 }
-
-# On the release 2.1 base: spare_r496_c2182, spare_r478_c2990, spare_r431_c4201
-set apb_island  [nearest_island {u_regs.irq_enable$_DFFE_PP_}]
-set core_island [nearest_island {u_regs.iter_limit[0]$_DFFE_PP_}]
-set page_island [nearest_island {u_control.converged[1]$_DFFE_PP_}]
-if {[llength [lsort -unique [list $apb_island $core_island $page_island]]] != 3} {
-    error "change: the three groups of gates share an island ($apb_island, $core_island, $page_island)"
+set chosen {}
+foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair reach group island
+    if {[dict exists $chosen $group] || $island in [dict values $chosen]} continue
+    dict set chosen $group $island
+    puts [format "change: %s gates in %s, %.1f um from %s" $group $island $reach [dict get $anchors $group]]
 }
+set apb_island  [dict get $chosen apb]
+set core_island [dict get $chosen core]
+set page_island [dict get $chosen page]
 
 # Every spare cell used must still be idle, its output open.
 set used [list \
     ${apb_island}_sdfh_0 ${apb_island}_sdfh_1 ${apb_island}_ao22_0 ${apb_island}_ao22_1 \
-    ${apb_island}_inv_0 ${apb_island}_nor2_0 ${apb_island}_nor2_1 ${apb_island}_or2_0 \
-    ${core_island}_sdfh_0 ${core_island}_inv_0 ${core_island}_nor2_0 ${core_island}_and2_0 \
+    ${apb_island}_inv_0 ${apb_island}_and2_0 ${apb_island}_nor2_1 ${apb_island}_or2_0 \
+    ${core_island}_sdfh_0 ${core_island}_inv_0 ${core_island}_inv_1 ${core_island}_and2_0 \
     ${core_island}_ao22_0 \
     ${page_island}_sdfh_0 ${page_island}_nor2_0 ${page_island}_nor2_1 ${page_island}_or2_0 \
     ${page_island}_and2_0 ${page_island}_and2_1 ${page_island}_ao22_0 ${page_island}_ao22_1]
@@ -131,24 +263,70 @@ foreach cell $used {
 # Base nets used
 # ----------------------------------------------------------------------------
 
-# APB side
-require _136536_/Y      _078562_
-require _136538_/Y      _078564_
-require _136538_/A      _078563_
-require _136308_/Y      _078334_
-require _125549_/A      _067199_
-require _125549_/Y      _067258_
-require input30/A       {apb_pwdata[9]}
-require rebuffer5805/A  net30
-require rebuffer343/A   net5789
-require rebuffer343/Y   net327
-require _130025_/Y      net138
-require rebuffer2661/A  net138
+# APB side. The new bit copies CTRL.IRQ_ENABLE (bit 8): its register's D gate
+# is value & hold | apb_pwdata[8] & CTRL write, and the configuration word's
+# bit 5 is load & irq_enable | cfg_word[5] & ~load.
+set irq_enable  {u_regs.irq_enable$_DFFE_PP_}
+set word_5      {u_regs.cfg_word[5]$_DFFE_PP_}
+set enable_gate [d_gate $irq_enable]
+set enable_q    [true_value $irq_enable]
+if {[llength [terms_of $enable_gate]] != 2} { error "change: [$enable_gate getName] is not a two-term gate" }
+set ctrl_hold   [lindex [term_partners $enable_gate $enable_q 1 "CTRL hold"] 0]
+set ctrl_write  ""
+foreach term [terms_of $enable_gate] {
+    if {$term eq [term_with $enable_gate $enable_q]} continue
+    foreach net [term_nets $enable_gate $term] {
+        if {[source_port $net] eq "apb_pwdata\[8\]"} continue
+        lappend ctrl_write $net
+    }
+    if {[llength $ctrl_write] != 1 || [llength [term_nets $enable_gate $term]] != 2} {
+        error "change: the write term of [$enable_gate getName] is not apb_pwdata\[8\] and one strobe"
+    }
+}
+set ctrl_write [lindex $ctrl_write 0]
+set word_load  [lindex [term_partners [d_gate $word_5] $enable_q 1 "word load"] 0]
 
-# Core side
-require _132784_/Y      _074681_
-require _132783_/B      net4839
-require rebuffer4855/Y  net4839
+# The read data: the one other gate that reads irq_enable is bit 8's, and its
+# term with irq_enable holds the CTRL select.
+set read_gates {}
+foreach iterm [$enable_q getITerms] {
+    set gate [$iterm getInst]
+    if {![$iterm isInputSignal] || $gate in $read_gates} continue
+    if {$gate eq $enable_gate || $gate eq [d_gate $word_5]} continue
+    lappend read_gates $gate
+}
+if {[llength $read_gates] != 1} { error "change: irq_enable is read by [llength $read_gates] other gates, not one" }
+set read_gate [lindex $read_gates 0]
+set read_port {apb_prdata[8]}
+if {[[$read_gate findITerm Y] getNet] ne [logic_output $read_port]} {
+    error "change: [$read_gate getName] does not drive $read_port"
+}
+set select_ctrl [lindex [term_partners $read_gate $enable_q 1 "CTRL select"] 0]
+set read_data_9 [logic_output {apb_prdata[9]}]
+
+# apb_pwdata[9]: the net of its buffer tree whose driver is nearest the island.
+set best ""
+foreach net [buffer_tree {apb_pwdata[9]}] {
+    set reach [gate_reach [[driver_of $net] getInst] [dict get $island_boxes $apb_island]]
+    if {$best eq "" || $reach < $best_reach} { set best $net; set best_reach $reach }
+}
+if {$best eq ""} { error "change: apb_pwdata\[9\] has no buffered net" }
+set pwdata_9 $best
+
+# Core side. The core copy follows irq_enable_core: its D gate is
+# capture & cfg_word[5] | value & hold, the capture being two nets.
+set enable_core [d_gate {u_regs.irq_enable_core$_DFF_P_}]
+set core_load   [term_partners $enable_core [true_value $word_5] 2 "capture"]
+set core_hold   [lindex [term_partners $enable_core [true_value {u_regs.irq_enable_core$_DFF_P_}] 1 "core hold"] 0]
+
+foreach {what net} [list "CTRL hold" $ctrl_hold "CTRL write" $ctrl_write "word load" $word_load \
+                        "CTRL select" $select_ctrl "read data bit 9" $read_data_9 "apb_pwdata\[9\]" $pwdata_9 \
+                        "capture" [lindex $core_load 0] "capture" [lindex $core_load 1] "core hold" $core_hold] {
+    puts "change: $what is [name_of $net]"
+}
+
+# Page side: the nets of the phase decode and each page's flipped flag, whose
+# cells synthesis named.
 require _117347_/Y      _058865_
 require _117348_/A      _058865_
 require _117348_/Y      _058866_
@@ -166,7 +344,7 @@ require {u_regs.u_version.g_bit[0].u_high/H} {u_regs.u_version.version[0]}
 require {u_regs.u_version.g_bit[1].u_low/L}  {u_regs.u_version.version[1]}
 
 # APB clock leaf
-set apb_leaf [net_name [find_pin {u_regs.irq_enable$_DFFE_PP_/CLK}]]
+set apb_leaf [net_name [find_pin "$irq_enable/CLK"]]
 if {![string match clknet_leaf_*_clk_apb $apb_leaf]} {
     error "change: u_regs.irq_enable is clocked by $apb_leaf, not by a clk_apb leaf"
 }
@@ -176,11 +354,7 @@ if {![string match clknet_leaf_*_clk_apb $apb_leaf]} {
 # ----------------------------------------------------------------------------
 
 # The spare flops have QN alone, so a register's true value comes from an
-# inverter and each hold term is either that value gated by an existing
-# complement or a NOR of QN with the load condition.
-#   _078562_  CTRL write                  _078564_  neither CTRL write nor APB reset
-#   net327    apb_pwdata[9], buffered     _078334_  configuration word load
-#   _067258_  CTRL not selected           net138    read data bit 9 before the term
+# inverter.
 
 # full_iter in APB island sdfh_0, on the clk_apb leaf of u_regs.irq_enable
 attach $apb_leaf      ${apb_island}_sdfh_0/CLK
@@ -190,20 +364,25 @@ attach full_iter_n    ${apb_island}_sdfh_0/QN
 attach full_iter      ${apb_island}_inv_0/Y
 attach full_iter_n    ${apb_island}_inv_0/A
 
-# ao22_0: D = write & apb_pwdata[9] | ~(write | reset) & full_iter
-attach full_iter_next ${apb_island}_ao22_0/Y ${apb_island}_sdfh_0/D
-attach _078562_       ${apb_island}_ao22_0/A1
-attach net327         ${apb_island}_ao22_0/A2
-attach _078564_       ${apb_island}_ao22_0/B1
-attach full_iter      ${apb_island}_ao22_0/B2
+# ao22_0: D = full_iter & hold | apb_pwdata[9] & write, as bit 8
+attach full_iter_next         ${apb_island}_ao22_0/Y ${apb_island}_sdfh_0/D
+attach [name_of $ctrl_hold]   ${apb_island}_ao22_0/A1
+attach full_iter              ${apb_island}_ao22_0/A2
+attach [name_of $pwdata_9]    ${apb_island}_ao22_0/B1
+attach [name_of $ctrl_write]  ${apb_island}_ao22_0/B2
 
-# nor2_0, or2_0: read data bit 9 |= select_ctrl & full_iter
-attach full_iter_read ${apb_island}_nor2_0/Y
-attach _067258_       ${apb_island}_nor2_0/A
-attach full_iter_n    ${apb_island}_nor2_0/B
-attach read_data_9    ${apb_island}_or2_0/Y rebuffer2661/A
-attach net138         ${apb_island}_or2_0/A
-attach full_iter_read ${apb_island}_or2_0/B
+# and2_0, or2_0: read data bit 9 |= select_ctrl & full_iter; the loads of
+# the read data net move to the OR.
+set read_loads {}
+foreach iterm [$read_data_9 getITerms] {
+    if {[$iterm isInputSignal]} { lappend read_loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+}
+attach full_iter_read         ${apb_island}_and2_0/Y
+attach [name_of $select_ctrl] ${apb_island}_and2_0/A
+attach full_iter              ${apb_island}_and2_0/B
+attach read_data_9            ${apb_island}_or2_0/Y {*}$read_loads
+attach [name_of $read_data_9] ${apb_island}_or2_0/A
+attach full_iter_read         ${apb_island}_or2_0/B
 
 # ----------------------------------------------------------------------------
 # Held word, bit 7
@@ -214,44 +393,40 @@ attach $apb_leaf        ${apb_island}_sdfh_1/CLK
 attach full_iter_word_n ${apb_island}_sdfh_1/QN
 
 # nor2_1: hold = cfg_word[7] & ~load
-attach full_iter_word_hold ${apb_island}_nor2_1/Y
-attach full_iter_word_n    ${apb_island}_nor2_1/A
-attach _078334_            ${apb_island}_nor2_1/B
+attach full_iter_word_hold   ${apb_island}_nor2_1/Y
+attach full_iter_word_n      ${apb_island}_nor2_1/A
+attach [name_of $word_load]  ${apb_island}_nor2_1/B
 
 # ao22_1: D = load & full_iter | hold
-attach full_iter_word_next ${apb_island}_ao22_1/Y ${apb_island}_sdfh_1/D
-attach _078334_            ${apb_island}_ao22_1/A1
-attach full_iter           ${apb_island}_ao22_1/A2
-attach full_iter_word_hold ${apb_island}_ao22_1/B1 ${apb_island}_ao22_1/B2
+attach full_iter_word_next   ${apb_island}_ao22_1/Y ${apb_island}_sdfh_1/D
+attach [name_of $word_load]  ${apb_island}_ao22_1/A1
+attach full_iter             ${apb_island}_ao22_1/A2
+attach full_iter_word_hold   ${apb_island}_ao22_1/B1 ${apb_island}_ao22_1/B2
 
 # ----------------------------------------------------------------------------
 # Core copy
 # ----------------------------------------------------------------------------
 
-#   _074681_  capture or core reset   net4839  core out of reset, buffered
-
 # full_iter_core in core island sdfh_0, on its clk_core leaf
 attach full_iter_core_n ${core_island}_sdfh_0/QN
 
-# inv_0: cfg_word[7]
+# inv_0: cfg_word[7]; inv_1: full_iter_core
 attach full_iter_word   ${core_island}_inv_0/Y
 attach full_iter_word_n ${core_island}_inv_0/A
+attach full_iter_core   ${core_island}_inv_1/Y
+attach full_iter_core_n ${core_island}_inv_1/A
 
-# nor2_0: hold = full_iter_core & ~(capture | reset)
-attach full_iter_core_hold ${core_island}_nor2_0/Y
-attach full_iter_core_n    ${core_island}_nor2_0/A
-attach _074681_            ${core_island}_nor2_0/B
+# and2_0: capture, the two nets of irq_enable_core's capture term
+attach full_iter_core_load               ${core_island}_and2_0/Y
+attach [name_of [lindex $core_load 0]]   ${core_island}_and2_0/A
+attach [name_of [lindex $core_load 1]]   ${core_island}_and2_0/B
 
-# and2_0: load = capture & ~reset
-attach full_iter_core_load ${core_island}_and2_0/Y
-attach _074681_            ${core_island}_and2_0/A
-attach net4839             ${core_island}_and2_0/B
-
-# ao22_0: D = load & cfg_word[7] | hold
-attach full_iter_core_next ${core_island}_ao22_0/Y ${core_island}_sdfh_0/D
-attach full_iter_core_load ${core_island}_ao22_0/A1
-attach full_iter_word      ${core_island}_ao22_0/A2
-attach full_iter_core_hold ${core_island}_ao22_0/B1 ${core_island}_ao22_0/B2
+# ao22_0: D = capture & cfg_word[7] | full_iter_core & hold, as irq_enable_core
+attach full_iter_core_next    ${core_island}_ao22_0/Y ${core_island}_sdfh_0/D
+attach full_iter_core_load    ${core_island}_ao22_0/A1
+attach full_iter_word         ${core_island}_ao22_0/A2
+attach [name_of $core_hold]   ${core_island}_ao22_0/B1
+attach full_iter_core         ${core_island}_ao22_0/B2
 
 # ----------------------------------------------------------------------------
 # Sample at decode start
