@@ -56,8 +56,8 @@ islands, first      259d718    sign-off,      +32.2     0       +9.0     4      
                                partial
 islands, zone       259d718    sign-off,      +18.8     0       +9.0     3         -      -           ``spare-cells.rst``
 to 180 um                      partial
-recorded 2.1        259d718    sign-off,      +18.8     0       +9.0     0         0      14,312      ``signoff-21-record.rst``
-                               clean clone,
+recorded 2.1,       259d718    sign-off,      +18.8     0       +9.0     0         0      14,312      ``signoff-21-record.rst``
+76 islands                     clean clone,
                                record
 trial FULL_ITER     259d718    metal change,  +18.8     0       +9.0     0         -      14,312      ``trial-full-iter.rst``
                                sign-off,
@@ -67,17 +67,25 @@ candidate                      clean clone,
                                release
 pins of 2.0,        259d718    sign-off,      +14.6     0       +9.3     -         -      -           ``spare-cells.rst``
 77 islands                     partial
+trial FULL_ITER,    259d718    metal change,  +14.5     0       +5.3     0         -      14,528      ``trial-full-iter.rst``
+2.1 base                       sign-off,
+                               partial
+recorded 2.1        259d718    sign-off,      +14.6     0       +9.3     0         0      14,528      ``signoff-21-record.rst``
+                               clean clone,
+                               record
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the
 first with the floorplan of ``2544171`` (73 islands) and the second with
 that of ``710cbcf`` (76 islands); the overflow of the partial runs is that
-of the global route preview of the placement. The recorded sign-off of
-release 2.1 ran on commit ``0107880``, and the trial change on its base
+of the global route preview of the placement. The first recorded sign-off
+of release 2.1 (76 islands) ran on commit ``0107880``, and the trial change on its base
 (``eae9c52``) with the patched RTL. The release run of the 2.1 candidate
 ran on commit ``7fa7047`` and passed, and the candidate was not released
-because its pins had moved; the last row has the floorplan of ``8c62ba1``
-with release 2.0's pins. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
+because its pins had moved. The runs from the row "pins of 2.0" on have
+the floorplan of ``8c62ba1`` with release 2.0's pins and 77 islands: its
+partial run, the trial change on that base (``h-trial3``, patched RTL), and
+the recorded sign-off on commit ``9fb3277``. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
 overflow is that of the global route preview of the placement, 4 tracks on
 4 routing cell edges. The recorded sign-off ran on commit ``07bdf67`` and the
 release sign-off of release 2.0 on commit ``5bf3bda``.

@@ -99,8 +99,10 @@ grid and 17 added, 1,463 cells, 44 in the dense zones. Build
   ``p_new[4]``), hold +9.3 ps at FF and +26.8 ps at SS, setup +205.5 ps at
   FF, shift setup +901 ps at SS.
 
-The whole recorded and release sign-off runs of this layout have not been
-made yet.
+The recorded sign-off of this layout (clean clone of ``9fb3277``,
+``signoff-21-record.rst``) passed with 28 checks and all 12 own checks, and
+its final DEF is byte-identical to this build's. The release run is in
+``signoff-21-release.rst``.
 
 What sign-off saw in the spares
 ===============================
@@ -124,7 +126,9 @@ The committed ``eco/base.digest`` is now that of the third layout, written
 from the ``/var/cache/qlc_ldpc/s10`` build (working tree of ``8c62ba1``). A
 clean rebuild of commit ``167babd`` in an empty folder for the trial change
 (``/var/cache/qlc_ldpc/h-trial3``) gave it again: ``make check_base`` ended
-``equals eco/base.digest``. For the second layout:
+``equals eco/base.digest``, and so did the recorded run's clean clone of
+``9fb3277`` (``/var/cache/qlc_ldpc/rec22``), whose final DEF is
+byte-identical to both. For the second layout:
 
 ``scripts/base_digest.py`` gave the same digest, byte for byte, for three
 rebuilds of the same base: the ``/var/cache/qlc_ldpc/s8`` build (working
