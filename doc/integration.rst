@@ -15,9 +15,9 @@ and reports of one build, which that section names with its run and commit.
 
 Release 2.1 keeps release 2.0's footprint, pin positions, ports, clocks,
 modes, scan chains and latencies, so a parent laid out for release 2.0 takes
-it unchanged. Release 2.1 is not signed off yet: the figures of section 7 and
-the views named there are those of release 2.0 (see the README). It adds spare cells to the base layers and a version byte that
-a metal change can set (section 9).
+it unchanged. It adds spare cells to the base layers and a version byte that
+a metal change can set, and a change made in the metal and via layers alone
+is signed off against a digest of the released base (section 9).
 
 Release 2.0 runs 32 lanes an engine. Its footprint, its pin positions and its
 scan chain lengths differ from those of release 1.0 (16 lanes, commit
@@ -31,9 +31,11 @@ unchanged.
 
 ``make views`` writes the hand-off views from the final layout into
 ``build/qlc_ldpc/views/``, and reads them back with a check that compares their
-ports with the netlist. The views of release 2.0 were built in its release
-sign-off, from a clean clone of commit ``5bf3bda``
-(``runs/signoff-32-release.rst``), whose views check passed. The views are listed in the following table.
+ports with the netlist. The views of release 2.1 were built in its release
+sign-off, from a clean clone of commit ``3f22731``
+(``runs/signoff-21-release.rst``), whose views check passed; those of
+release 2.0 in its own, from commit ``5bf3bda``. The views are listed in the
+following table.
 
 =========================  =================================================
 File                       Contents
@@ -179,7 +181,9 @@ follows.
 1. The change is a folder ``eco/NAME/`` with ``change.tcl``, which connects
    and disconnects pins of existing and spare cells and never adds, removes,
    moves or resizes a cell, and ``rtl.patch`` for the RTL (and tests) that
-   the change implies.
+   the change implies. The script finds each base net by the register, port
+   or gate pin that it serves, since repair names differ between layouts
+   (specification section 12.4).
 2. ``make metal_change CHANGE=NAME`` rebuilds the released base from the
    committed files, compares its digest with ``eco/base.digest`` and stops on
    any difference, so that the new masks can only fit the base that was

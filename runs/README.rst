@@ -73,6 +73,9 @@ trial FULL_ITER,    259d718    metal change,  +14.5     0       +5.3     0      
 recorded 2.1        259d718    sign-off,      +14.6     0       +9.3     0         0      14,528      ``signoff-21-record.rst``
                                clean clone,
                                record
+release 2.1         259d718    sign-off,      +14.6     0       +9.3     0         0      14,528      ``signoff-21-release.rst``
+                               clean clone,
+                               release
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the
@@ -85,7 +88,8 @@ ran on commit ``7fa7047`` and passed, and the candidate was not released
 because its pins had moved. The runs from the row "pins of 2.0" on have
 the floorplan of ``8c62ba1`` with release 2.0's pins and 77 islands: its
 partial run, the trial change on that base (``h-trial3``, patched RTL), and
-the recorded sign-off on commit ``9fb3277``. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
+the recorded sign-off on commit ``9fb3277`` and the release sign-off of
+release 2.1 on commit ``3f22731``. The runs at 32 lanes have the RTL of commit ``f8ba425``. The placed run's
 overflow is that of the global route preview of the placement, 4 tracks on
 4 routing cell edges. The recorded sign-off ran on commit ``07bdf67`` and the
 release sign-off of release 2.0 on commit ``5bf3bda``.

@@ -101,8 +101,8 @@ grid and 17 added, 1,463 cells, 44 in the dense zones. Build
 
 The recorded sign-off of this layout (clean clone of ``9fb3277``,
 ``signoff-21-record.rst``) passed with 28 checks and all 12 own checks, and
-its final DEF is byte-identical to this build's. The release run is in
-``signoff-21-release.rst``.
+its final DEF is byte-identical to this build's. The release run of
+``3f22731`` passed with the release bars (``signoff-21-release.rst``).
 
 What sign-off saw in the spares
 ===============================
@@ -127,7 +127,8 @@ from the ``/var/cache/qlc_ldpc/s10`` build (working tree of ``8c62ba1``). A
 clean rebuild of commit ``167babd`` in an empty folder for the trial change
 (``/var/cache/qlc_ldpc/h-trial3``) gave it again: ``make check_base`` ended
 ``equals eco/base.digest``, and so did the recorded run's clean clone of
-``9fb3277`` (``/var/cache/qlc_ldpc/rec22``), whose final DEF is
+``9fb3277`` (``/var/cache/qlc_ldpc/rec22``) and the release run's clean
+clone of ``3f22731`` (``/var/cache/qlc_ldpc/rel22``), whose final DEFs are
 byte-identical to both. For the second layout:
 
 ``scripts/base_digest.py`` gave the same digest, byte for byte, for three

@@ -11,31 +11,28 @@ an APB4 register port and one interrupt.
 
 ![Final layout coloured by unit](runs/qlc_ldpc_units.png)
 
-The final layout of the release 2.1 candidate of commit `7fa7047`, at 32
-lanes an engine, with its cells coloured by unit over the ten SRAM macros and
-the pin groups (`make picture_units`). The bins enter on the west edge, the
-demapper fills the band between the macro rows, each engine with its rotator
-and lanes sits in the channel between its posterior and edge macros, and the
-results leave the east edge. The short mint-green bars are the islands of
-spare cells.
+The final layout of release 2.1 (commit `3f22731`), at 32 lanes an engine,
+with its cells coloured by unit over the ten SRAM macros and the pin groups
+(`make picture_units`). The bins enter on the west edge, the demapper fills
+the band between the macro rows, each engine with its rotator and lanes sits
+in the channel between its posterior and edge macros, and the results leave
+the east edge. The short mint-green bars are the islands of spare cells.
 
-**Release 2.0 (commit `5bf3bda`, `runs/signoff-32-release.rst`) stays the
-signed-off release.** Release 2.1 is not signed off yet. It keeps release
+**Release 2.1 is commit `3f22731`** (`runs/signoff-21-release.rst`: SIGNOFF
+PASS with the release bars, all twelve own checks passed). It keeps release
 2.0's function, ports, outline, pin positions, clocks, modes, scan chains and
-latencies, and adds islands of spare cells in the base layers, a version byte
-of `ID` that a metal change can set, and a stage that makes and signs off a
-change in the metal and via layers alone (specification, section 12;
-integration notes, section 9). Its candidate of commit `7fa7047` passed the
-release sign-off (`runs/signoff-21-release.rst`: SIGNOFF PASS with the
-release bars, 29 checks, all twelve own checks), but the pin placer had put
-296 of its 326 pins elsewhere along the same edges than release 2.0, which a
-parent laid out for 2.0 cannot take. The floorplan now places every pin from
-release 2.0's pin table (commit `4474211`), and with it 77 islands (commit
-`8c62ba1`). That layout passed the island, floorplan and scan checks and the
-partial sign-off recorded in `runs/spare-cells.rst`; its whole recorded and
-release sign-off runs are still to be made. The planned first change,
-`CTRL.FULL_ITER`, was laid through the metal-only stage as a trial and fits
-the islands (`runs/trial-full-iter.rst`); it is not part of the release.
+latencies, so a parent laid out for release 2.0 takes it unchanged, and adds
+77 islands of spare cells in the base layers, a version byte of `ID` that a
+metal change can set, and a stage that makes and signs off a change in the
+metal and via layers alone, from a committed digest of the routed base
+(specification, section 12; integration notes, section 9). The planned first
+change, `CTRL.FULL_ITER`, was laid on the release base through that stage as
+a trial and fits the islands (`runs/trial-full-iter.rst`); it is not part of
+the release.
+
+**Release 2.0 is commit `5bf3bda`** (`runs/signoff-32-release.rst`), the
+first at 32 lanes an engine, with the same footprint and pins and no spare
+cells.
 
 **Release 1.0 is commit `1281d89`, at 16 lanes an engine**
 (`runs/signoff-release.rst`), with 5,204 cycles an iteration against the
@@ -45,67 +42,68 @@ signed off against the present limits.
 
 ## Targets and results
 
-The specification's targets against the measured results of the release run
-of the 2.1 candidate (`signoff-21-release`, commit `7fa7047`, not released for
-its pins), with release 2.0's release run beside them, are listed below. The
-worst paths and the own checks' details are in the recorded sign-off's
-record (`runs/signoff-21-record.rst`), whose figures are the same.
+The specification's targets against the measured results of release 2.1's
+release run (`signoff-21-release`, commit `3f22731`), with release 2.0's
+release run beside them, are listed below. The worst paths and the own
+checks' details are in the recorded sign-off's record
+(`runs/signoff-21-record.rst`), whose figures are the same.
 
 | Target | Specification | 2.1 measured | 2.0 |
 |---|---|---|---|
-| Core clock, setup at SS and FF, both modes | 833 ps | +18.8 ps worst slack on extracted parasitics | +32.3 ps |
-| Hold at SS and FF, both modes | met | +9.0 ps (FF), +27.4 ps (SS) | +8.7 ps, +26.6 ps |
-| Shift mode setup at SS | met | +979 ps | +1,010 ps |
+| Core clock, setup at SS and FF, both modes | 833 ps | +14.6 ps worst slack on extracted parasitics | +32.3 ps |
+| Hold at SS and FF, both modes | met | +9.3 ps (FF), +26.8 ps (SS) | +8.7 ps, +26.6 ps |
+| Shift mode setup at SS | met | +901 ps | +1,010 ps |
 | Cycles an iteration | at most 3,000 | 2,900 | 2,900 |
 | Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | 70,626 um2 |
-| Placed cells | about 48,000, at most 96,000 | 89,532 in the final layout, 1,444 of them spare (78,446 synthesised) | 88,539 |
-| Pin positions | those of release 2.0 | 296 of 326 moved along their edges (fixed at `4474211`, not yet signed off) | - |
-| Spare cells | islands within 30 um of every register, 20 um of the control units' | 76 islands of 19; 28.0 um and 17.4 um at most (77 islands since `8c62ba1`: 25.3 and 17.8 um) | none |
+| Pin positions | those of release 2.0 | all 326 signal pins as in release 2.0 (floorplan check) | - |
+| Placed cells | about 48,000, at most 96,000 | 91,173 in the final layout, 1,463 of them spare (78,446 synthesised) | 88,539 |
+| Spare cells | islands within 30 um of every register, 20 um of the control units' | 77 islands of 19 cells; 25.3 um and 17.8 um at most | none |
 | Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads | 7 |
 | Demapper latency | at most 12 cycles | 11 | 11 |
-| SLVT share | at most 35% | 3.10% of cells, 2.52% of cell area | 3.63% |
-| Idle standard-cell power | at most 15% of full load | 13.23% at the worst of three seeds | 12.05% |
-| Static IR drop | 2% per rail | 1.47% VDD, 1.34% VSS | 1.36%, 1.21% |
-| Power at full load | none | 118.8 mW at TT, SRAMs estimated | 117.4 mW |
+| SLVT share | at most 35% | 4.48% of cells, 3.12% of cell area | 3.63% |
+| Idle standard-cell power | at most 15% of full load | 13.45% at the worst of three seeds | 12.05% |
+| Static IR drop | 2% per rail | 1.42% VDD, 1.29% VSS | 1.36%, 1.21% |
+| Power at full load | none | 118.4 mW at TT, SRAMs estimated | 117.4 mW |
 | Layer-control fan-out after placement | at most 32 sinks | 28 at most, on 2,490 registers | 27 |
 | Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,284 to 1,285 flops, chain 15 of 1,203 on `clk_apb`, 0 bits missed | the same |
-| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 21.8 ps at SS, insertion 314.5 ps, SRAM lead 59.3 to 63.4 ps | 16.0, 299.8, 56.2 to 63.5 ps |
-| Port register skew | 41.7 ps | 10.6 ps at SS | 7.1 ps |
+| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 22.0 ps at SS, insertion 312.8 ps, SRAM lead 57.2 to 63.4 ps | 16.0, 299.8, 56.2 to 63.5 ps |
+| Port register skew | 41.7 ps | 11.2 ps at SS | 7.1 ps |
 | Signal layers | M1 to M7 | M2 to M7, power on M8 and M9 | the same |
 | DRC beyond a stock block's | none | none | none |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | the same |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | the same |
-| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 12 own checks passed (candidate not released) | PASS, 11 own checks |
+| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 12 own checks passed | PASS, 11 own checks |
 
 ## Closed and open
 
 Closed: the specification, interface, integration and review documents, the
 code table generator with its checks, the reference model and the
 self-checking testbench (twelve runs, bit-exact), the RTL at full size with
-32 lanes an engine and all ten macros, the floorplan with a fixed outline,
-the power grid and the spare-cell islands, scan swap and 16 chains, the clock
-tree with the SRAM clocks ahead of the registers, routing, the ECO stage on
-extracted wires, fill, GDS, the hand-off views, the base digest and the
-metal-only change stage with its trial. Release 2.1's islands, version field
-and first passes are recorded in `runs/spare-cells.rst` and
-`runs/island-check.rst`, the change stage in `runs/metal-change.rst`, the
-worst path against releases 1.0 and 2.0 in `runs/worst-path.rst`, and the
-review cases R23 to R27 in `doc/design_review.rst`.
+32 lanes an engine and all ten macros, the floorplan with a fixed outline
+and release 2.0's pin table, the power grid and the spare-cell islands, scan
+swap and 16 chains, the clock tree with the SRAM clocks ahead of the
+registers, routing, the ECO stage on extracted wires, fill, GDS, the
+hand-off views, the base digest and the metal-only change stage with its
+trial on the release base. Release 2.1's islands, version field and passes
+are recorded in `runs/spare-cells.rst` and `runs/island-check.rst`, the
+change stage in `runs/metal-change.rst`, the trial in
+`runs/trial-full-iter.rst`, the worst path against releases 1.0 and 2.0 in
+`runs/worst-path.rst`, and the review cases R23 to R27 in
+`doc/design_review.rst`.
 
-Open: release 2.1's whole recorded and release sign-off runs on the layout
-with release 2.0's pins, and the trial change laid again on that base.
-Nothing is listed in `signoff/pending`. The weaknesses that remain are
+Open: nothing is listed in `signoff/pending`. The weaknesses that remain are
 written down in the run records: five mutants survive the top-level bench,
 two of which only the unit benches catch (`runs/mutants-32.rst`), the
 top-level bench does not see a beat taken before the table after a core
 reset, which only the `first_beat` probe checks, the SRAM timing and power
 rest on typical-only views and the specification's estimates, the placed
 cell count is far above the 48,000-cell estimate (specification, section
-7.5), the worst setup slack fell to +18.8 ps from synthesis and placement
-rather than the islands themselves (`runs/worst-path.rst`), the idle ratio
-rose by 1.2 points with the spares' clock pins, and the trial change's
-script names nets that the base's repair steps created, which the digest
-check guards (`runs/trial-full-iter.rst`).
+7.5), the worst setup slack is +14.6 ps, which fell from +32.3 ps by
+synthesis and placement rather than the islands themselves
+(`runs/worst-path.rst`), the idle ratio rose by 1.4 points with the spares'
+clock pins, and the trial change reaches its page-side nets and the version
+ties by the names that synthesis gave their cells, so a new synthesis would
+stop it there (`runs/trial-full-iter.rst`).
 
 ## Using the repository
 
