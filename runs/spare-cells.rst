@@ -85,7 +85,15 @@ ingress zone now reaches 32 um (commit ``8c62ba1``): 77 islands, 60 on the
 grid and 17 added, 1,463 cells, 44 in the dense zones. Build
 ``/var/cache/qlc_ldpc/s10``, 8 threads:
 
-* Placed: WNS +56.9 ps, utilisation 55.1%.
+* Placed: WNS +56.9 ps, utilisation 55.1%. ``make congestion`` on the
+  release run's build of the same layout (``/var/cache/qlc_ldpc/rel22``)
+  found 9 routing cell edges over capacity by one track each and a usage of
+  17.0%, after the router's passes from 292 tracks on 274 edges. The
+  picture is ``qlc_ldpc_placed_21_release.png``: the 5 cells over capacity
+  and 4 full ones stand in one column in the band between the macro rows,
+  south of the west edge of ``u_post[1]``; whether an island lies in them
+  was not checked. The detailed route of that build ended with no
+  violation.
 * ``make check_floorplan`` passed, with every signal pin in the place and
   shape of the table, 154 spare flops off the chains and 20,477 scan flops
   on them. ``make scan_sim`` passed.
