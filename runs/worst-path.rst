@@ -226,6 +226,17 @@ cells and 14 full adders, against 39 and 14). The islands, fixed before
 global placement, change the placement everywhere, and that share cannot be
 told from the 13.4 ps between the two 2.1 layouts.
 
+The released layout
+-------------------
+
+Release 2.1 (``3f22731``) has release 2.0's pins and 77 islands, a third
+layout of the same netlist. Its worst setup path runs in lane 24 of engine
+0 from ``rnew_parity`` to ``p_new[4]`` (+14.6 ps at SS,
+``signoff-21-record.rst``), the same kind of path, 4.2 ps below the
+candidate studied above and 17.7 ps below release 2.0. Its stages were not
+compared one by one; the spread of the three 2.1 layouts (+14.6, +18.8 and
++32.2 ps) is that of placement.
+
 Not measured
 ============
 
