@@ -44,7 +44,7 @@
       "+test=malformed",
       "+test=commit",
       "+test=apb_reset",
-      "+test=core_reset",
+      "+test=core_reset,reset_no_table",
       "+test=pulse",
       "+test=limit1",
       "+test=staggered",

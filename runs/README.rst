@@ -76,6 +76,8 @@ recorded 2.1        259d718    sign-off,      +14.6     0       +9.3     0      
 release 2.1         259d718    sign-off,      +14.6     0       +9.3     0         0      14,528      ``signoff-21-release.rst``
                                clean clone,
                                release
+mutants, first      4a42e74    simulation     -         -       -        -         -      -           ``mutants-22.rst``
+beat check
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the

@@ -182,6 +182,29 @@ module qlc_ldpc_tb;
   int        ambiguous_generations;
 
   // ==========================================================================
+  // Table banks after a core reset
+  // ==========================================================================
+
+  // A core reset leaves no bank valid, and only the APB side can load one
+  // again, by sending the committed table or by a new commit. bank_from is
+  // the first core cycle in which a beat may be taken into each bank, or -1
+  // while no table is on its way. The table cannot start before the core's
+  // need has crossed into the APB domain and the request has come back, so
+  // a reset with no table transfer in flight gives the banks no earlier
+  // than two core edges after the third APB edge since rst_core_n fell.
+  longint bank_from [2];
+  bit     reload_waiting;
+  int     reload_edges;
+  bit     table_quiet;
+  bit     reload_unproven;
+  int     core_resets;
+  int     resets_timed;
+  bit     timed_open;
+  longint closest_beat;
+  bit     early_shown;
+  int     early_beats;
+
+  // ==========================================================================
   // Iteration limit epochs
   // ==========================================================================
 
@@ -441,6 +464,69 @@ module qlc_ldpc_tb;
         commit_changed[0]       = 1'b0;
         commit_changed[1]       = 1'b0;
       end
+      lose_banks();
+    endtask
+
+    // ========================================================================
+    // Table banks after a core reset
+    // ========================================================================
+
+    // Where a table transfer may still be in flight, the core can load a
+    // bank as soon as its reset ends, so only the reset window is judged.
+    function automatic void lose_banks();
+      core_resets++;
+      reload_waiting = 1'b0;
+      timed_open     = 1'b0;
+      early_shown    = 1'b0;
+      if (!apb_table_loaded) begin
+        bank_from[0] = -1;
+        bank_from[1] = -1;
+      end else if (table_quiet) begin
+        bank_from[0]   = -1;
+        bank_from[1]   = -1;
+        reload_waiting = 1'b1;
+        timed_open     = 1'b1;
+        resets_timed++;
+      end else begin
+        bank_from[0] = core_cycle;
+        bank_from[1] = core_cycle;
+      end
+      if (apb_table_loaded) begin
+        table_quiet     = 1'b0;
+        reload_unproven = 1'b1;
+      end
+    endfunction
+
+    function automatic void table_on_way(input longint from);
+      for (int k = 0; k < 2; k++)
+        if (bank_from[k] < 0 || bank_from[k] > from)
+          bank_from[k] = from;
+      reload_waiting = 1'b0;
+    endfunction
+
+    task automatic check_bank(input int buffer);
+      if (bank_from[buffer] >= 0 && core_cycle >= bank_from[buffer]) begin
+        if (timed_open && (closest_beat < 0 || core_cycle - bank_from[buffer] < closest_beat))
+          closest_beat = core_cycle - bank_from[buffer];
+        timed_open = 1'b0;
+        return;
+      end
+      // A ready that ignores the bank takes a whole stripe, so only the
+      // first beat after each reset is reported.
+      early_beats++;
+      timed_open = 1'b0;
+      if (early_shown)
+        return;
+      early_shown = 1'b1;
+      if (reload_waiting)
+        fail($sformatf("bin beat into buffer %0d after core reset %0d, before the table sent again can arrive",
+                       buffer, core_resets));
+      else if (bank_from[buffer] < 0)
+        fail($sformatf("bin beat into buffer %0d after core reset %0d, with no table committed since the APB reset",
+                       buffer, core_resets));
+      else
+        fail($sformatf("bin beat into buffer %0d after core reset %0d, before its bank can hold a table at cycle %0d",
+                       buffer, core_resets, bank_from[buffer]));
     endtask
 
     // ========================================================================
@@ -450,6 +536,8 @@ module qlc_ldpc_tb;
     task automatic accept_bin_beat(input bit [63:0] data, input bit last);
       int beat;
       beats_accepted++;
+      check_bank(filling == null ? fill_pointer : filling.buffer);
+      reload_unproven = 1'b0;
       if (filling == null) begin
         filling                    = new();
         filling.info               = '0;
@@ -730,11 +818,19 @@ module qlc_ldpc_tb;
         fail($sformatf("IRQ_STATUS is 0x%08h, the core's pending bit is %0d", data, pending));
     endtask
 
+    // COMMIT_BUSY low shows that no table transfer is in flight, but after a
+    // core reset only once a beat has shown that the table was sent again.
     task automatic read_status(output bit [31:0] status);
       bit error;
+      int resets;
+      bit unproven;
+      resets   = core_resets;
+      unproven = reload_unproven;
       apb_read(ADDR_STATUS, status, error);
       if (error)
         fail("STATUS read answered with pslverr");
+      else if (!status[STATUS_COMMIT_BUSY] && !unproven && core_resets == resets)
+        table_quiet = 1'b1;
     endtask
 
     // ========================================================================
@@ -816,6 +912,8 @@ module qlc_ldpc_tb;
         return;
       apb_generation          = (apb_generation + 1) % 256;
       apb_table_loaded        = 1'b1;
+      table_quiet             = 1'b0;
+      table_on_way(core_cycle + 2);
       commit_version          = add_version(apb_generation);
       committed_version       = commit_version;
       commit_open             = 1'b1;
@@ -889,6 +987,8 @@ module qlc_ldpc_tb;
     task automatic after_apb_reset();
       apb_generation   = 0;
       apb_table_loaded = 1'b0;
+      table_quiet      = 1'b1;
+      reload_unproven  = 1'b0;
       apb_irq_enable   = 1'b0;
       irq_enable       = 2;
       if (commit_open)
@@ -1241,6 +1341,11 @@ module qlc_ldpc_tb;
                test_name, stripes_closed, packets_done, result_beats, pages_converged, staggered_packets, core_cycle);
       $display("%s: tables checked %0d determinate, %0d with two candidates", test_name, determinate_generations,
                ambiguous_generations);
+      $display("%s: %0d core resets, %0d timed from the APB side, %0d beats before their bank could hold a table",
+               test_name, core_resets, resets_timed, early_beats);
+      if (closest_beat >= 0)
+        $display("%s: first beats after the timed resets at least %0d cycles after their bank could hold a table",
+                 test_name, closest_beat);
       if (errors == 0)
         $display("BENCH PASS");
       else
@@ -2217,6 +2322,45 @@ module qlc_ldpc_tb;
                          summaries[first].iterations[p]));
     endtask
 
+    // A core reset after an APB reset, with no commit since, so no table is
+    // sent again. The stripe offered from inside the reset must wait for the
+    // next commit.
+    task automatic test_reset_no_table();
+      metric_t   metric [BINS][CANDIDATES];
+      bit [31:0] status;
+      int        expected [$];
+      int        first;
+      int        beats;
+
+      startup(4, 1'b0);
+      ready_mode = 0;
+      wait_packets(case_packets + 1);
+      first = summaries.size();
+
+      apb_reset(3);
+      after_apb_reset();
+      check_apb_reset_values();
+      wait_config();
+
+      beats = beats_accepted;
+      core_reset_with_access(8, 0.15);
+      wait_cycles(1200);
+      if (bin_tvalid !== 1'b1)
+        fail("reset_no_table: no beat offered after the core reset");
+      if (beats_accepted != beats)
+        fail($sformatf("reset_no_table: %0d beats accepted with no table committed since the APB reset",
+                       beats_accepted - beats));
+      read_status(status);
+      if (status[15:8] != 8'd0 || status[STATUS_TABLE_LOADED])
+        fail($sformatf("reset_no_table: STATUS 0x%08h, expected generation 0 and no table loaded", status));
+
+      noise_table(0.2, 0.9, metric);
+      commit_table(metric);
+      expected.push_back(apb_generation);
+      drain(1_000_000);
+      expect_generations(first, expected);
+    endtask
+
   endclass
 
   bench tb;
@@ -2260,6 +2404,8 @@ module qlc_ldpc_tb;
       core_started = 1'b1;
     if (core_forget)
       tb.forget_core_state();
+    if (reload_waiting && reload_edges >= 3)
+      tb.table_on_way(core_cycle + 2);
 
     if (verbose && (rst_core_n !== trace_reset || irq !== trace_irq))
       $display("%0d: rst_core_n %b irq %b bin_tready %b res_tvalid %b forbid %b", core_cycle, rst_core_n, irq,
@@ -2412,7 +2558,13 @@ module qlc_ldpc_tb;
       apb_quiet++;
     if (apb_forbid && apb_pready !== 1'b0)
       tb.fail($sformatf("apb_pready is %b while the APB domain is in reset", apb_pready));
+    if (reload_edges < 3)
+      reload_edges++;
   end
+
+  // APB edges since the core reset began
+  always @(negedge rst_core_n)
+    reload_edges = 0;
 
   // ==========================================================================
   // Run
@@ -2478,6 +2630,18 @@ module qlc_ldpc_tb;
     buffer_release_cycle[1] = -1000;
     commit_open             = 1'b0;
     committed_version       = -1;
+    bank_from[0]            = -1;
+    bank_from[1]            = -1;
+    reload_waiting          = 1'b0;
+    reload_edges            = 0;
+    table_quiet             = 1'b1;
+    reload_unproven         = 1'b0;
+    core_resets             = 0;
+    resets_timed            = 0;
+    timed_open              = 1'b0;
+    closest_beat            = -1;
+    early_shown             = 1'b0;
+    early_beats             = 0;
     cases_started           = 0;
     case_packets            = 0;
     case_beats              = 0;
@@ -2554,6 +2718,7 @@ module qlc_ldpc_tb;
         "reset_reload":   tb.test_reset_reload();
         "apb_reset_wait": tb.test_apb_reset_wait();
         "short_reset":    tb.test_short_reset();
+        "reset_no_table": tb.test_reset_no_table();
         default:          tb.fail($sformatf("unknown test %s", cases[i]));
       endcase
     end

@@ -93,9 +93,10 @@ change stage in `runs/metal-change.rst`, the trial in
 
 Open: nothing is listed in `signoff/pending`. The weaknesses that remain are
 written down in the run records: five mutants survive the top-level bench,
-two of which only the unit benches catch (`runs/mutants-32.rst`), the
-top-level bench does not see a beat taken before the table after a core
-reset, which only the `first_beat` probe checks, the SRAM timing and power
+which the records argue no port can show, and two of them only the unit
+benches catch (`runs/mutants-32.rst`, `runs/mutants-22.rst`), the top-level
+bench times a beat taken before the table after a core reset only where its
+ports show that no table transfer was in flight, the SRAM timing and power
 rest on typical-only views and the specification's estimates, the placed
 cell count is far above the 48,000-cell estimate (specification, section
 7.5), the worst setup slack is +14.6 ps, which fell from +32.3 ps by
