@@ -975,14 +975,21 @@ make rebuilds its routed database, and is a script on that database:
 
 - ``eco/NAME/change.tcl`` connects and disconnects pins of existing and
   spare cells, and never creates, removes, moves or resizes a cell.
-- An RTL or test change is ``eco/NAME/rtl.patch``, which make applies to a
-  copy of ``rtl/`` and ``tests/`` in the change's build folder. The copy is
-  synthesised, and its netlist is the reference of the equivalence check.
+- An RTL, test or testbench change is ``eco/NAME/rtl.patch``, which make
+  applies to a copy of ``rtl/``, ``tests/`` and ``tb/`` in the change's build
+  folder. The copy is synthesised, and its netlist is the reference of the
+  equivalence check.
 - ``make metal_change CHANGE=NAME`` first rebuilds the base and compares its
   digest with ``eco/base.digest``, and stops on any difference. It then runs
   ``flow/metal_change.tcl``, which checks that no cell changed, routes only
   the nets whose pins changed, extracts and checks the result, and writes the
-  GDS and the views. Fill stays.
+  GDS and the views. Fill stays. Its report lists the spare cells used with
+  their functions, the nets touched and rerouted with their wire before and
+  after, and the spare cells left.
+- ``make masks CHANGE=NAME`` compares the change's GDS with the base's layer
+  by layer and fails where a base layer differs. ``make compare_views
+  CHANGE=NAME`` lists where the change's LEF and SS and FF timing models
+  differ from the base's.
 - ``make signoff-change CHANGE=NAME`` signs the change off with
   ``signoff/qlc_ldpc-change.toml`` (or the change's own file that includes
   it): the same limits, a ``[frozen]`` table that holds the base layers,
@@ -1005,3 +1012,14 @@ orientation, in checksummed groups of 1,000 by name, and a checksum of each
 base layer of the GDS, every layer below M1. It is written by
 ``scripts/base_digest.py`` (``make base_digest``) from the release build and
 committed with the release.
+
+A script may still find a cell by the name that synthesis gave it, where no
+register, port or gate pin singles the cell out (the phase decode, the
+converged gates and the version ties of ``CTRL.FULL_ITER``). Such a name is
+fixed for a change on this base. The digest lists every instance's
+name, master, place and orientation, and ``make metal_change`` stops unless
+the rebuilt base equals it, so a name that the script reads cannot differ
+from the released layout's. A new synthesis makes a new base and a new
+digest. The script still checks each such cell's master and the register,
+gate or port on every pin that it uses, and stops before its first edit
+where one differs.

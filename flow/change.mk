@@ -7,7 +7,7 @@ CHANGE_DIR  ?= $(BUILD)/$(VARIANT)-$(CHANGE)
 BASE_DIGEST ?= eco/base.digest
 DIGEST_PY   ?= $(PYTHON_EXE)
 
-ifneq ($(filter metal_change signoff-change,$(MAKECMDGOALS)),)
+ifneq ($(filter metal_change signoff-change masks compare_views,$(MAKECMDGOALS)),)
 ifeq ($(CHANGE),)
 $(error name the change with CHANGE=NAME, a folder of eco/)
 endif
@@ -46,14 +46,14 @@ check_base: $(BUILD_DIR)/base.digest
 CHANGE_PATCH := $(wildcard eco/$(CHANGE)/rtl.patch)
 CHANGE_ENV    = $(FLOW_ENV) CHANGE=$(CHANGE) CHANGE_DIR=$(CHANGE_DIR) CHANGE_SCRIPT=eco/$(CHANGE)/change.tcl
 
-# The RTL and tests are copied and patched, never edited in place.
-$(CHANGE_DIR)/stamps/patch.sum: $(shell find rtl tests -type f | sort) $(CHANGE_PATCH) FORCE
+# The RTL, tests and bench are copied and patched, never edited in place.
+$(CHANGE_DIR)/stamps/patch.sum: $(shell find rtl tests tb -type f | sort) $(CHANGE_PATCH) FORCE
 	$(call content_stamp)
 
 $(CHANGE_DIR)/rtl/.patched: $(CHANGE_DIR)/stamps/patch.sum
-	rm -rf $(CHANGE_DIR)/rtl $(CHANGE_DIR)/tests
+	rm -rf $(CHANGE_DIR)/rtl $(CHANGE_DIR)/tests $(CHANGE_DIR)/tb
 	mkdir -p $(CHANGE_DIR)
-	cp -r rtl tests $(CHANGE_DIR)/
+	cp -r rtl tests tb $(CHANGE_DIR)/
 	$(if $(CHANGE_PATCH),patch -p1 -s -t -N -d $(CHANGE_DIR) -i $(CURDIR)/$(CHANGE_PATCH))
 	touch $@
 
@@ -74,7 +74,27 @@ CHANGE_MAKE = $(MAKE) --no-print-directory CHANGE= BUILD_DIR=$(CHANGE_DIR) THREA
 metal_change: check_base
 	$(MAKE) --no-print-directory CHANGE=$(CHANGE) THREADS=$(THREADS) $(CHANGE_DIR)/synth/$(DESIGN).v $(CHANGE_DIR)/final.odb
 	$(CHANGE_MAKE) gds views
-	@sed -n '1,12p' $(CHANGE_DIR)/reports/change.txt
+	@sed -n '1,13p' $(CHANGE_DIR)/reports/change.txt
+
+# ----------------------------------------------------------------------------
+# Masks and views against the base
+# ----------------------------------------------------------------------------
+
+# Every layer of the change's GDS is compared with the base's, and a base
+# layer that differs fails. The views' differences are listed, and only a
+# view that cannot be read fails.
+.PHONY: masks compare_views
+masks:
+	@mkdir -p $(CHANGE_DIR)/reports && rm -f $(CHANGE_DIR)/reports/masks.txt
+	@$(DIGEST_PY) scripts/compare_masks.py --base $(BUILD_DIR)/final.gds --change $(CHANGE_DIR)/final.gds \
+	    --report $(CHANGE_DIR)/reports/masks.txt > $(CHANGE_DIR)/reports/masks.log 2>&1; \
+	$(call check_verdict,$(CHANGE_DIR)/reports/masks.txt)
+
+compare_views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIGN)_ff.lib
+	@mkdir -p $(CHANGE_DIR)/reports && rm -f $(CHANGE_DIR)/reports/compare_views.txt
+	@$(PYTHON) scripts/compare_views.py --base $(VIEWS) --change $(CHANGE_DIR)/views --design $(DESIGN) \
+	    > $(CHANGE_DIR)/reports/compare_views.txt 2> $(CHANGE_DIR)/reports/compare_views.log; \
+	$(call check_verdict,$(CHANGE_DIR)/reports/compare_views.txt)
 
 # ----------------------------------------------------------------------------
 # Sign-off of a change

@@ -58,6 +58,21 @@ proc wire_snapshot {block} {
     return $snapshot
 }
 
+# A spare is in use when its output drives a net. The island's tie-low cell
+# always does and is left out.
+proc spare_snapshot {block} {
+    set snapshot {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(spare_r\d+_c\d+)_([a-z]+[0-9]*)_\d+$} [$inst getName] -> island kind]} continue
+        set used 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne ""} { set used 1 }
+        }
+        dict set snapshot [$inst getName] [list $island $kind [[$inst getMaster] getName] $used]
+    }
+    return $snapshot
+}
+
 proc worst_slacks {} {
     set slacks {}
     foreach corner {slow fast} {
@@ -77,6 +92,7 @@ set slacks_before [worst_slacks]
 set instances_before [instance_snapshot $block]
 set nets_before      [net_snapshot $block]
 set wires_before     [wire_snapshot $block]
+set spares_before    [spare_snapshot $block]
 puts "metal_change: base holds [dict size $instances_before] instances and [dict size $nets_before] nets"
 
 # ----------------------------------------------------------------------------
@@ -130,6 +146,27 @@ dict for {name pins} $touched {
 stop_on_faults "supply nets unchanged" $faults
 puts "metal_change: [dict size $touched] nets touched"
 
+# The change script may list the spares that it uses, with their functions,
+# in spare_use. The list must then match the spares found in use.
+set spares_after [spare_snapshot $block]
+set spares_used {}
+dict for {name state} $spares_after {
+    if {[lindex $state 3] && ![lindex [dict get $spares_before $name] 3]} { lappend spares_used $name }
+}
+set faults {}
+dict for {name state} $spares_before {
+    if {[lindex $state 3]} { lappend faults "$name was in use on the base" }
+}
+if {[info exists spare_use]} {
+    foreach name $spares_used {
+        if {![dict exists $spare_use $name]} { lappend faults "$name is used but not listed" }
+    }
+    foreach name [dict keys $spare_use] {
+        if {$name ni $spares_used} { lappend faults "$name is listed but not used" }
+    }
+}
+stop_on_faults "spare cells used" $faults
+
 # ----------------------------------------------------------------------------
 # Route of the touched nets
 # ----------------------------------------------------------------------------
@@ -161,6 +198,19 @@ dict for {name wire} $wires_before {
     if {![dict exists $wires_after $name]} { lappend rerouted $name }
 }
 
+# Wire of the rerouted nets, um
+set microns [$block getDbUnitsPerMicron]
+set wire_lengths {}
+set wire_before 0.0
+set wire_after  0.0
+foreach name $rerouted {
+    set before [expr {[dict exists $wires_before $name] ? [lindex [dict get $wires_before $name] 0] / double($microns) : 0.0}]
+    set after  [expr {[dict exists $wires_after $name]  ? [lindex [dict get $wires_after $name] 0] / double($microns) : 0.0}]
+    dict set wire_lengths $name [list $before $after]
+    set wire_before [expr {$wire_before + $before}]
+    set wire_after  [expr {$wire_after + $after}]
+}
+
 # ----------------------------------------------------------------------------
 # Extraction and stage checks
 # ----------------------------------------------------------------------------
@@ -175,6 +225,27 @@ check_endpoints
 # Change report
 # ----------------------------------------------------------------------------
 
+# Spare cells left, by kind over all islands and by island over those used,
+# in the order of the specification's table of the mix
+set kinds {sdfh nand2 nor2 inv and2 or2 ao22 xor2 buf}
+set used_islands [lsort -unique [lmap name $spares_used {lindex [dict get $spares_after $name] 0}]]
+set islands {}
+set totals  {}
+set masters {}
+set left    {}
+set island_left {}
+dict for {name state} $spares_after {
+    lassign $state island kind master used
+    if {$island ni $islands} { lappend islands $island }
+    dict set masters $kind $master
+    dict incr totals $kind
+    if {!$used} {
+        dict incr left $kind
+        dict incr island_left "$island $kind"
+    }
+}
+set kinds [concat $kinds [lsort [lmap kind [dict keys $totals] {if {$kind in $kinds} continue; set kind}]]]
+
 set summary $change_dir/reports/change.txt
 set channel [open $summary w]
 puts $channel "change             $change"
@@ -182,6 +253,8 @@ puts $channel "base               $base_dir/final.odb"
 puts $channel "instances          [dict size $instances_after], none added, removed, moved or resized"
 puts $channel "nets touched       [dict size $touched]"
 puts $channel "nets rerouted      [llength $rerouted]"
+puts $channel [format "wire rerouted      %.1f um before, %.1f um after, %+.1f um" $wire_before $wire_after [expr {$wire_after - $wire_before}]]
+puts $channel "spare cells used   [llength $spares_used] in [llength $used_islands] islands"
 puts $channel ""
 puts $channel [format "%-28s %10s %10s" "worst slack, ps" base change]
 foreach {key label} {
@@ -192,6 +265,33 @@ foreach {key label} {
 } {
     puts $channel [format "%-28s %10.1f %10.1f" $label [dict get $slacks_before $key] [dict get $slacks_after $key]]
 }
+
+puts $channel ""
+puts $channel "spare cells used"
+puts $channel [format "  %-18s %-8s %-22s %s" island cell master function]
+foreach name [lsort $spares_used] {
+    lassign [dict get $spares_after $name] island kind master
+    set function [expr {[info exists spare_use] ? [dict get $spare_use $name] : "(not listed)"}]
+    puts $channel [format "  %-18s %-8s %-22s %s" $island [string range $name [string length $island]+1 end] $master $function]
+}
+
+puts $channel ""
+puts $channel "spare cells left over the [llength $islands] islands"
+puts $channel [format "  %-6s %-22s %6s %6s %6s" kind master left used total]
+foreach kind $kinds {
+    if {![dict exists $totals $kind]} continue
+    set idle [expr {[dict exists $left $kind] ? [dict get $left $kind] : 0}]
+    puts $channel [format "  %-6s %-22s %6d %6d %6d" $kind [dict get $masters $kind] $idle \
+        [expr {[dict get $totals $kind] - $idle}] [dict get $totals $kind]]
+}
+puts $channel ""
+puts $channel "spare cells left in the islands used"
+puts $channel [format "  %-18s %s" island [join [lmap kind $kinds {format %5s $kind}] " "]]
+foreach island $used_islands {
+    set counts [lmap kind $kinds {expr {[dict exists $island_left "$island $kind"] ? [dict get $island_left "$island $kind"] : 0}}]
+    puts $channel [format "  %-18s %s" $island [join [lmap count $counts {format %5d $count}] " "]]
+}
+
 puts $channel ""
 puts $channel "touched nets, pins before and after"
 dict for {name pins} $touched {
@@ -201,9 +301,10 @@ dict for {name pins} $touched {
     puts $channel "    after   [join $after { }]"
 }
 puts $channel ""
-puts $channel "rerouted nets (wire length or size changed)"
+puts $channel "rerouted nets (wire length or size changed), um before and after"
 foreach name [lsort $rerouted] {
-    puts $channel "  $name[expr {[dict exists $touched $name] ? "" : "  (not touched)"}]"
+    lassign [dict get $wire_lengths $name] before after
+    puts $channel [format "  %-40s %8.1f %8.1f%s" $name $before $after [expr {[dict exists $touched $name] ? "" : "  (not touched)"}]]
 }
 close $channel
 puts [read [open $summary]]

@@ -78,6 +78,9 @@ release 2.1         259d718    sign-off,      +14.6     0       +9.3     0      
                                release
 mutants, first      4a42e74    simulation     -         -       -        -         -      -           ``mutants-22.rst``
 beat check
+FULL_ITER, reset    259d718    metal change,  +14.5     0       +5.2     -         -      -           ``full-iter-change.rst``
+of full_run                    sign-off,
+                               partial
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the

@@ -11,7 +11,10 @@ check pass, so a decode runs to ITER_LIMIT. The bit travels with ITER_LIMIT
 through the configuration handshake and is sampled when a stripe's decode
 starts, and the version byte reads 2. The change is
 ``eco/full_iter/rtl.patch`` and ``eco/full_iter/change.tcl``, with its
-crossing in ``signoff/qlc_ldpc-full_iter.toml``. It is not released.
+crossing in ``signoff/qlc_ldpc-full_iter.toml``. It is not released. A
+second pass, with ``full_run`` cleared in the core reset and the cells named
+by synthesis checked before any edit, is recorded in
+``full-iter-change.rst``.
 
 It was laid on the release 2.1 base (release 2.0's pins, 77 islands; the
 layout of ``eco/base.digest``) in the build folder

@@ -27,13 +27,6 @@ proc net_name {iterm} {
     return [string map {\\ {}} [$net getName]]
 }
 
-# The script names nets of the routed base, so it stops on any pin that is
-# not where the base had it.
-proc require {path name} {
-    set found [net_name [find_pin $path]]
-    if {$found ne $name} { error "change: $path is on $found, not on $name" }
-}
-
 proc find_net {name} {
     set block [ord::get_db_block]
     set net [$block findNet $name]
@@ -198,6 +191,122 @@ proc gate_reach {inst box} {
 
 proc name_of {net} { return [string map {\\ {}} [$net getName]] }
 
+proc named_cell {name master} {
+    set inst [find_inst $name]
+    if {[master_of $inst] ne $master} { error "change: $name is [master_of $inst], not $master" }
+    return $inst
+}
+
+proc on_net {path net what} {
+    set found [pin_net $path]
+    if {$found ne $net} { error "change: $path is on [name_of $found], not on $what" }
+}
+
+proc input_nets {gate} {
+    set nets {}
+    foreach iterm [$gate getITerms] { if {[$iterm isInputSignal]} { lappend nets [$iterm getNet] } }
+    return $nets
+}
+
+# The literals of an AND tree: a register's QN reads as ~name, the inverter
+# on a register's QN as name, and any other driver as ?name.
+proc and_literals {net {depth 0}} {
+    set driver [driver_of $net]
+    if {$driver eq ""} { return [list "?[name_of $net]"] }
+    set inst [$driver getInst]
+    set name [string map {\\ {}} [$inst getName]]
+    if {[[$driver getMTerm] getName] eq "QN"} { return [list "~$name"] }
+    if {[is_inverter $inst]} {
+        set input [driver_of [[$inst findITerm A] getNet]]
+        if {$input ne "" && [[$input getMTerm] getName] eq "QN"} {
+            return [list [string map {\\ {}} [[$input getInst] getName]]]
+        }
+    }
+    if {$depth < 3 && [regexp {^AND[2-4]x} [master_of $inst]]} {
+        set literals {}
+        foreach input [input_nets $inst] { lappend literals {*}[and_literals $input [expr {$depth + 1}]] }
+        return $literals
+    }
+    return [list "?$name"]
+}
+
+# The output ports and the registers or macros that a net reaches through
+# logic, within 12 gates.
+proc served_by {net} {
+    set found {}
+    set seen [list $net]
+    set front [list $net]
+    for {set level 0} {$level < 12 && [llength $front]} {incr level} {
+        set next {}
+        foreach current $front {
+            foreach bterm [$current getBTerms] {
+                if {[$bterm getIoType] eq "OUTPUT"} { lappend found [$bterm getName] }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+                    lappend found [string map {\\ {}} [$inst getName]]
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    set out [$output getNet]
+                    if {![$output isOutputSignal] || $out eq "NULL" || $out eq "" || $out in $seen} continue
+                    lappend seen $out
+                    lappend next $out
+                }
+            }
+        }
+        set front $next
+    }
+    if {[llength $front]} { error "change: [name_of $net] reaches further than 12 gates" }
+    return [lsort -unique $found]
+}
+
+# Whether a net reaches another through at most LEVELS gates
+proc reaches {net target levels} {
+    set front [list $net]
+    for {set level 0} {$level <= $levels} {incr level} {
+        if {$target in $front} { return 1 }
+        set next {}
+        foreach current $front {
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ni {NULL {}}} { lappend next [$output getNet] }
+                }
+            }
+        }
+        set front $next
+    }
+    return 0
+}
+
+proc load_count {net} {
+    if {$net eq "NULL" || $net eq ""} { return 0 }
+    set count [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr count } }
+    return $count
+}
+
+# Version bit b of the ID read comes from the tie of its pair that drives a
+# net read on the way to apb_prdata[b] alone; the other tie's output drives
+# no load.
+proc version_bit {bit value} {
+    set high [find_pin "u_regs.u_version.g_bit\[$bit\].u_high/H"]
+    set low  [find_pin "u_regs.u_version.g_bit\[$bit\].u_low/L"]
+    lassign [expr {$value ? [list $high $low] : [list $low $high]}] tie idle
+    set tie_name [string map {\\ {}} [[$tie getInst] getName]]
+    if {[$tie getNet] eq "NULL" || [$tie getNet] eq ""} { error "change: $tie_name drives nothing, not version bit $bit" }
+    set served [served_by [$tie getNet]]
+    if {$served ne [list "apb_prdata\[$bit\]"]} {
+        error "change: $tie_name serves [join $served {, }], not apb_prdata\[$bit\] alone"
+    }
+    if {[load_count [$idle getNet]]} {
+        error "change: [string map {\\ {}} [[$idle getInst] getName]] drives [load_count [$idle getNet]] loads, not none"
+    }
+}
+
 # ----------------------------------------------------------------------------
 # Islands
 # ----------------------------------------------------------------------------
@@ -243,15 +352,33 @@ set apb_island  [dict get $chosen apb]
 set core_island [dict get $chosen core]
 set page_island [dict get $chosen page]
 
-# Every spare cell used must still be idle, its output open.
-set used [list \
-    ${apb_island}_sdfh_0 ${apb_island}_sdfh_1 ${apb_island}_ao22_0 ${apb_island}_ao22_1 \
-    ${apb_island}_inv_0 ${apb_island}_and2_0 ${apb_island}_nor2_1 ${apb_island}_or2_0 \
-    ${core_island}_sdfh_0 ${core_island}_inv_0 ${core_island}_inv_1 ${core_island}_and2_0 \
-    ${core_island}_ao22_0 \
-    ${page_island}_sdfh_0 ${page_island}_nor2_0 ${page_island}_nor2_1 ${page_island}_or2_0 \
-    ${page_island}_and2_0 ${page_island}_and2_1 ${page_island}_ao22_0 ${page_island}_ao22_1]
-foreach cell $used {
+# Every spare cell used must still be idle, its output open. The stage's
+# report lists spare_use with each cell's function.
+set spare_use [dict create \
+    ${apb_island}_sdfh_0   "u_regs.full_iter, CTRL.FULL_ITER" \
+    ${apb_island}_inv_0    "full_iter" \
+    ${apb_island}_ao22_0   "D of full_iter, full_iter & hold | apb_pwdata\[9\] & write" \
+    ${apb_island}_and2_0   "CTRL select & full_iter" \
+    ${apb_island}_or2_0    "read data bit 9" \
+    ${apb_island}_sdfh_1   "u_regs.cfg_word\[7\]" \
+    ${apb_island}_nor2_1   "hold of cfg_word\[7\], cfg_word\[7\] & ~load" \
+    ${apb_island}_ao22_1   "D of cfg_word\[7\], load & full_iter | hold" \
+    ${core_island}_sdfh_0  "u_regs.full_iter_core" \
+    ${core_island}_inv_0   "cfg_word\[7\]" \
+    ${core_island}_inv_1   "full_iter_core" \
+    ${core_island}_and2_0  "capture of the configuration word" \
+    ${core_island}_ao22_0  "D of full_iter_core, capture & cfg_word\[7\] | full_iter_core & hold" \
+    ${page_island}_sdfh_0  "u_control.full_run" \
+    ${page_island}_nor2_0  "hold of full_run, full_run & ~take" \
+    ${page_island}_nor2_1  "load of full_run, take & full_iter_core" \
+    ${page_island}_or2_0   "load | hold" \
+    ${page_island}_nand2_0 "~(reset_n & (load | hold))" \
+    ${page_island}_inv_0   "D of full_run, cleared in the core reset" \
+    ${page_island}_and2_0  "page 0, ~flipped & ~full_run" \
+    ${page_island}_and2_1  "page 1, ~flipped & ~full_run" \
+    ${page_island}_ao22_0  "page 2, ~flipped & ~full_run (B on the tie)" \
+    ${page_island}_ao22_1  "page 3, ~flipped & ~full_run (B on the tie)"]
+foreach cell [dict keys $spare_use] {
     foreach iterm [[find_inst $cell] getITerms] {
         if {[$iterm isOutputSignal] && [net_name $iterm] ne "nothing"} {
             error "change: spare $cell already drives [net_name $iterm]"
@@ -325,23 +452,116 @@ foreach {what net} [list "CTRL hold" $ctrl_hold "CTRL write" $ctrl_write "word l
     puts "change: $what is [name_of $net]"
 }
 
-# Page side: the nets of the phase decode and each page's flipped flag, whose
-# cells synthesis named.
-require _117347_/Y      _058865_
-require _117348_/A      _058865_
-require _117348_/Y      _058866_
-require {u_control.flipped[0]$_DFF_P_/QN} _000968_
-require {u_control.flipped[1]$_DFF_P_/QN} _000969_
-require {u_control.flipped[2]$_DFF_P_/QN} _000970_
-require {u_control.flipped[3]$_DFF_P_/QN} _000971_
-require _082391_/A2     _000968_
-require _108301_/A2     _000969_
-require _114587_/A2     _000970_
-require _114588_/A2     _000971_
+# ----------------------------------------------------------------------------
+# Cells that synthesis named
+# ----------------------------------------------------------------------------
 
-# Version ties
-require {u_regs.u_version.g_bit[0].u_high/H} {u_regs.u_version.version[0]}
-require {u_regs.u_version.g_bit[1].u_low/L}  {u_regs.u_version.version[1]}
+# The page side and the version ties are found by the names that synthesis
+# gave their cells. These names are fixed on this base, whose digest holds
+# every instance's name and master. Each cell is still checked for its
+# master and, on every pin that the script uses, for the register, gate or
+# port that the pin serves, so that a stale name stops the script here,
+# before any edit.
+
+# Phase decode: _117347_ is phase == PHASE_TAKE (3'd1), _117348_ its inverse.
+named_cell _117347_ AND2x2_ASAP7_75t_L
+named_cell _117348_ INVx1_ASAP7_75t_L
+set take [pin_net _117347_/Y]
+set take_literals [lsort [and_literals $take]]
+set take_expected [lsort {u_control.phase[0]$_DFFE_PP_ ~u_control.phase[1]$_DFFE_PP_ ~u_control.phase[2]$_DFFE_PP_}]
+if {$take_literals ne $take_expected} {
+    error "change: _117347_/Y is [join $take_literals { & }], not phase == PHASE_TAKE"
+}
+on_net _117348_/A $take "the PHASE_TAKE decode"
+set not_take [pin_net _117348_/Y]
+
+# Each page's converged_now is an AO221 of ~parity_bad & ~flipped,
+# ~parity_bad & checking and converged, read by the D gate of converged
+# directly or through one more gate.
+set checking_q [true_value {u_control.checking$_DFFE_PP_}]
+set page_cells {_082391_ _108301_ _114587_ _114588_}
+set flip_nets {}
+foreach page {0 1 2 3} cell $page_cells {
+    named_cell $cell AO221x1_ASAP7_75t_L
+    set flipped   "u_control.flipped\[$page\]\$_DFF_P_"
+    set parity    "u_control.parity_bad\[$page\]\$_DFF_P_"
+    set converged "u_control.converged\[$page\]\$_DFFE_PP_"
+    named_cell $flipped SDFHx1_ASAP7_75t_L
+    on_net $cell/A1 [pin_net $parity/QN]  "~parity_bad\[$page\]"
+    on_net $cell/A2 [pin_net $flipped/QN] "~flipped\[$page\]"
+    on_net $cell/B1 [pin_net $parity/QN]  "~parity_bad\[$page\]"
+    on_net $cell/B2 $checking_q           "checking"
+    on_net $cell/C  [true_value $converged] "converged\[$page\]"
+    if {![reaches [pin_net $cell/Y] [pin_net $converged/D] 2]} {
+        error "change: $cell/Y does not reach the D pin of converged\[$page\]"
+    }
+    lappend flip_nets [pin_net $flipped/QN]
+}
+
+# Version ties: the byte reads 1, bit 0 from its TIEHI and bit 1 from its
+# TIELO.
+foreach bit {0 1} {
+    named_cell "u_regs.u_version.g_bit\[$bit\].u_high" TIEHIx1_ASAP7_75t_L
+    named_cell "u_regs.u_version.g_bit\[$bit\].u_low"  TIELOx1_ASAP7_75t_L
+}
+version_bit 0 1
+version_bit 1 0
+
+# ----------------------------------------------------------------------------
+# Core reset of decode_control
+# ----------------------------------------------------------------------------
+
+# full_run is cleared in the core reset and loaded at PHASE_TAKE, as
+# u_control.decoded is, so it takes the reset net that decoded's D gate
+# reads. The net must belong to the core reset synchroniser's tree, which
+# starts at its scan bypass (the one gate that reads the true value of
+# u_core_reset.released and the port rst_core_n) and runs through buffers
+# and inverters, and it must carry the reset low while asserted.
+set released_q [true_value {u_core_reset.released$_DFFE_PP_}]
+set bypass {}
+foreach iterm [$released_q getITerms] {
+    if {![$iterm isInputSignal]} continue
+    foreach net [input_nets [$iterm getInst]] {
+        if {[source_port $net] eq "rst_core_n"} { lappend bypass [$iterm getInst] }
+    }
+}
+set bypass [lsort -unique $bypass]
+if {[llength $bypass] != 1} {
+    error "change: [llength $bypass] gates read both u_core_reset.released and rst_core_n, not one"
+}
+set bypass [lindex $bypass 0]
+if {![regexp {^(AO|OA|AND|OR)[0-9]+x} [master_of $bypass]]} {
+    error "change: the reset bypass [$bypass getName] is [master_of $bypass], not a non-inverting gate"
+}
+
+# Each net of the tree holds 1 where it carries reset_n, 0 where its inverse.
+set reset_tree [dict create [[$bypass findITerm Y] getNet] 1]
+set queue [dict keys $reset_tree]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || !([is_buffer $inst] || [is_inverter $inst])} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL" || $out eq "" || [dict exists $reset_tree $out]} continue
+        dict set reset_tree $out [expr {[dict get $reset_tree $net] ^ [is_inverter $inst]}]
+        lappend queue $out
+    }
+}
+
+set decoded_gate [d_gate {u_control.decoded$_DFFE_PP_}]
+set reset_nets {}
+foreach net [input_nets $decoded_gate] {
+    if {[dict exists $reset_tree $net] && $net ni $reset_nets} { lappend reset_nets $net }
+}
+if {[llength $reset_nets] != 1} {
+    error "change: [$decoded_gate getName] reads [llength $reset_nets] nets of the core reset tree, not one"
+}
+set reset_n [lindex $reset_nets 0]
+if {![dict get $reset_tree $reset_n]} { error "change: [name_of $reset_n] is the core reset inverted, not reset_n" }
+puts [format "change: core reset of decode_control is %s, %d nets in the tree, its driver %.1f um from %s" \
+    [name_of $reset_n] [dict size $reset_tree] \
+    [gate_reach [[driver_of $reset_n] getInst] [dict get $island_boxes $page_island]] $page_island]
 
 # APB clock leaf
 set apb_leaf [net_name [find_pin "$irq_enable/CLK"]]
@@ -432,47 +652,49 @@ attach full_iter_core         ${core_island}_ao22_0/B2
 # Sample at decode start
 # ----------------------------------------------------------------------------
 
-#   _058865_  phase is PHASE_TAKE   _058866_  phase is not PHASE_TAKE
-
 # full_run in page island sdfh_0, on its clk_core leaf
 attach full_run_n ${page_island}_sdfh_0/QN
 
 # nor2_0: hold = full_run & ~take
-attach full_run_hold ${page_island}_nor2_0/Y
-attach full_run_n    ${page_island}_nor2_0/A
-attach _058865_      ${page_island}_nor2_0/B
+attach full_run_hold        ${page_island}_nor2_0/Y
+attach full_run_n           ${page_island}_nor2_0/A
+attach [name_of $take]      ${page_island}_nor2_0/B
 
 # nor2_1: load = take & full_iter_core
-attach full_run_load    ${page_island}_nor2_1/Y
-attach _058866_         ${page_island}_nor2_1/A
-attach full_iter_core_n ${page_island}_nor2_1/B
+attach full_run_load        ${page_island}_nor2_1/Y
+attach [name_of $not_take]  ${page_island}_nor2_1/A
+attach full_iter_core_n     ${page_island}_nor2_1/B
 
-# or2_0: D = load | hold
-attach full_run_next ${page_island}_or2_0/Y ${page_island}_sdfh_0/D
-attach full_run_load ${page_island}_or2_0/A
-attach full_run_hold ${page_island}_or2_0/B
+# or2_0: load | hold
+attach full_run_data        ${page_island}_or2_0/Y
+attach full_run_load        ${page_island}_or2_0/A
+attach full_run_hold        ${page_island}_or2_0/B
+
+# nand2_0, inv_0: D = reset_n & (load | hold), so that the core reset clears
+# full_run as it clears decoded
+attach full_run_next_n      ${page_island}_nand2_0/Y ${page_island}_inv_0/A
+attach full_run_data        ${page_island}_nand2_0/A
+attach [name_of $reset_n]   ${page_island}_nand2_0/B
+attach full_run_next        ${page_island}_inv_0/Y ${page_island}_sdfh_0/D
 
 # ----------------------------------------------------------------------------
 # Converged flags
 # ----------------------------------------------------------------------------
 
-# Each page's converged_now is an AO221 of ~parity_bad & ~flipped,
-# ~parity_bad & checking and converged. Its ~flipped input is gated with
+# The ~flipped input of each page's converged_now AO221 is gated with
 # ~full_run, which gives converged | ~parity_bad & (~flipped & ~full_run |
 # checking). The AO22s serve as AND gates with B1 and B2 left on the tie.
 
 # page island and2_0, and2_1, ao22_0, ao22_1: ~flipped[p] & ~full_run
 set page_gates [list ${page_island}_and2_0 ${page_island}_and2_1 \
                     ${page_island}_ao22_0 ${page_island}_ao22_1]
-set page_cells {_082391_ _108301_ _114587_ _114588_}
-set flip_nets  {_000968_ _000969_ _000970_ _000971_}
 foreach page {0 1 2 3} gate $page_gates cell $page_cells flip $flip_nets {
     if {[string match *and2* $gate]} {
-        attach $flip      $gate/A
-        attach full_run_n $gate/B
+        attach [name_of $flip] $gate/A
+        attach full_run_n      $gate/B
     } else {
-        attach $flip      $gate/A1
-        attach full_run_n $gate/A2
+        attach [name_of $flip] $gate/A1
+        attach full_run_n      $gate/A2
     }
     attach page_${page}_may_converge $gate/Y $cell/A2
 }
@@ -556,5 +778,5 @@ foreach bit {0 1} {
     reconnect $high $low_net
     reconnect $low  $high_net
 }
-require {u_regs.u_version.g_bit[0].u_low/L}  {u_regs.u_version.version[0]}
-require {u_regs.u_version.g_bit[1].u_high/H} {u_regs.u_version.version[1]}
+version_bit 0 0
+version_bit 1 1

@@ -130,6 +130,14 @@ index c2902c1..742e4a8 100644
          iteration  <= 5'd1;
          converged  <= 4'b0000;
          checking   <= 1'b0;
+@@ -227,6 +231,7 @@ module decode_control #(
+       converged   <= 4'b0000;
+       checking    <= 1'b0;
+       decoded     <= 1'b0;
++      full_run    <= 1'b0;
+       descriptor  <= '0;
+       generation  <= 8'd0;
+       dm_first    <= 1'b0;
 diff --git a/rtl/qlc_ldpc.sv b/rtl/qlc_ldpc.sv
 index 0ab3139..bf8dd72 100644
 --- a/rtl/qlc_ldpc.sv

@@ -103,8 +103,10 @@ cell count is far above the 48,000-cell estimate (specification, section
 synthesis and placement rather than the islands themselves
 (`runs/worst-path.rst`), the idle ratio rose by 1.4 points with the spares'
 clock pins, and the trial change reaches its page-side nets and the version
-ties by the names that synthesis gave their cells, so a new synthesis would
-stop it there (`runs/trial-full-iter.rst`).
+ties by the names that synthesis gave their cells, which the base digest
+fixes for this base, so a new synthesis would stop it there before its first
+edit (`runs/trial-full-iter.rst`, `runs/full-iter-change.rst`,
+specification, section 12.4).
 
 ## Using the repository
 
@@ -125,6 +127,8 @@ and GNU make.
 | `make check_islands` | the spare-cell islands of the final layout: mix, ties, clocks, open outputs, chains and distances |
 | `make base_digest`, `make check_base` | the digest of the routed base, and the rebuilt base compared with `eco/base.digest` |
 | `make metal_change CHANGE=NAME` | a metal-only change (`eco/NAME/`) laid on the rebuilt base, with its GDS and views in `build/qlc_ldpc-NAME` |
+| `make masks CHANGE=NAME` | the change's GDS against the base's, layer by layer, failing where a base layer differs |
+| `make compare_views CHANGE=NAME` | the change's LEF and SS and FF timing models against the base's, each difference listed |
 | `make signoff-change CHANGE=NAME` | the change's sign-off run: frozen base layers, equivalence with the patched RTL, crossings, slack |
 | `make random_start` | the RTL and the final netlist from random register and SRAM contents |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
