@@ -140,9 +140,10 @@ following table.
 ======  ===============  ======  ==========  ===================================
 Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  ===================================
-0x000   ``ID``           RO      0x514C4401  block identifier [31:8], version
+0x000   ``ID``           RO      0x514C4402  block identifier [31:8], version
                                              [7:0], set in the metal
-0x004   ``CTRL``         RW      0x00000010  ``ITER_LIMIT`` [4:0], ``IRQ_EN`` [8]
+0x004   ``CTRL``         RW      0x00000010  ``ITER_LIMIT`` [4:0], ``IRQ_EN`` [8],
+                                             ``FULL_ITER`` [9]
 0x008   ``STATUS``       RO      0           ``CFG_BUSY`` [0], ``COMMIT_BUSY``
                                              [1], ``CORE_READY`` [2],
                                              ``TABLE_LOADED`` [3],
@@ -153,6 +154,19 @@ Offset  Name             Access  Reset       Fields
 + 4b                                         ``M(b,2)`` [21:16], for bin b = 0
                                              to 31
 ======  ===============  ======  ==========  ===================================
+
+``ID`` reads ``0x514C4402`` in release 2.2 and ``0x514C4401`` in release 2.1.
+The fields of ``CTRL`` are listed in the following table. Its other bits read
+0.
+
+====  ==============  ======  =====  ==========================================
+Bits  Field           Access  Reset  Function
+====  ==============  ======  =====  ==========================================
+4:0   ``ITER_LIMIT``  RW      16     iteration limit of a decode, 1 to 16
+8     ``IRQ_EN``      RW      0      enables ``irq`` (section 4)
+9     ``FULL_ITER``   RW      0      every page runs to the iteration limit
+                                     (section 5.5), release 2.2 only
+====  ==============  ======  =====  ==========================================
 
 ``ITER_LIMIT`` takes values 1 to 16. A write of 0 stores 1 and a write above 16
 stores 16. ``CORE_READY`` is high while the core holds the current
@@ -179,8 +193,8 @@ A write to ``CTRL``, and a write of 1 to ``IRQ_STATUS.DONE``, are sent to the
 core by the configuration handshake. ``CFG_BUSY`` is high while a transfer is
 in flight. Writes that come during a transfer are merged and sent in the next
 one, so the core receives the last value of ``CTRL``. The core samples
-``ITER_LIMIT`` when a stripe's decode starts, so a change applies from the
-next stripe whose decode starts after the transfer.
+``ITER_LIMIT`` and ``FULL_ITER`` when a stripe's decode starts, so a change
+applies from the next stripe whose decode starts after the transfer.
 
 5.4 Table commit
 ----------------
@@ -199,6 +213,30 @@ table it was bound to. The status beat names the generation used.
 The table must be committed before the first stripe: until then no bank is
 valid and ``bin_tready`` stays low.
 
+5.5 Full iterations
+-------------------
+
+``CTRL.FULL_ITER`` exists in release 2.2 only. In release 2.1 bit 9 of
+``CTRL`` reads 0 and writes to it are ignored, and ``ID`` tells the two
+releases apart.
+
+The core samples the bit with ``ITER_LIMIT`` when a stripe's decode starts,
+and the decode keeps that value to its end. While it is set, no page
+converges before the check pass at the iteration limit (specification,
+section 3.5). Every page then runs to the limit, reports the limit as its
+iteration count, and takes its converged flag from that check pass, which
+sets it when the word sent is a codeword. The decode then takes as long as
+one in which no page converges. A write during a decode leaves that decode
+as it started and applies from the next one. With the bit clear the decode
+is that of release 2.1.
+
+An APB reset clears the bit in ``CTRL``. The core keeps the value it holds,
+for the decode in progress and for any decode that starts before the APB
+side has sent its configuration again, which then clears the bit in the core
+(section 6.2). A core reset clears the core's copy, and the APB side sends
+``CTRL`` again, so the first stripe after the core reset is decoded with the
+bit as written (section 6.1).
+
 6 Resets
 ========
 
@@ -214,7 +252,8 @@ if a table has been committed, the committed table again, without any register
 access. This holds for a core reset of any length, and ``METRIC`` words written
 since the last commit are not sent. ``COMMIT_BUSY`` is high while the table is
 sent again, so ``METRIC`` writes in that time are refused as in section 5.2. The first stripe after the reset is decoded
-with the restored ``ITER_LIMIT`` and ``IRQ_EN``.
+with the restored ``ITER_LIMIT`` and ``IRQ_EN``, and in release 2.2 with the
+restored ``FULL_ITER``.
 A stripe can then start as soon as the table is loaded. The first beat of a
 result packet can be accepted in the first cycle after it is offered.
 
@@ -230,7 +269,8 @@ holds, and its banks keep the tables they hold. A commit in flight is
 completed by the core if it has loaded a bank before it sees the request fall,
 and is otherwise dropped. In both cases no bank receives ``METRIC`` words
 written after the reset. After the reset the APB side sends its configuration
-again, which sets ``ITER_LIMIT`` to 16 and ``IRQ_EN`` to 0 in the core.
+again, which sets ``ITER_LIMIT`` to 16, ``IRQ_EN`` to 0 and, in release 2.2,
+``FULL_ITER`` to 0 in the core.
 
 6.3 First access after a reset
 ------------------------------

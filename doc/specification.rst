@@ -246,6 +246,12 @@ A page's iteration count in its status beat is the iteration in which it
 converged, counted from 1, or the limit when it converged in the check pass or
 did not converge.
 
+In release 2.2, a decode that starts with ``CTRL.FULL_ITER`` set (interface,
+section 5.5) takes no page as converged at the end of an iteration, so no
+page is frozen and the decode ends only at the limit. Every page is then
+checked in the check pass, and reports the limit as its iteration count. The
+decode takes as long as one in which no page converges.
+
 4 Data layouts
 ==============
 
@@ -447,8 +453,9 @@ decode_control takes the oldest full buffer. A stripe of fewer than 384 beats
 is not decoded, and its result packet is sent at once. A full stripe runs the
 first demapper pass, then iterations of 16 layers on all pages, each followed
 by a demapper pass unless the decode ends. The result packet is sent, the
-buffer is released and the next full buffer is taken. The iteration limit is
-sampled when a stripe's decode starts.
+buffer is released and the next full buffer is taken. The iteration limit,
+and in release 2.2 ``CTRL.FULL_ITER``, are sampled when a stripe's decode
+starts.
 
 7.2 Engine schedule
 -------------------
@@ -650,10 +657,11 @@ reset until the table and the configuration are restored, so the APB side sees
 a core reset of any length, however short against the APB period. Both
 restores take a few tens of core cycles, and a stripe takes at least 384 cycles
 to arrive, so the first stripe after a core reset is decoded with the restored
-``ITER_LIMIT`` and ``IRQ_EN``. After an APB reset the APB side accepts no
-transfer until its reset has ended and been stretched by four cycles. By then
-the core has seen a pending table request fall, so a table written after the
-reset can never reach a bank under that request.
+``ITER_LIMIT``, ``IRQ_EN`` and, in release 2.2, ``FULL_ITER``. After an APB
+reset the APB side accepts no transfer until its reset has ended and been
+stretched by four cycles. By then the core has seen a pending table request
+fall, so a table written after the reset can never reach a bank under that
+request.
 
 The crossings are listed in the following table.
 
@@ -965,7 +973,8 @@ other (release 2.1's layout). For bits 0 to 5 that gate is in the APB read
 multiplexer, near the APB registers. Bits 6 and 7 are read by no other
 register, so their gate is an AND with the ``ID`` select at their output
 pins on the west edge, and their pairs stand there. One metal change per bit
-moves the bit's load to the other cell of its pair.
+moves the bit's load to the other cell of its pair. The byte is 1 in release
+2.1 and 2 in release 2.2, whose change adds ``CTRL.FULL_ITER``.
 
 12.4 Metal-only change stage
 ----------------------------
