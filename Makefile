@@ -54,7 +54,8 @@ signoff-early: $(BUILD_DIR)/placed.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS := code unit first_beat signoff-function place check_islands_placed check_floorplan xcheck latency equivalence signoff-early
+TEST_TARGETS := code unit unit-changes first_beat signoff-function signoff-function-changes place check_islands_placed \
+                check_floorplan xcheck latency equivalence signoff-early
 
 .PHONY: test print-test-targets
 test: $(TEST_TARGETS)
@@ -63,26 +64,109 @@ print-test-targets:
 	@echo $(TEST_TARGETS)
 
 # ----------------------------------------------------------------------------
+# Metal changes
+# ----------------------------------------------------------------------------
+
+CHANGES := full_iter
+
+# Registers that a change adds, by their RTL names. The four-state check
+# follows them in the RTL, and to the spare flops of the change report in
+# the final netlist.
+CHANGE_REGISTERS_full_iter := u_regs.full_iter u_regs.cfg_word[7] u_regs.full_iter_core u_control.full_run
+
+ifneq ($(filter change-unit change-signoff-function change-signoff change-own-checks,$(MAKECMDGOALS)),)
+ifeq ($(CHANGE),)
+$(error name the change with CHANGE=NAME, one of $(CHANGES))
+endif
+endif
+
+# A change is signed off like the base, with its patched copy as the source
+# of the RTL, bench and models, its own folder as the build and the base's
+# final layout as the start of the frozen check.
+CHANGE_VARS = -D src=$(CHANGE_DIR) -D build=$(CHANGE_DIR) -D base=$(BUILD_DIR)
+
+# The design file of the patched copy: every rtl/, tb/ and tests/ path moves
+# into the change folder, and the rest stays as it is.
+$(CHANGE_DIR)/design.json: design.json $(CHANGE_DIR)/rtl/.patched
+	sed -E 's#"(rtl|tb|tests)/#"$(CHANGE_DIR)/\1/#g' design.json > $@.part
+	$(PYTHON) -m json.tool $@.part > /dev/null
+	mv $@.part $@
+
+.PHONY: change-unit change-signoff-function change-signoff unit-changes signoff-function-changes
+change-unit: $(CHANGE_DIR)/rtl/.patched
+	$(MAKE) --no-print-directory CHANGE= SOURCE=$(CHANGE_DIR) UNIT_DIR=$(CHANGE_DIR)/unit THREADS=$(THREADS) unit
+
+change-signoff-function: $(CHANGE_DIR)/design.json
+	$(SIGNOFF) run $(CHANGE_SIGNOFF) --only lock,design,bench,coverage,mutants $(CHANGE_VARS) \
+	    -j $(THREADS) --out $(BUILD)/signoff/function-$(CHANGE)
+
+change-signoff: $(CHANGE_DIR)/design.json
+	$(SIGNOFF) run $(CHANGE_SIGNOFF) $(SIGNOFF_FLAGS) $(CHANGE_VARS) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)-$(CHANGE)
+
+# Each change in turn, all of them even when one fails
+for_changes = status=0; \
+	for change in $(CHANGES); do \
+	    $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) $(1) || status=1; \
+	done; \
+	exit $$status
+
+unit-changes:
+	+@$(call for_changes,change-unit)
+
+signoff-function-changes:
+	+@$(call for_changes,change-signoff-function)
+
+# ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
 
 # From a clean checkout this builds every stage to the GDS, runs the sign-off
-# command on it and then the project's own checks. An own check that fails is
-# open only where signoff/pending lists its name.
+# command on it and then the project's own checks, and does the same for
+# each change on the rebuilt base. An own check that fails is open only
+# where signoff/pending lists its name, or CHANGE:NAME for a change's check.
 OWN_CHECKS := check_floorplan outline scan_sim xcheck random_start first_beat latency slvt_share idle_power clock_tree views check_islands
 
-.PHONY: signoff own-checks
+# A change has no placement of its own, so its floorplan check reads the
+# final layout, whose chains hold the spliced spare flops.
+CHANGE_OWN_CHECKS := $(OWN_CHECKS:check_floorplan=check_floorplan_final)
+
+# The change's checks take its patched copy and its layout. Its database and
+# GDS come from the change stage, so flow.mk's stages are never asked to
+# remake them there. The islands are the base's.
+CHANGE_CHECK_ARGS = CHANGE= BUILD_DIR=$(CHANGE_DIR) SOURCE=$(CHANGE_DIR) LAYOUT_GIVEN=1 \
+                    CHANGE_REPORT=$(CHANGE_DIR)/reports/change.txt ISLAND_LISTING=$(BUILD_DIR)/reports/spare_islands.txt \
+                    XCHECK_FINAL=$(CHANGE_DIR)/final.v 'XCHECK_REGISTERS=$(CHANGE_REGISTERS_$(CHANGE))' \
+                    THREADS=$(THREADS) -o $(CHANGE_DIR)/final.odb -o $(CHANGE_DIR)/final.gds
+
+.PHONY: signoff signoff-base own-checks change-own-checks
 # SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
+# Every step runs even when an earlier one failed, and the status fails if
+# any failed. A change whose stage fails is not signed off. The recipe calls
+# make alone, so that make -n only lists the steps.
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN); \
-	    status=$$?; \
-	    sh scripts/own_checks.sh signoff/pending $(OWN_CHECKS) || status=1; \
-	    exit $$status
+	status=0; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) signoff-base || status=1; \
+	$(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || status=1; \
+	for change in $(CHANGES); do \
+	    if $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) metal_change; then \
+	        $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) change-signoff || status=1; \
+	        $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) change-own-checks || status=1; \
+	    else \
+	        echo "change $$change: the change stage failed, so it is not signed off"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+signoff-base:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)
 
 own-checks:
 	sh scripts/own_checks.sh signoff/pending $(OWN_CHECKS)
+
+change-own-checks:
+	sh scripts/own_checks.sh -n $(CHANGE) signoff/pending $(CHANGE_OWN_CHECKS) -- $(CHANGE_CHECK_ARGS)
 
 # ----------------------------------------------------------------------------
 # Hand-off figures

@@ -35,6 +35,8 @@ UNITS = [
 SPARE_NAME = re.compile(r"^(spare_r\d{3}_c\d{4})_(?:tie|([a-z0-9]+)_(\d+))$")
 REGISTER   = re.compile(r"^(SDF|DFF)")
 TIE_LOW    = re.compile(r"^TIELO")
+TIE_NET    = re.compile(r"^spare_r\d{3}_c\d{4}_lo$")
+INVERTER   = re.compile(r"^(INV|CKINV)")
 CLOCK_PASS = re.compile(r"^(BUF|INV|CKINV|HB)")
 CLOCK_GATE = re.compile(r"^ICG")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\+\s+SYNTHESIZED)?\s*\)")
@@ -181,6 +183,38 @@ def box_distance(px, py, box):
 
 
 # ----------------------------------------------------------------------------
+# Change report
+# ----------------------------------------------------------------------------
+
+# The spare cells that a metal change uses are those that its report names on
+# a net after the change, the islands' tie nets aside.
+def read_change(path):
+    if not os.path.isfile(path):
+        raise Unreadable(f"missing {path}")
+    used = set()
+    net = None
+    touched = 0
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if line.startswith("  ") and not line.startswith("    ") and len(words) == 1:
+                net = words[0]
+            elif words[:1] == ["after"] and net is not None:
+                touched += 1
+                if TIE_NET.match(net):
+                    continue
+                for pin in words[1:]:
+                    instance = pin.rsplit("/", 1)[0]
+                    if SPARE_NAME.match(instance):
+                        used.add(instance)
+    if not touched:
+        raise Unreadable(f"{path} lists no touched net")
+    if not used:
+        raise Unreadable(f"{path} connects no spare cell")
+    return used
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -213,10 +247,14 @@ def main():
     parser.add_argument("--stage", choices=["placed", "final"], required=True)
     parser.add_argument("--reach", type=float, required=True, help="um, every register")
     parser.add_argument("--unit-reach", type=float, required=True, help="um, registers of the units")
+    parser.add_argument("--change-report", help="report of a metal change, whose spares are used")
+    parser.add_argument("--change-clock", nargs="+", default=["clk_core", "clk_apb"],
+                        help="clock ports of the used spare flops")
     options = parser.parse_args()
 
     print(f"check_islands: {options.def_file} ({options.stage}), islands {options.islands}, "
-          f"chains {options.chains}")
+          f"chains {options.chains}"
+          f"{', change ' + options.change_report if options.change_report else ''}")
     try:
         return run(options)
     except (Unreadable, OSError, ValueError) as error:
@@ -345,10 +383,23 @@ def run(options):
     # 2. Tied inputs
     # ------------------------------------------------------------------------
 
+    # On a change's layout the cells that its report names are used: their
+    # inputs are driven, their outputs loaded and their flops on the chains.
+    # Every other spare stays idle.
     spares = [name for cells in islands.values() for name in cells]
     flops = sorted(name for name in spares if REGISTER.match(components[name]["master"]))
+    used = read_change(options.change_report) if options.change_report else set()
+    if options.change_report:
+        problems = [f"{name} is named in the change report but is no spare cell of the layout"
+                    for name in sorted(used - set(spares))]
+        used_flops = sorted(used & set(flops))
+        report.item("used", problems,
+                    f"{len(used)} spare cells used by the change, {len(used_flops)} of them flops "
+                    f"({', '.join(used_flops) or 'none'})")
+
     problems = []
     tied = 0
+    driven = 0
     tie_nets = set()
     for name in spares:
         master = masters[components[name]["master"]]
@@ -362,6 +413,12 @@ def run(options):
                 problems.append(f"{name}/{pin} is unconnected")
                 continue
             sources = drivers(net)
+            if name in used:
+                if len(sources) != 1:
+                    problems.append(f"{name}/{pin} is on {net}, which has {len(sources)} drivers")
+                else:
+                    driven += 1
+                continue
             if len(sources) != 1 or sources[0][0] == "PIN" or \
                     not TIE_LOW.match(components[sources[0][0]]["master"]):
                 text = ", ".join(f"{i}/{p}" for i, p in sources) or "nothing"
@@ -371,18 +428,24 @@ def run(options):
             tie_nets.add(net)
     if tied == 0:
         problems.append("no spare input")
-    report.item("ties", problems, f"{tied} spare inputs on {len(tie_nets)} nets driven by a tie-low cell alone")
+    summary = f"{tied} spare inputs on {len(tie_nets)} nets driven by a tie-low cell alone"
+    if options.change_report:
+        summary = f"{tied} idle spare inputs on {len(tie_nets)} nets driven by a tie-low cell alone, " \
+                  f"{driven} inputs of used spares each on a net with one driver"
+    report.item("ties", problems, summary)
 
     # ------------------------------------------------------------------------
     # 3. Flop clocks
     # ------------------------------------------------------------------------
 
-    def port_net(net):
-        return ("PIN", options.clock_port) in nets.get(net, [])
+    # An idle flop hangs on the core clock, and a change may move a used one
+    # to a leaf of either clock.
+    def port_net(net, ports):
+        return any(("PIN", port) in nets.get(net, []) for port in ports)
 
-    def trace(net):
+    def trace(net, ports):
         for depth in range(64):
-            if port_net(net):
+            if port_net(net, ports):
                 return None
             sources = drivers(net)
             if len(sources) != 1 or sources[0][0] == "PIN":
@@ -403,32 +466,37 @@ def run(options):
 
     problems = []
     leaves = Counter()
+    used_leaves = Counter()
     for name in flops:
+        ports = options.change_clock if name in used else [options.clock_port]
         net = net_of.get((name, "CLK"))
         if net is None:
             problems.append(f"{name}/CLK is unconnected")
             continue
         if options.stage == "placed":
-            if not port_net(net):
-                problems.append(f"{name}/CLK is on {net}, not the {options.clock_port} port net")
+            if not port_net(net, ports):
+                problems.append(f"{name}/CLK is on {net}, not the {' or '.join(ports)} port net")
                 continue
-        elif not port_net(net):
+        elif not port_net(net, ports):
             sources = drivers(net)
             if len(sources) != 1 or sources[0][0] == "PIN" or \
                     not CLOCK_PASS.match(components[sources[0][0]]["master"]):
                 problems.append(f"{name}/CLK is on {net}, not driven by a clock buffer or inverter")
                 continue
-            fault = trace(net)
+            fault = trace(net, ports)
             if fault:
                 problems.append(f"{name}/CLK on {net}: {fault}")
                 continue
-        leaves[net] += 1
+        (used_leaves if name in used else leaves)[net] += 1
     if not flops:
         problems.append("no spare flop")
-    report.item("clocks", problems,
-                f"{sum(leaves.values())} flops from {options.clock_port} on {len(leaves)} distinct "
-                f"{'leaf ' if options.stage == 'final' else ''}net{'s' if len(leaves) != 1 else ''}, at most "
-                f"{max(leaves.values(), default=0)} on one")
+    summary = f"{sum(leaves.values())} flops from {options.clock_port} on {len(leaves)} distinct " \
+              f"{'leaf ' if options.stage == 'final' else ''}net{'s' if len(leaves) != 1 else ''}, at most " \
+              f"{max(leaves.values(), default=0)} on one"
+    if options.change_report:
+        summary = f"idle {summary}; {sum(used_leaves.values())} used flops from " \
+                  f"{' or '.join(options.change_clock)} on {', '.join(sorted(used_leaves)) or 'no net'}"
+    report.item("clocks", problems, summary)
 
     # ------------------------------------------------------------------------
     # 4. Open outputs
@@ -436,31 +504,82 @@ def run(options):
 
     problems = []
     outputs = 0
+    loaded = 0
     for name in spares:
         if name.endswith("_tie"):
             continue
         for pin, data in masters[components[name]["master"]]["pins"].items():
             if data["direction"] not in ("OUTPUT", "INOUT") or data["use"] in ("POWER", "GROUND"):
                 continue
-            outputs += 1
             net = net_of.get((name, pin))
-            if net is None:
-                continue
             others = [f"{i}/{p}" if i != "PIN" else f"port {p}"
-                      for i, p in nets.get(net, special.get(net, [])) if (i, p) != (name, pin)]
+                      for i, p in nets.get(net, special.get(net, [])) if (i, p) != (name, pin)] if net else []
+            if name in used:
+                if others:
+                    loaded += 1
+                else:
+                    problems.append(f"{name}/{pin} is used but drives nothing")
+                continue
+            outputs += 1
             if others:
                 problems.append(f"{name}/{pin} drives {net} with {len(others)} loads ({others[0]})")
     if outputs == 0:
         problems.append("no spare output")
-    report.item("outputs", problems, f"{outputs} spare outputs open")
+    summary = f"{outputs} spare outputs open"
+    if options.change_report:
+        summary = f"{outputs} idle spare outputs open, {loaded} outputs of used spares loaded"
+    report.item("outputs", problems, summary)
 
     # ------------------------------------------------------------------------
     # 5. Scan chains
     # ------------------------------------------------------------------------
 
+    # The source of a net back through buffers and inverters, with the number
+    # of inversions on the way.
+    def source_of(net):
+        inversions = 0
+        for depth in range(64):
+            if net is None:
+                return None, inversions, "an unconnected pin"
+            sources = drivers(net)
+            if len(sources) != 1:
+                return None, inversions, f"{net}, which has {len(sources)} drivers"
+            instance, pin = sources[0]
+            if instance == "PIN" or not CLOCK_PASS.match(components[instance]["master"]):
+                return sources[0], inversions, None
+            master = components[instance]["master"]
+            inputs = [p for p, d in masters[master]["pins"].items()
+                      if d["direction"] == "INPUT" and d["use"] not in ("POWER", "GROUND")]
+            if len(inputs) != 1:
+                return None, inversions, f"{instance} ({master}), which has {len(inputs)} inputs"
+            inversions += bool(INVERTER.match(master))
+            net = net_of.get((instance, inputs[0]))
+        return None, inversions, "no source within 64 stages"
+
+    # The pins and ports that a net reaches through buffers and inverters
+    def loads_of(net, depth=0):
+        found = []
+        for instance, pin in nets.get(net, []):
+            if instance == "PIN":
+                found.append((instance, pin))
+                continue
+            master = components[instance]["master"]
+            if masters[master]["pins"].get(pin, {}).get("direction") != "INPUT":
+                continue
+            if CLOCK_PASS.match(master) and depth < 16:
+                for out, data in masters[master]["pins"].items():
+                    if data["direction"] == "OUTPUT" and (instance, out) in net_of:
+                        found += loads_of(net_of[(instance, out)], depth + 1)
+            else:
+                found.append((instance, pin))
+        return found
+
+    def pin_text(item):
+        return "nothing" if item is None else f"port {item[1]}" if item[0] == "PIN" else f"{item[0]}/{item[1]}"
+
     problems = []
     stitched = 0
-    chains = set()
+    chains = defaultdict(list)
     spare_set = set(spares)
     with open(options.chains) as stream:
         for number, line in enumerate(stream, 1):
@@ -470,23 +589,53 @@ def run(options):
             if len(words) != 2 or not words[0].isdigit():
                 raise Unreadable(f"{options.chains} line {number} not read: {line.strip()}")
             stitched += 1
-            chains.add(words[0])
-            if words[1].replace("\\", "") in spare_set or words[1] in spare_set:
+            chains[words[0]].append(words[1])
+            name = words[1].replace("\\", "")
+            if (name in spare_set or words[1] in spare_set) and name not in used:
                 problems.append(f"{words[1]} is in chain {words[0]}")
     if stitched == 0:
         raise Unreadable(f"{options.chains} lists no chain")
     if not flops:
         problems.append("no spare flop")
+    place = {name: (chain, index) for chain, names in chains.items() for index, name in enumerate(names)}
+    spliced = []
     for name in flops:
-        net = net_of.get((name, "SI"))
-        if net is None or net not in tie_nets:
-            problems.append(f"{name}/SI is not tied low")
-        net = net_of.get((name, "QN"))
-        if net is not None and len(nets.get(net, [])) > 1:
-            problems.append(f"{name}/QN is on {net}, which has other pins")
-    report.item("scan", problems,
-                f"no spare among the {stitched} cells of the {len(chains)} chains, "
-                f"{len(flops)} spare flops with SI tied and QN open")
+        if name not in used:
+            net = net_of.get((name, "SI"))
+            if net is None or net not in tie_nets:
+                problems.append(f"{name}/SI is not tied low")
+            net = net_of.get((name, "QN"))
+            if net is not None and len(nets.get(net, [])) > 1:
+                problems.append(f"{name}/QN is on {net}, which has other pins")
+            continue
+
+        # A used flop stands in its chain between the listed neighbours, and
+        # its enable comes from scan_en without an inversion.
+        if name not in place:
+            problems.append(f"{name} is used but in no chain of {options.chains}")
+            continue
+        chain, index = place[name]
+        names = chains[chain]
+        before = (names[index - 1], "QN") if index else ("PIN", f"scan_in[{chain}]")
+        after = (names[index + 1], "SI") if index + 1 < len(names) else ("PIN", f"scan_out[{chain}]")
+        source, inversions, fault = source_of(net_of.get((name, "SI")))
+        if source != before:
+            problems.append(f"{name}/SI is fed from {pin_text(source) if source else fault}, "
+                            f"not from {pin_text(before)} as chain {chain} lists")
+        if after not in loads_of(net_of.get((name, "QN"))):
+            problems.append(f"{name}/QN does not reach {pin_text(after)}, its successor in chain {chain}")
+        source, inversions, fault = source_of(net_of.get((name, "SE")))
+        if source != ("PIN", "scan_en") or inversions % 2:
+            problems.append(f"{name}/SE is fed from {pin_text(source) if source else fault}"
+                            f"{', inverted' if inversions % 2 else ''}, not from port scan_en")
+        spliced.append(f"{name} in chain {chain}")
+    summary = f"no spare among the {stitched} cells of the {len(chains)} chains, " \
+              f"{len(flops)} spare flops with SI tied and QN open"
+    if options.change_report:
+        summary = f"{len(spliced)} used spare flops in their chains between the listed neighbours " \
+                  f"({', '.join(spliced) or 'none'}), no idle spare among the {stitched} cells of the " \
+                  f"{len(chains)} chains, {len(set(flops) - used)} idle spare flops with SI tied and QN open"
+    report.item("scan", problems, summary)
 
     # ------------------------------------------------------------------------
     # 6. Reach of the registers

@@ -3,11 +3,13 @@
 # ============================================================================
 
 # LAYOUT_DIR names the folder of the final layout, which is the build's own
-# unless another build is checked.
+# unless another build is checked. LAYOUT_GIVEN is set for a change's
+# layout, which only the change stage makes.
 LAYOUT_DIR   ?= $(BUILD_DIR)
+LAYOUT_GIVEN ?=
 ACTIVITY_DIR ?= $(BUILD_DIR)/activity
 REPORTS       = $(BUILD_DIR)/reports
-LAYOUT_DEP    = $(if $(filter $(BUILD_DIR),$(LAYOUT_DIR)),$(BUILD_DIR)/final.odb)
+LAYOUT_DEP    = $(if $(LAYOUT_GIVEN),,$(if $(filter $(BUILD_DIR),$(LAYOUT_DIR)),$(BUILD_DIR)/final.odb))
 CHECK_ENV     = DESIGN=$(DESIGN) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
                 CHECK_SPEF=$(BUILD_DIR)/parasitics/final.spef
 
@@ -118,13 +120,18 @@ outline: $(LAYOUT_DEP)
 # ----------------------------------------------------------------------------
 
 # The placed layout has the flops' clocks on the port net, the final layout
-# on leaf nets of the clock tree, so each is checked with its own rule.
-ISLAND_ARGS = --design $(DESIGN) --reach $(ISLAND_REACH) --unit-reach $(ISLAND_UNIT_REACH)
+# on leaf nets of the clock tree, so each is checked with its own rule. On a
+# change's layout the spares that its report names are checked as used, and
+# its islands are those of the base's listing.
+ISLAND_ARGS     = --design $(DESIGN) --reach $(ISLAND_REACH) --unit-reach $(ISLAND_UNIT_REACH)
+ISLAND_LISTING ?= $(LAYOUT_DIR)/reports/spare_islands.txt
+CHANGE_REPORT  ?=
 
 check_islands: $(LAYOUT_DEP)
 	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
 	@$(PYTHON) scripts/check_islands.py $(ISLAND_ARGS) --stage final --def $(LAYOUT_DIR)/final.def \
-	    --islands $(LAYOUT_DIR)/reports/spare_islands.txt --chains $(LAYOUT_DIR)/reports/scan_chains.txt \
+	    --islands $(ISLAND_LISTING) --chains $(LAYOUT_DIR)/reports/scan_chains.txt \
+	    $(if $(CHANGE_REPORT),--change-report $(CHANGE_REPORT)) \
 	    > $(REPORTS)/$@.txt 2> $(REPORTS)/$@.log; \
 	$(call check_verdict,$(REPORTS)/$@.txt)
 
@@ -133,4 +140,20 @@ check_islands_placed: $(BUILD_DIR)/placed.odb
 	@$(PYTHON) scripts/check_islands.py $(ISLAND_ARGS) --stage placed --def $(BUILD_DIR)/placed.def \
 	    --islands $(REPORTS)/spare_islands.txt --chains $(REPORTS)/scan_chains.txt \
 	    > $(REPORTS)/$@.txt 2> $(REPORTS)/$@.log; \
+	$(call check_verdict,$(REPORTS)/$@.txt)
+
+# ----------------------------------------------------------------------------
+# Floorplan check of a final layout
+# ----------------------------------------------------------------------------
+
+# The floorplan and scan targets on the final layout, for a change, which
+# has no placement of its own.
+.PHONY: check_floorplan_final
+check_floorplan_final: $(LAYOUT_DEP)
+	@mkdir -p $(REPORTS) && rm -f $(REPORTS)/$@.txt
+	@DESIGN=$(DESIGN) LANES=$(LANES) CHECK_DEF=$(LAYOUT_DIR)/final.def \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(REPORTS)/$@.log 2>&1; \
+	status=$$?; \
+	grep -E '^(ok|FAIL|info)|check_floorplan' $(REPORTS)/$@.log > $(REPORTS)/$@.txt; \
+	if [ $$status -eq 0 ] && grep -qx 'check_floorplan: passed' $(REPORTS)/$@.log; then echo PASS; else echo FAIL; fi >> $(REPORTS)/$@.txt; \
 	$(call check_verdict,$(REPORTS)/$@.txt)

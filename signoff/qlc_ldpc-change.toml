@@ -2,10 +2,12 @@
 # qlc_ldpc-change.toml : sign-off configuration of a metal-only change
 # ============================================================================
 
-# The block's own configuration with the change folder as its build
-# (-D build=build/qlc_ldpc-NAME), so that synth names the patched RTL's
-# netlist and def and gds the changed layout. A change that needs entries of
-# its own writes signoff/qlc_ldpc-NAME.toml, which includes this file.
+# The block's own configuration with the change folder as its build and
+# source (-D build=build/qlc_ldpc-NAME -D src=build/qlc_ldpc-NAME), so that
+# synth names the patched RTL's netlist, def and gds the changed layout, and
+# the design file, bench and models the patched copy. A change that needs
+# entries of its own writes signoff/qlc_ldpc-NAME.toml, which includes this
+# file.
 include = "signoff/qlc_ldpc.toml"
 
 [vars]

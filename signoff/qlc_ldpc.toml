@@ -3,15 +3,18 @@
 # ============================================================================
 
 include = "signoff/qlc_ldpc.limits.toml"
-design  = "design.json"
+design  = "$src/design.json"
 
 # ----------------------------------------------------------------------------
-# Built files
+# Built files and sources
 # ----------------------------------------------------------------------------
 
-# The build folder can be moved for a trial (-D build=...).
+# The build folder can be moved for a trial (-D build=...). A metal change
+# takes its design file, RTL, bench and models from its patched copy
+# (-D src=build/qlc_ldpc-NAME), whose design file names that copy.
 [vars]
 build = "build/qlc_ldpc"
+src   = "."
 
 [files]
 synth = "$build/synth/qlc_ldpc.v"
@@ -36,15 +39,15 @@ sdc  = ["constraints/shift.sdc"]
 
 [[macro]]
 name  = "fakeram7_256x256"
-model = ["tb/models/fakeram7_256x256.sv"]
+model = ["$src/tb/models/fakeram7_256x256.sv"]
 
 [[macro]]
 name  = "fakeram_256x128"
-model = ["tb/models/fakeram_256x128.sv"]
+model = ["$src/tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeram7_64x256"
-model = ["tb/models/fakeram7_64x256.sv"]
+model = ["$src/tb/models/fakeram7_64x256.sv"]
 
 # ----------------------------------------------------------------------------
 # Port environment and shift-mode budgets (reasons in the specification)

@@ -1,5 +1,5 @@
 // ============================================================================
-// xcheck_tb.sv : no unknown control output after reset
+// xcheck_tb.sv : no unknown control output or added register after reset
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -63,6 +63,11 @@ module xcheck_tb;
     .scan_out    (scan_out)
   );
 
+  // Written by the check for each run: SCAN_JUDGED, and the registers that
+  // a change adds as WATCHED bits watched[WATCHED-1:0] with their names
+  // watched_name.
+  `include "xcheck_run.svh"
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -115,7 +120,7 @@ module xcheck_tb;
   always @(negedge clk_core) begin
     if (core_edges >= CORE_RESET_CYCLES) begin
       core_checked++;
-      if ($isunknown({bin_tready, res_tvalid, res_tlast, res_tuser, irq, scan_out})) begin
+      if ($isunknown({bin_tready, res_tvalid, res_tlast, res_tuser, irq, SCAN_JUDGED ? scan_out : 16'h0})) begin
         unknown++;
         if (unknown <= SHOWN)
           $display("core cycle %0d: bin_tready %b res_tvalid %b res_tlast %b res_tuser %b irq %b scan_out %b",
@@ -135,15 +140,52 @@ module xcheck_tb;
     end
   end
 
+  // A watched register may wait for its first load, but must then stay
+  // known, and be known at the end.
+  int known_from [WATCHED + 1];
+  int lost;
+
   initial begin
+    foreach (known_from[i])
+      known_from[i] = -1;
+    lost = 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (core_edges >= CORE_RESET_CYCLES) begin
+      for (int i = 0; i < WATCHED; i++) begin
+        if (!$isunknown(watched[i])) begin
+          if (known_from[i] < 0)
+            known_from[i] = core_edges;
+        end else if (known_from[i] >= 0) begin
+          lost++;
+          if (lost <= SHOWN)
+            $display("core cycle %0d: %s unknown again", core_edges, watched_name[i]);
+        end
+      end
+    end
+  end
+
+  initial begin
+    int late;
     wait (core_edges == CORE_RESET_CYCLES + CORE_CYCLES);
     @(negedge clk_core);
     $display("checked %0d core cycles and %0d APB cycles after reset", core_checked, apb_checked);
-    if (unknown == 0 && core_checked > 0 && apb_checked > 0) begin
+    late = 0;
+    for (int i = 0; i < WATCHED; i++) begin
+      if (known_from[i] >= 0 && !$isunknown(watched[i])) begin
+        $display("register %s known from core cycle %0d", watched_name[i], known_from[i]);
+      end else begin
+        late++;
+        $display("register %s unknown at core cycle %0d", watched_name[i], core_edges);
+      end
+    end
+    if (unknown == 0 && lost == 0 && late == 0 && core_checked > 0 && apb_checked > 0) begin
       $display("PASS");
     end else begin
-      $display("FAIL %0d samples with an unknown control output", unknown);
-      $error("unknown control output after reset");
+      $display("FAIL %0d samples with an unknown control output, %0d registers unknown at the end, %0d losses",
+               unknown, late, lost);
+      $error("unknown control output or register after reset");
     end
     $finish;
   end

@@ -7,10 +7,12 @@ UNIT_SEED    ?= 1
 UNIT_DIR      = $(BUILD)/unit
 
 # Each bench lists its files in tests/NAME.f and passes when its last line
-# says so; the log is kept beside the stamp.
-$(UNIT_DIR)/%.pass: tests/%.f FORCE
+# says so; the log is kept beside the stamp. The list's paths are taken
+# under SOURCE, so that a change's benches run on its patched copy.
+$(UNIT_DIR)/%.pass: $(call src,tests/%.f) FORCE
 	@mkdir -p $(UNIT_DIR)
-	@$(SIM) -f tests/$*.f --top $* --timescale 1ps/1ps --seed $(UNIT_SEED) --threads 2 --build-threads 4 \
+	@sed -E 's#^(rtl|tb|tests)/#$(patsubst ./%,%,$(SOURCE)/)\1/#' $< > $(UNIT_DIR)/$*.f
+	@$(SIM) -f $(UNIT_DIR)/$*.f --top $* --timescale 1ps/1ps --seed $(UNIT_SEED) --threads 2 --build-threads 4 \
 	    $(UNIT_ARGS_$*) > $(UNIT_DIR)/$*.log 2>&1; status=$$?; \
 	    tail -3 $(UNIT_DIR)/$*.log; \
 	    if [ $$status -ne 0 ] || ! tail -5 $(UNIT_DIR)/$*.log | grep -q PASS; then echo "unit bench $* failed"; exit 1; fi
@@ -35,7 +37,7 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench).pass)
 RANDOM_SEEDS   ?= 1 2
 RANDOM_TEST    ?= +test=random,workload +stripes=1
 RANDOM_RUNS    ?= rtl netlist
-RANDOM_RTL     ?= $(RTL_FILES)
+RANDOM_RTL     ?= $(CHECK_RTL)
 RANDOM_NETLIST ?= $(BUILD_DIR)/final.v
 RANDOM_WALL    ?= 1800
 RANDOM_DIR      = $(BUILD_DIR)/random_start
@@ -52,10 +54,10 @@ random_start:
 	    $(PYTHON) scripts/cell_models.py --liberty-dir $(CELL_LIBERTY) --output $(RANDOM_DIR)/cells.v \
 	        $(RANDOM_NETLIST) >> $$report 2>&1 || { echo "FAIL $$(tail -1 $$report)" | tee -a $$report; exit 1; }; \
 	fi; \
-	printf '%s\n' $(filter %_pkg.sv,$(RANDOM_RTL)) tb/qlc_model_pkg.sv $(filter-out %_pkg.sv,$(RANDOM_RTL)) \
-	    $(RTL_MODELS) tb/qlc_ldpc_tb.sv > $(RANDOM_DIR)/rtl.f; \
-	printf '%s\n' rtl/qlc_code_pkg.sv tb/qlc_model_pkg.sv $(RANDOM_DIR)/cells.v $(SRAM_MODELS) $(RANDOM_NETLIST) \
-	    tb/qlc_ldpc_tb.sv > $(RANDOM_DIR)/netlist.f; \
+	printf '%s\n' $(filter %_pkg.sv,$(RANDOM_RTL)) $(call src,tb/qlc_model_pkg.sv) $(filter-out %_pkg.sv,$(RANDOM_RTL)) \
+	    $(RTL_MODELS) $(call src,tb/qlc_ldpc_tb.sv) > $(RANDOM_DIR)/rtl.f; \
+	printf '%s\n' $(call src,rtl/qlc_code_pkg.sv tb/qlc_model_pkg.sv) $(RANDOM_DIR)/cells.v $(SRAM_MODELS) $(RANDOM_NETLIST) \
+	    $(call src,tb/qlc_ldpc_tb.sv) > $(RANDOM_DIR)/netlist.f; \
 	for seed in $(RANDOM_SEEDS); do \
 	    for run in $(RANDOM_RUNS); do \
 	        ( status=0; \
@@ -97,7 +99,7 @@ random_start:
 # start-up reset first, that must offer a beat in the first cycle after the
 # reset ends. The runs go side by side, one thread each.
 FIRST_BEAT_RUNS ?= core_reset:2,3,4 short_reset:2 reset_reload:
-FIRST_BEAT_RTL  ?= $(RTL_FILES)
+FIRST_BEAT_RTL  ?= $(CHECK_RTL)
 FIRST_BEAT_WALL ?= 1800
 FIRST_BEAT_DIR   = $(BUILD_DIR)/first_beat
 
@@ -108,8 +110,8 @@ first_beat:
 	@rm -rf $(FIRST_BEAT_DIR) && mkdir -p $(FIRST_BEAT_DIR) $(REPORT_DIR)
 	@report=$(REPORT_DIR)/first_beat.txt; \
 	echo "first bin beat after each core reset, runs $(FIRST_BEAT_RUNS)" > $$report; \
-	printf '%s\n' $(filter %_pkg.sv,$(FIRST_BEAT_RTL)) tb/qlc_model_pkg.sv $(filter-out %_pkg.sv,$(FIRST_BEAT_RTL)) \
-	    $(RTL_MODELS) tb/qlc_ldpc_tb.sv tests/first_beat_probe.sv > $(FIRST_BEAT_DIR)/files.f; \
+	printf '%s\n' $(filter %_pkg.sv,$(FIRST_BEAT_RTL)) $(call src,tb/qlc_model_pkg.sv) $(filter-out %_pkg.sv,$(FIRST_BEAT_RTL)) \
+	    $(RTL_MODELS) $(call src,tb/qlc_ldpc_tb.sv tests/first_beat_probe.sv) > $(FIRST_BEAT_DIR)/files.f; \
 	for pair in $(FIRST_BEAT_RUNS); do \
 	    run=$${pair%%:*}; resets=$${pair#*:}; \
 	    ( status=0; start=$$(date +%s); \

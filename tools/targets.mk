@@ -4,10 +4,10 @@
 
 LAYOUT_DIR   ?= $(BUILD_DIR)
 ACTIVITY_DIR ?= $(BUILD_DIR)/activity
-BENCH_FILES   = rtl/qlc_code_pkg.sv tb/qlc_model_pkg.sv tb/qlc_ldpc_tb.sv \
-                tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv
+BENCH_FILES   = $(call src,rtl/qlc_code_pkg.sv tb/qlc_model_pkg.sv tb/qlc_ldpc_tb.sv \
+                tb/models/fakeram7_256x256.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_64x256.sv)
 CELL_MODELS   = $(ACTIVITY_DIR)/cells.v
-NETLIST_DEP   = $(if $(filter $(BUILD_DIR),$(LAYOUT_DIR)),$(BUILD_DIR)/final.odb,$(wildcard $(LAYOUT_DIR)/final.v))
+NETLIST_DEP   = $(if $(and $(filter $(BUILD_DIR),$(LAYOUT_DIR)),$(if $(LAYOUT_GIVEN),,own)),$(BUILD_DIR)/final.odb,$(wildcard $(LAYOUT_DIR)/final.v))
 
 # ----------------------------------------------------------------------------
 # Seeds and threads

@@ -16,6 +16,11 @@ BUILD_DIR ?= $(BUILD)/$(VARIANT)
 THREADS   ?= 4
 FLOW_SDC  ?= constraints/flow.sdc
 
+# The checks read rtl/, tb/ and tests/ under SOURCE: the checkout, or the
+# patched copy in a change's build folder.
+SOURCE    ?= .
+src        = $(patsubst ./%,%,$(addprefix $(SOURCE)/,$(1)))
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
