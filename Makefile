@@ -74,34 +74,19 @@ CHANGES := full_iter
 # the final netlist.
 CHANGE_REGISTERS_full_iter := u_regs.full_iter u_regs.cfg_word[7] u_regs.full_iter_core u_control.full_run
 
-ifneq ($(filter change-unit change-signoff-function change-signoff change-own-checks,$(MAKECMDGOALS)),)
+ifneq ($(filter change-unit change-signoff-function change-own-checks,$(MAKECMDGOALS)),)
 ifeq ($(CHANGE),)
 $(error name the change with CHANGE=NAME, one of $(CHANGES))
 endif
 endif
 
-# A change is signed off like the base, with its patched copy as the source
-# of the RTL, bench and models, its own folder as the build and the base's
-# final layout as the start of the frozen check.
-CHANGE_VARS = -D src=$(CHANGE_DIR) -D build=$(CHANGE_DIR) -D base=$(BUILD_DIR)
-
-# The design file of the patched copy: every rtl/, tb/ and tests/ path moves
-# into the change folder, and the rest stays as it is.
-$(CHANGE_DIR)/design.json: design.json $(CHANGE_DIR)/rtl/.patched
-	sed -E 's#"(rtl|tb|tests)/#"$(CHANGE_DIR)/\1/#g' design.json > $@.part
-	$(PYTHON) -m json.tool $@.part > /dev/null
-	mv $@.part $@
-
-.PHONY: change-unit change-signoff-function change-signoff unit-changes signoff-function-changes
+.PHONY: change-unit change-signoff-function unit-changes signoff-function-changes
 change-unit: $(CHANGE_DIR)/rtl/.patched
 	$(MAKE) --no-print-directory CHANGE= SOURCE=$(CHANGE_DIR) UNIT_DIR=$(CHANGE_DIR)/unit THREADS=$(THREADS) unit
 
 change-signoff-function: $(CHANGE_DIR)/design.json
 	$(SIGNOFF) run $(CHANGE_SIGNOFF) --only lock,design,bench,coverage,mutants $(CHANGE_VARS) \
 	    -j $(THREADS) --out $(BUILD)/signoff/function-$(CHANGE)
-
-change-signoff: $(CHANGE_DIR)/design.json
-	$(SIGNOFF) run $(CHANGE_SIGNOFF) $(SIGNOFF_FLAGS) $(CHANGE_VARS) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)-$(CHANGE)
 
 # Each change in turn, all of them even when one fails
 for_changes = status=0; \
@@ -151,7 +136,7 @@ signoff: gds
 	$(MAKE) --no-print-directory THREADS=$(THREADS) own-checks || status=1; \
 	for change in $(CHANGES); do \
 	    if $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) metal_change; then \
-	        $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) change-signoff || status=1; \
+	        $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) signoff-change || status=1; \
 	        $(MAKE) --no-print-directory CHANGE=$$change THREADS=$(THREADS) change-own-checks || status=1; \
 	    else \
 	        echo "change $$change: the change stage failed, so it is not signed off"; status=1; \

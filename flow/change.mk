@@ -46,16 +46,22 @@ check_base: $(BUILD_DIR)/base.digest
 CHANGE_PATCH := $(wildcard eco/$(CHANGE)/rtl.patch)
 CHANGE_ENV    = $(FLOW_ENV) CHANGE=$(CHANGE) CHANGE_DIR=$(CHANGE_DIR) CHANGE_SCRIPT=eco/$(CHANGE)/change.tcl
 
-# The RTL, tests and bench are copied and patched, never edited in place.
-$(CHANGE_DIR)/stamps/patch.sum: $(shell find rtl tests tb -type f | sort) $(CHANGE_PATCH) FORCE
+# The RTL, tests, bench and design file are copied and patched, never edited
+# in place. The patched design file then names the copy: every rtl/, tb/ and
+# tests/ path moves into the change folder, and the rest stays as patched.
+$(CHANGE_DIR)/stamps/patch.sum: $(shell find rtl tests tb -type f | sort) design.json $(CHANGE_PATCH) FORCE
 	$(call content_stamp)
 
 $(CHANGE_DIR)/rtl/.patched: $(CHANGE_DIR)/stamps/patch.sum
-	rm -rf $(CHANGE_DIR)/rtl $(CHANGE_DIR)/tests $(CHANGE_DIR)/tb
+	rm -rf $(CHANGE_DIR)/rtl $(CHANGE_DIR)/tests $(CHANGE_DIR)/tb $(CHANGE_DIR)/design.json
 	mkdir -p $(CHANGE_DIR)
-	cp -r rtl tests tb $(CHANGE_DIR)/
+	cp -r rtl tests tb design.json $(CHANGE_DIR)/
 	$(if $(CHANGE_PATCH),patch -p1 -s -t -N -d $(CHANGE_DIR) -i $(CURDIR)/$(CHANGE_PATCH))
+	sed -i -E 's#"(rtl|tb|tests)/#"$(CHANGE_DIR)/\1/#g' $(CHANGE_DIR)/design.json
+	$(PYTHON) -m json.tool $(CHANGE_DIR)/design.json > /dev/null
 	touch $@
+
+$(CHANGE_DIR)/design.json: $(CHANGE_DIR)/rtl/.patched
 
 $(CHANGE_DIR)/final.odb: $(BUILD_DIR)/final.odb $(CHANGE_DIR)/stamps/change.sum
 	@mkdir -p $(CHANGE_DIR)/reports
@@ -101,9 +107,12 @@ compare_views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIG
 # ----------------------------------------------------------------------------
 
 # A change that needs entries of its own (crossings) has its own file, which
-# includes signoff/qlc_ldpc-change.toml.
+# includes signoff/qlc_ldpc-change.toml. A change is signed off like the
+# base, with its patched copy as the source of the RTL, bench and models,
+# its own folder as the build and the base's final layout as the start of
+# the frozen check. SIGNOFF_FLAGS (--record, --release) apply as to the base.
 CHANGE_SIGNOFF = $(firstword $(wildcard signoff/$(DESIGN)-$(CHANGE).toml) signoff/$(DESIGN)-change.toml)
+CHANGE_VARS    = -D src=$(CHANGE_DIR) -D build=$(CHANGE_DIR) -D base=$(BUILD_DIR)
 
-signoff-change:
-	$(SIGNOFF) run $(CHANGE_SIGNOFF) -D build=$(CHANGE_DIR) -D base=$(BUILD_DIR) \
-	    --only frozen,equiv,crossings,slack -j $(THREADS) --out $(BUILD)/signoff/change-$(CHANGE)
+signoff-change: $(CHANGE_DIR)/design.json
+	$(SIGNOFF) run $(CHANGE_SIGNOFF) $(SIGNOFF_FLAGS) $(CHANGE_VARS) -j $(THREADS) --out $(BUILD)/signoff/$(DESIGN)-$(CHANGE)
