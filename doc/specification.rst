@@ -985,9 +985,10 @@ make rebuilds its routed database, and is a script on that database:
 - ``eco/NAME/change.tcl`` connects and disconnects pins of existing and
   spare cells, and never creates, removes, moves or resizes a cell.
 - An RTL, test or testbench change is ``eco/NAME/rtl.patch``, which make
-  applies to a copy of ``rtl/``, ``tests/`` and ``tb/`` in the change's build
-  folder. The copy is synthesised, and its netlist is the reference of the
-  equivalence check.
+  applies to a copy of ``rtl/``, ``tests/``, ``tb/`` and ``design.json`` in
+  the change's build folder. The copy is synthesised, and its netlist is the
+  reference of the equivalence check. The copied design file names the copy,
+  so the bench runs that the patch gives it are the change's.
 - ``make metal_change CHANGE=NAME`` first rebuilds the base and compares its
   digest with ``eco/base.digest``, and stops on any difference. It then runs
   ``flow/metal_change.tcl``, which checks that no cell changed, routes only
@@ -999,11 +1000,14 @@ make rebuilds its routed database, and is a script on that database:
   by layer and fails where a base layer differs. ``make compare_views
   CHANGE=NAME`` lists where the change's LEF and SS and FF timing models
   differ from the base's.
-- ``make signoff-change CHANGE=NAME`` signs the change off with
-  ``signoff/qlc_ldpc-change.toml`` (or the change's own file that includes
-  it): the same limits, a ``[frozen]`` table that holds the base layers,
-  pins, pin order and outline against the rebuilt base, and goals of no cell
-  added, removed, moved or resized.
+- ``make signoff-change CHANGE=NAME`` runs every sign-off check on the
+  change with ``signoff/qlc_ldpc-change.toml`` (or the change's own file that
+  includes it): the same limits and checks as the base, on the patched copy
+  and the change's layout, with a ``[frozen]`` table that holds the base
+  layers, pins, pin order and outline against the rebuilt base, and goals of
+  no cell added, removed, moved or resized. ``make change-own-checks
+  CHANGE=NAME`` runs the project's own checks on the same copy and layout,
+  and ``make signoff`` signs off the base and then every change in turn.
 
 A change script finds each base net by the register, port or gate pin that
 it serves, and each island as the nearest free one to the registers that its
@@ -1011,6 +1015,11 @@ gates copy, never by a name that placement's repair gave: repair renames and
 rewires its buffers and inverter pairs from one layout to the next. It stops
 where a rule finds no net or more than one, and the equivalence check proves
 what it built.
+
+A used spare flop keeps its island name, so the net that carries its value
+(after the flop's inverter where the logic needs the true value) takes the
+RTL name of the register that it holds, such as ``u_regs.full_iter``. The
+comparison of the layout with the RTL pairs the spare flop by that net.
 
 A used spare flop is spliced into a scan chain of its own clock, with its
 scan enable on ``scan_en``, so that scan stays full. A new crossing is listed

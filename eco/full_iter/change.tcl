@@ -576,18 +576,22 @@ if {![string match clknet_leaf_*_clk_apb $apb_leaf]} {
 # The spare flops have QN alone, so a register's true value comes from an
 # inverter.
 
+# The net that carries each new register's value takes the register's RTL
+# name, because the spare flops keep their island names and the comparison
+# of the layout with the RTL pairs them by that net.
+
 # full_iter in APB island sdfh_0, on the clk_apb leaf of u_regs.irq_enable
 attach $apb_leaf      ${apb_island}_sdfh_0/CLK
-attach full_iter_n    ${apb_island}_sdfh_0/QN
+attach u_regs.full_iter_n  ${apb_island}_sdfh_0/QN
 
 # inv_0: full_iter
-attach full_iter      ${apb_island}_inv_0/Y
-attach full_iter_n    ${apb_island}_inv_0/A
+attach u_regs.full_iter    ${apb_island}_inv_0/Y
+attach u_regs.full_iter_n  ${apb_island}_inv_0/A
 
 # ao22_0: D = full_iter & hold | apb_pwdata[9] & write, as bit 8
 attach full_iter_next         ${apb_island}_ao22_0/Y ${apb_island}_sdfh_0/D
 attach [name_of $ctrl_hold]   ${apb_island}_ao22_0/A1
-attach full_iter              ${apb_island}_ao22_0/A2
+attach u_regs.full_iter      ${apb_island}_ao22_0/A2
 attach [name_of $pwdata_9]    ${apb_island}_ao22_0/B1
 attach [name_of $ctrl_write]  ${apb_island}_ao22_0/B2
 
@@ -599,7 +603,7 @@ foreach iterm [$read_data_9 getITerms] {
 }
 attach full_iter_read         ${apb_island}_and2_0/Y
 attach [name_of $select_ctrl] ${apb_island}_and2_0/A
-attach full_iter              ${apb_island}_and2_0/B
+attach u_regs.full_iter      ${apb_island}_and2_0/B
 attach read_data_9            ${apb_island}_or2_0/Y {*}$read_loads
 attach [name_of $read_data_9] ${apb_island}_or2_0/A
 attach full_iter_read         ${apb_island}_or2_0/B
@@ -620,7 +624,7 @@ attach [name_of $word_load]  ${apb_island}_nor2_1/B
 # ao22_1: D = load & full_iter | hold
 attach full_iter_word_next   ${apb_island}_ao22_1/Y ${apb_island}_sdfh_1/D
 attach [name_of $word_load]  ${apb_island}_ao22_1/A1
-attach full_iter             ${apb_island}_ao22_1/A2
+attach u_regs.full_iter     ${apb_island}_ao22_1/A2
 attach full_iter_word_hold   ${apb_island}_ao22_1/B1 ${apb_island}_ao22_1/B2
 
 # ----------------------------------------------------------------------------
@@ -631,9 +635,9 @@ attach full_iter_word_hold   ${apb_island}_ao22_1/B1 ${apb_island}_ao22_1/B2
 attach full_iter_core_n ${core_island}_sdfh_0/QN
 
 # inv_0: cfg_word[7]; inv_1: full_iter_core
-attach full_iter_word   ${core_island}_inv_0/Y
+attach {u_regs.cfg_word\[7\]} ${core_island}_inv_0/Y
 attach full_iter_word_n ${core_island}_inv_0/A
-attach full_iter_core   ${core_island}_inv_1/Y
+attach full_iter        ${core_island}_inv_1/Y
 attach full_iter_core_n ${core_island}_inv_1/A
 
 # and2_0: capture, the two nets of irq_enable_core's capture term
@@ -644,9 +648,9 @@ attach [name_of [lindex $core_load 1]]   ${core_island}_and2_0/B
 # ao22_0: D = capture & cfg_word[7] | full_iter_core & hold, as irq_enable_core
 attach full_iter_core_next    ${core_island}_ao22_0/Y ${core_island}_sdfh_0/D
 attach full_iter_core_load    ${core_island}_ao22_0/A1
-attach full_iter_word         ${core_island}_ao22_0/A2
+attach {u_regs.cfg_word\[7\]} ${core_island}_ao22_0/A2
 attach [name_of $core_hold]   ${core_island}_ao22_0/B1
-attach full_iter_core         ${core_island}_ao22_0/B2
+attach full_iter              ${core_island}_ao22_0/B2
 
 # ----------------------------------------------------------------------------
 # Sample at decode start
