@@ -7,7 +7,7 @@ CHANGE_DIR  ?= $(BUILD)/$(VARIANT)-$(CHANGE)
 BASE_DIGEST ?= eco/base.digest
 DIGEST_PY   ?= $(PYTHON_EXE)
 
-ifneq ($(filter metal_change signoff-change masks compare_views,$(MAKECMDGOALS)),)
+ifneq ($(filter metal_change signoff-change masks compare_views picture_change,$(MAKECMDGOALS)),)
 ifeq ($(CHANGE),)
 $(error name the change with CHANGE=NAME, a folder of eco/)
 endif
@@ -89,7 +89,7 @@ metal_change: check_base
 # Every layer of the change's GDS is compared with the base's, and a base
 # layer that differs fails. The views' differences are listed, and only a
 # view that cannot be read fails.
-.PHONY: masks compare_views
+.PHONY: masks compare_views picture_change
 masks:
 	@mkdir -p $(CHANGE_DIR)/reports && rm -f $(CHANGE_DIR)/reports/masks.txt
 	@$(DIGEST_PY) scripts/compare_masks.py --base $(BUILD_DIR)/final.gds --change $(CHANGE_DIR)/final.gds \
@@ -101,6 +101,12 @@ compare_views: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_ss.lib $(VIEWS)/$(DESIG
 	@$(PYTHON) scripts/compare_views.py --base $(VIEWS) --change $(CHANGE_DIR)/views --design $(DESIGN) \
 	    > $(CHANGE_DIR)/reports/compare_views.txt 2> $(CHANGE_DIR)/reports/compare_views.log; \
 	$(call check_verdict,$(CHANGE_DIR)/reports/compare_views.txt)
+
+# The metal that the change adds or removes, on M2 to M7, over the macros
+picture_change:
+	@mkdir -p $(CHANGE_DIR)/reports
+	QT_QPA_PLATFORM=offscreen $(DIGEST_PY) scripts/change_picture.py --base $(BUILD_DIR)/final.gds \
+	    --change $(CHANGE_DIR)/final.gds --output $(CHANGE_DIR)/reports/change.png
 
 # ----------------------------------------------------------------------------
 # Sign-off of a change
