@@ -13,6 +13,9 @@ specification. The outline is fixed at 324.540 x 217.620 um (specification,
 section 9.1). The measured figures in section 7 are generated from the views
 and reports of one build, which that section names with its run and commit.
 
+Release 2.2 is release 2.1 with one change in the metal and via layers,
+``CTRL.FULL_ITER``, so both share every base layer (section 10).
+
 Release 2.1 keeps release 2.0's footprint, pin positions, ports, clocks,
 modes, scan chains and latencies, so a parent laid out for release 2.0 takes
 it unchanged. It adds spare cells to the base layers and a version byte that
@@ -42,7 +45,7 @@ File                       Contents
 =========================  =================================================
 ``qlc_ldpc.lef``           abstract: outline, M4 signal pins, M9 supply pins,
                            every layer in use blocked over the outline
-``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 10)
+``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 11)
 ``qlc_ldpc_ss.lib``        timing model at SS, functional mode
 ``qlc_ldpc_ff.lib``        timing model at FF, functional mode
 ``qlc_ldpc.v``             netlist without filler cells
@@ -156,7 +159,7 @@ shift time of each chain are listed in section 7.6.
 .. include:: handoff_figures.rst
 
 9 Spare cells and metal-only changes
-===================================
+====================================
 
 The base layers hold 77 islands of 19 spare cells each, 1,463 cells in all,
 on a grid over the standard-cell area (specification section 12). Every
@@ -190,23 +193,150 @@ follows.
    released. It then patches and synthesises a copy of the RTL, runs the
    change on the routed base, routes only the touched nets, extracts,
    checks, and writes the GDS and views in ``build/qlc_ldpc-NAME``.
-3. ``make signoff-change CHANGE=NAME`` runs sign-off on the change with the
-   same limits: the base layers, pins, pin order and outline are held
-   against the rebuilt base, no cell may be added, removed, moved or
-   resized, the changed netlist must equal the patched RTL's, and crossings
-   and timing must pass. A new crossing is listed in the change's own
-   configuration under the spare's name. A whole ``signoff`` run of the
-   change is needed before its masks are released.
+3. ``make signoff-change CHANGE=NAME`` runs every sign-off check on the
+   change with the same limits: the base layers, pins, pin order and outline
+   are held against the rebuilt base, no cell may be added, removed, moved
+   or resized, the changed netlist must equal the patched RTL's, and the
+   bench, timing, power, DRC and LVS checks run on the patched copy and the
+   changed layout as on the base. ``make change-own-checks CHANGE=NAME``
+   runs the project's own checks on them. A new crossing is listed in the
+   change's own configuration under the spare's name. ``make signoff``
+   signs off the base and then every change, and a change's masks are
+   released when both pass with the release bars on one build.
 4. A used spare flop is spliced into a scan chain of its own clock (chain 15
    for ``clk_apb``), with its scan enable on the ``scan_en`` tree, which
    lengthens that chain. The parent's scan patterns must take the new length
    and polarity from the change's chain listing.
 
-The planned first change, ``CTRL.FULL_ITER``, was laid out this way on the
-release 2.1 base as a trial (``runs/trial-full-iter.rst``); it is not part of
-release 2.1.
+The first change, ``CTRL.FULL_ITER``, is release 2.2 (section 10).
 
-10 Limits of the views
+10 Release 2.2
+==============
+
+Release 2.2 is release 2.1 with one change in the metal and via layers
+alone, ``CTRL.FULL_ITER``. Its base layers, footprint, pins, LEF, clocks,
+modes and latencies are those of release 2.1, so a parent laid out for
+release 2.1 takes it with new timing models and scan listings, and the
+silicon of both releases shares every base layer. The figures of this
+section come from the change's recorded run (``runs/signoff-22-record.rst``).
+The release run, which signs off the base and the change on one build, has
+not been made, so release 2.2 is not yet released.
+
+10.1 Register change
+--------------------
+
+``CTRL.FULL_ITER`` (bit 9, reset 0) makes every page of a stripe run to
+``ITER_LIMIT`` and take its converged flag from the check pass at the limit
+(interface, section 5.5). ``ID`` reads ``0x514C4402`` in release 2.2 and
+``0x514C4401`` in release 2.1, so firmware reads the version byte before it
+writes the bit. In release 2.1 the bit reads 0 and a write to it is ignored.
+
+Firmware sets the bit where a decode of fixed length is wanted, for example
+to measure the decoder's power at its worst or to give every stripe the same
+latency. A decode with the bit set takes as long as one that does not
+converge: 49,252 ``clk_core`` cycles from a stripe's last bin beat
+to its packet's last beat at an ``ITER_LIMIT`` of 16 (41.0 us), against
+9,236 cycles for the same stripe with the bit clear, whose slowest page
+converged in its third iteration (bench case ``full_load`` and a longer run
+of it in the simulator). The time is 2,852 + 2,900 x ``ITER_LIMIT`` cycles
+at the two limits measured (2 and 16). The block's power during such a
+decode is its full-load figure, 118.4 mW at TT (section 10.4), and the
+average power rises with the share of decodes that would have converged
+early.
+
+10.2 Masks
+----------
+
+The change's GDS differs from release 2.1's in the metal and via layers M1
+to M7 and V1 to V6, and in no layer below M1 (``make masks`` in the recorded
+run, ``runs/signoff-22-record.rst``). The M1 layer differs in its shapes but
+not in its drawn area: the new shapes are the landing pads of V1 vias inside
+the cells' pins, and the XOR of the two M1 layers is empty. The masks to
+reorder are therefore the following 12, and every other mask of release 2.1
+is used again, M1, V7, M8, V8 and M9 among them.
+
+=========  ===========================================
+Layers     Masks
+=========  ===========================================
+metal      M2, M3, M4, M5, M6, M7
+via        V1, V2, V3, V4, V5, V6
+=========  ===========================================
+
+10.3 Scan
+---------
+
+The four flops of the change are spare flops spliced into chains of their
+own clock. The chains that changed are listed in the following table. Every
+other chain keeps its length and polarity. A spare flop has only an
+inverted output, so each splice adds one inversion to its chain.
+
+=====  ============  =========  =========  ============  ============
+Chain  Clock         2.1 flops  2.2 flops  2.1 polarity  2.2 polarity
+=====  ============  =========  =========  ============  ============
+9      ``clk_core``  1,285      1,286      inverting     in phase
+10     ``clk_core``  1,285      1,286      inverting     in phase
+15     ``clk_apb``   1,203      1,205      inverting     inverting
+=====  ============  =========  =========  ============  ============
+
+A test program of release 2.1 must take the new lengths of chains 9, 10
+and 15 and the new shift phase of chains 9 and 10, whose ``scan_out`` now
+gives the bit shifted in, not its complement. Each of the three chains
+takes one or two shift cycles more.
+
+10.4 Timing and power
+---------------------
+
+The figures of the change against release 2.1 are listed in the following
+table, from the recorded run of the change (``runs/signoff-22-record.rst``)
+and the release run of release 2.1 (``runs/signoff-21-release.rst``).
+
+==============================  ================  ================
+Figure                          2.1               2.2
+==============================  ================  ================
+Setup, functional, SS           +14.6 ps          +14.5 ps
+Setup, functional, FF           +205.5 ps         +205.8 ps
+Hold, FF                        +9.3 ps           +5.2 ps
+Hold, SS                        +26.8 ps          +24.0 ps
+Setup, shift mode, SS           +901.3 ps         +901.7 ps
+Power at full load, TT          118.4 mW          118.4 mW
+Idle standard-cell power        13.45%            13.44%
+IR drop, VDD and VSS            1.42%, 1.29%      1.42%, 1.29%
+==============================  ================  ================
+
+The worst setup path is the base's (lane 24 of engine 0). The worst hold
+path is a splice of the change, from ``u_regs.committed[21][7]`` to the scan
+input of ``spare_r431_c3393_sdfh_0``. The parent takes the new timing
+models, which differ from release 2.1's in the reads of ``apb_prdata[1]``
+from ``apb_paddr`` (8 arcs more and up to 190 ps at SS, because bit 1 of the
+version byte now reads 1 through the ``ID`` decode), in the APB setup arcs
+of ``apb_paddr[7]`` to ``[9]`` (39 ps more at SS) and in the read of
+``apb_prdata[9]`` (up to 33 ps), and elsewhere by 0.01 ps
+(``make compare_views``). The LEF is equal to release 2.1's.
+
+10.5 Spare cells left
+---------------------
+
+The change uses 23 spare cells in three islands: 4 flops and 19 gates. The
+other 74 islands are untouched, so every register keeps an island with a
+full mix within 30 um except in the three used ones. The cells left are
+listed in the following table.
+
+==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+Island      SDFH        NAND2       NOR2        INV         AND2        OR2         AO22        XOR2, BUF
+==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+APB         0           3           2           1           1           1           0           1, 1
+page        1           2           1           1           0           1           0           1, 1
+core        1           3           3           0           1           2           1           1, 1
+all 77      150         230         228         150         150         152         149         77, 77
+==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The APB island (``spare_r431_c3393``, beside the APB registers) has no flop
+or AO22 left, and the page island (``spare_r431_c4201``, beside the
+sequencer's converged flags) no AND2 or AO22. A later change to ``CTRL`` or
+to the converged flags takes the next islands, ``spare_r478_c3797`` and
+those within 30 um of the registers that it copies.
+
+11 Limits of the views
 ======================
 
 The views leave out or estimate the following.

@@ -81,6 +81,9 @@ beat check
 FULL_ITER, reset    259d718    metal change,  +14.5     0       +5.2     -         -      -           ``full-iter-change.rst``
 of full_run                    sign-off,
                                partial
+recorded            bc060d4    metal change,  +14.5     0       +5.2     0         0      14,528      ``signoff-22-record.rst``
+FULL_ITER                      sign-off,
+                               record
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the

@@ -15,3 +15,20 @@ qlc_ldpc,setup_slack_ns,0.014556
 qlc_ldpc,synth_cells,78446
 qlc_ldpc,timed_endpoints,86779
 qlc_ldpc,wire_length_um,807678
+qlc_ldpc-full_iter,bench_full_iter_cycles,49252
+qlc_ldpc-full_iter,bench_iteration_cycles,2900
+qlc_ldpc-full_iter,bench_load_from_ns,12732
+qlc_ldpc-full_iter,bench_load_to_ns,53758
+qlc_ldpc-full_iter,cell_area_um2,14528
+qlc_ldpc-full_iter,core_area_um2,68302.9
+qlc_ldpc-full_iter,die_area_um2,70626.4
+qlc_ldpc-full_iter,excepted_endpoints,8598
+qlc_ldpc-full_iter,exceptions,8
+qlc_ldpc-full_iter,hold_slack_ns,0.00523
+qlc_ldpc-full_iter,max_delays_ns,10.833
+qlc_ldpc-full_iter,period_ns,0.833
+qlc_ldpc-full_iter,power_mw,118.428
+qlc_ldpc-full_iter,setup_slack_ns,0.014548
+qlc_ldpc-full_iter,synth_cells,78296
+qlc_ldpc-full_iter,timed_endpoints,86795
+qlc_ldpc-full_iter,wire_length_um,808066
