@@ -206,7 +206,7 @@ index 0000000..5d4a598
 +// ============================================================================
 +
 +    // ========================================================================
-+    // FULL_ITER helpers
++    // FULL_ITER tasks
 +    // ========================================================================
 +
 +    task automatic set_full_iter(input bit value, input int limit, input bit irq_enable_value);
