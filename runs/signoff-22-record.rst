@@ -82,8 +82,15 @@ names alone, and the stage's figures are the same. On it, ``frozen``,
 ``equiv``, ``crossings``, ``structure``, ``slack`` and ``gatesim`` were run
 again (``build/so/change_names_check``) and all six passed (frozen 4 of 4, equiv
 6 of 6, crossings 7 of 7, structure 7 of 7, slack 36 of 36 with the same
-worst paths, gatesim 24 of 24). The other checks of the
-recorded run were not run again on the renamed layout.
+worst paths, gatesim 24 of 24). A whole sign-off run of the change then ran on the
+renamed layout of commit ``94605d3`` (``make signoff-change
+CHANGE=full_iter THREADS=8``, without ``--record``, 62 minutes) and ended::
+
+   SIGNOFF PASS qlc_ldpc-full_iter: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed
+
+Its figures are those of the recorded run. The own checks were not run
+again on the renamed layout.
 
 2 Against release 2.1
 =====================

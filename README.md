@@ -30,9 +30,9 @@ integration notes, section 10). Its recorded run on commit `bc060d4`
 checks and all twelve own checks, and the base passed all 29 and its twelve
 own checks on the same build. The `rtl` check could not pair the four
 registers that stand on spare flops; the change script now names the nets
-that carry them after the RTL registers, and the check passed on that
-layout. The release run of base and change on one clean build has not been
-made.
+that carry them after the RTL registers, and a whole sign-off run of the
+change on that layout (commit `94605d3`) ended SIGNOFF PASS with 30 checks.
+The release run of base and change on one clean build has not been made.
 
 **Release 2.1 is commit `3f22731`** (`runs/signoff-21-release.rst`: SIGNOFF
 PASS with the release bars, all twelve own checks passed). It keeps release
@@ -89,7 +89,7 @@ figures are those of 2.1's release run, and `runs/signoff-22-record.rst`).
 | DRC beyond a stock block's | none | none | none | none |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | the same |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | 99.8% and 99.4% | the same |
-| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 12 own checks passed | 28 of 29 passed, `rtl` failed and passed after a fix of net names; 12 own checks passed | PASS, 11 own checks |
+| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 12 own checks passed | 28 of 29 passed, `rtl` failed; PASS with 30 checks after a fix of net names; 12 own checks passed | PASS, 11 own checks |
 
 ## Closed and open
 
@@ -119,9 +119,9 @@ and `make signoff` for base and change.
 
 Open for release 2.2: the release run, with the base and the change
 signed off on one clean build, and the hand-off views and tables of 2.2 from
-it, have not been made. The `rtl` check failed in the recorded run and
-passed on the layout with the renamed nets, on which the other checks of
-the recorded run were run again only in part (`runs/signoff-22-record.rst`).
+it, have not been made. The `rtl` check failed in the recorded run, and the
+layout with the renamed nets passed a whole sign-off run of the change, on
+which the own checks were not run again (`runs/signoff-22-record.rst`).
 
 Open: nothing is listed in `signoff/pending`. The weaknesses that remain are
 written down in the run records: five mutants survive the top-level bench,
