@@ -54,7 +54,7 @@ signoff-early: $(BUILD_DIR)/placed.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS := code unit unit-changes first_beat signoff-function signoff-function-changes place check_islands_placed \
+TEST_TARGETS := code unit first_beat signoff-function place check_islands_placed \
                 check_floorplan xcheck latency equivalence signoff-early
 
 .PHONY: test print-test-targets
@@ -67,7 +67,7 @@ print-test-targets:
 # Metal changes
 # ----------------------------------------------------------------------------
 
-CHANGES := full_iter
+CHANGES :=
 
 # Registers that a change adds, by their RTL names. The four-state check
 # follows them in the RTL, and to the spare flops of the change report in

@@ -38,18 +38,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=random",
+      "+test=random,full_resets",
       "+test=workload +stripes=1",
-      "+test=backpressure",
+      "+test=backpressure,full_load",
       "+test=malformed",
       "+test=commit",
       "+test=apb_reset",
-      "+test=core_reset,reset_no_table",
-      "+test=pulse",
+      "+test=core_reset,reset_no_table,full_regs",
+      "+test=pulse,full_switch",
       "+test=limit1",
-      "+test=staggered",
+      "+test=staggered,full_noisy",
       "+test=commit_banks,apb_reset_wait,short_reset",
-      "+test=check_pass,reset_reload"
+      "+test=check_pass,reset_reload,full_early"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ module apb_regs (
   input  logic         clk_core,
   input  logic         core_rst_n,
   output logic [4:0]   iter_limit,
+  output logic         full_iter_core,
   input  logic         packet_done,
   output logic         irq,
 
@@ -110,12 +111,13 @@ module apb_regs (
   // Registers
   logic [4:0]  limit;
   logic        irq_enable;
+  logic        full_iter;
   logic [7:0]  generation;
   logic        table_loaded;
   logic        cfg_pending;
   logic        clear_pending;
   logic        cfg_req;
-  logic [6:0]  cfg_word;
+  logic [7:0]  cfg_word;
   logic        commit_pending;
   logic        table_req;
   logic [17:0] metric [32];
@@ -154,7 +156,7 @@ module apb_regs (
   // Version byte
   logic [7:0] version;
 
-  version_id #(.VALUE(8'd1)) u_version (
+  version_id #(.VALUE(8'd3)) u_version (
     .version (version)
   );
 
@@ -164,7 +166,7 @@ module apb_regs (
     if (select_id)
       apb_prdata = {ID_VALUE, version};
     if (select_ctrl)
-      apb_prdata = {23'd0, irq_enable, 3'd0, limit};
+      apb_prdata = {22'd0, full_iter, irq_enable, 3'd0, limit};
     if (select_status)
       apb_prdata = {16'd0, generation, 4'd0, table_loaded, core_ready, commit_busy, cfg_busy};
     if (select_irq)
@@ -200,6 +202,7 @@ module apb_regs (
     if (!apb_rst_n) begin
       limit          <= LIMIT_DEFAULT;
       irq_enable     <= 1'b0;
+      full_iter      <= 1'b0;
       generation     <= '0;
       table_loaded   <= 1'b0;
       cfg_pending    <= 1'b1;
@@ -219,6 +222,7 @@ module apb_regs (
       if (ctrl_write) begin
         limit       <= limit_written;
         irq_enable  <= apb_pwdata[8];
+        full_iter   <= apb_pwdata[9];
         cfg_pending <= 1'b1;
       end
       if (irq_clear) begin
@@ -246,7 +250,7 @@ module apb_regs (
   // may still be capturing them.
   always_ff @(posedge clk_apb) begin
     if (cfg_start && apb_rst_n)
-      cfg_word <= {clear_pending, irq_enable, limit};
+      cfg_word <= {full_iter, clear_pending, irq_enable, limit};
     if (table_start && apb_rst_n)
       table_generation <= generation;
   end
@@ -306,6 +310,7 @@ module apb_regs (
       cfg_ack         <= 1'b0;
       cfg_valid       <= 1'b0;
       iter_limit      <= LIMIT_DEFAULT;
+      full_iter_core  <= 1'b0;
       irq_enable_core <= 1'b0;
       irq_pending     <= 1'b0;
       irq             <= 1'b0;
@@ -315,8 +320,9 @@ module apb_regs (
       irq_enable_core <= enable_next;
       irq             <= pending_next & enable_next;
       if (cfg_capture) begin
-        cfg_valid  <= 1'b1;
-        iter_limit <= cfg_word[4:0];
+        cfg_valid      <= 1'b1;
+        iter_limit     <= cfg_word[4:0];
+        full_iter_core <= cfg_word[7];
       end
     end
   end

@@ -15,6 +15,7 @@ module decode_control #(
   output logic             decode_buffer,
   input  logic [7:0]       table_generation,
   input  logic [4:0]       iter_limit,
+  input  logic             full_iter,
 
   output logic             dm_start,
   output logic             dm_first,
@@ -78,6 +79,7 @@ module decode_control #(
   logic [26:0] descriptor;
   logic        decoded;
   logic [4:0]  limit;
+  logic        full_run;
   logic [4:0]  iteration;
   logic [3:0]  converged;
   logic [4:0]  iterations [4];
@@ -94,10 +96,11 @@ module decode_control #(
   logic        check_next;
 
   // A check pass at the limit changes no posterior, so only its parities
-  // decide.
+  // decide. While full_run is set, no page converges before that pass, so
+  // every page runs to the limit.
   always_comb begin
     take_descriptor = take ? buf_desc1 : buf_desc0;
-    converged_now   = converged | (~parity_bad & (~flipped | {4{checking}}));
+    converged_now   = converged | (~parity_bad & ((~flipped & {4{~full_run}}) | {4{checking}}));
     decode_end      = (&converged_now) || iteration >= limit;
     check_next      = decode_end && !(&converged_now) && !checking;
   end
@@ -120,6 +123,7 @@ module decode_control #(
         descriptor <= take_descriptor;
         decoded    <= take_descriptor[24:16] == 9'(STRIPE_BEATS);
         limit      <= iter_limit;
+        full_run   <= full_iter;
         iteration  <= 5'd1;
         converged  <= 4'b0000;
         checking   <= 1'b0;
@@ -225,6 +229,7 @@ module decode_control #(
       eg_start    <= 1'b0;
       buf_release <= 2'b00;
       converged   <= 4'b0000;
+      full_run    <= 1'b0;
       checking    <= 1'b0;
       decoded     <= 1'b0;
       descriptor  <= '0;

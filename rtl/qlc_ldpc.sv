@@ -92,6 +92,7 @@ module qlc_ldpc #(
   logic [575:0] table_data;
   logic [7:0]   table_generation;
   logic [4:0]   iter_limit;
+  logic         full_iter;
 
   // Bin buffer ports
   logic         bin_wr_en;
@@ -214,6 +215,7 @@ module qlc_ldpc #(
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .iter_limit       (iter_limit),
+    .full_iter_core   (full_iter),
     .packet_done      (eg_done),
     .irq              (irq),
     .table_request    (table_request),
@@ -302,6 +304,7 @@ module qlc_ldpc #(
     .decode_buffer       (decode_buffer),
     .table_generation    (decode_generation),
     .iter_limit          (iter_limit),
+    .full_iter           (full_iter),
     .dm_start            (dm_start),
     .dm_first            (dm_first),
     .dm_frozen           (dm_frozen),

@@ -21,7 +21,7 @@ module qlc_ldpc_tb;
   localparam bit [11:0] ADDR_METRIC     = 12'h080;
   localparam bit [11:0] ADDR_UNUSED     = 12'h040;
 
-  localparam bit [31:0] ID_VALUE   = 32'h514C_4401;
+  localparam bit [31:0] ID_VALUE   = 32'h514C_4403;
   localparam bit [31:0] CTRL_RESET = 32'h0000_0010;
 
   localparam int STATUS_CFG_BUSY     = 0;
@@ -214,6 +214,13 @@ module qlc_ldpc_tb;
   longint epoch_from [$];
   longint epoch_certain [$];
   int     epoch_value [$];
+  bit     epoch_full [$];
+
+  // CTRL.FULL_ITER as written, which travels with the limit. A set of
+  // candidate limits has those with FULL_ITER set in its upper half.
+  bit     apb_full_iter;
+
+  typedef bit [2*MAX_ITERATIONS+1:0] limit_set_t;
 
   // ==========================================================================
   // Stripes
@@ -383,6 +390,7 @@ module qlc_ldpc_tb;
       epoch_from.push_back(core_cycle);
       epoch_certain.push_back(-1);
       epoch_value.push_back(value);
+      epoch_full.push_back(apb_full_iter);
     endfunction
 
     function automatic void confirm_limit_epochs();
@@ -391,8 +399,8 @@ module qlc_ldpc_tb;
           epoch_certain[i] = core_cycle;
     endfunction
 
-    function automatic bit [MAX_ITERATIONS:0] limit_candidates(input longint first, input longint last);
-      bit [MAX_ITERATIONS:0] mask;
+    function automatic limit_set_t limit_candidates(input longint first, input longint last);
+      limit_set_t            mask;
       longint                finish;
       mask = '0;
       for (int i = 0; i < epoch_value.size(); i++) begin
@@ -400,7 +408,7 @@ module qlc_ldpc_tb;
         if (i + 1 < epoch_value.size() && epoch_certain[i + 1] >= 0)
           finish = epoch_certain[i + 1];
         if (epoch_from[i] <= last && finish >= first)
-          mask[epoch_value[i]] = 1'b1;
+          mask[(MAX_ITERATIONS + 1) * int'(epoch_full[i]) + epoch_value[i]] = 1'b1;
       end
       return mask;
     endfunction
@@ -604,8 +612,9 @@ module qlc_ldpc_tb;
       bit [PACKET_BEATS-1:0] last;
       bit [PAGES-1:0]        converged;
       word_t                 hard [PAGES];
-      bit [MAX_ITERATIONS:0] limits;
+      limit_set_t            limits;
       stripe_info_t          info;
+      int                    limit;
       int                    mismatches;
       int                    best_mismatches;
       int                    best_first;
@@ -626,14 +635,15 @@ module qlc_ldpc_tb;
       for (int version = 0; version < versions.size(); version++) begin
         if (!stripe.table_mask[version])
           continue;
-        for (int limit = 1; limit <= MAX_ITERATIONS; limit++) begin
-          if (!limits[limit])
+        for (int choice = 1; choice <= 2 * MAX_ITERATIONS + 1; choice++) begin
+          limit = choice % (MAX_ITERATIONS + 1);
+          if (limit == 0 || !limits[choice])
             continue;
           candidates++;
           info            = stripe.info;
           info.generation = 8'(versions[version].generation);
           model.expect_packet(info, stripe.reads, versions[version].metric, limit, expected, user, last,
-                              converged, hard);
+                              converged, hard, choice > MAX_ITERATIONS);
 
           // every word that the model calls converged must be a codeword
           for (int p = 0; p < PAGES; p++)
@@ -891,7 +901,7 @@ module qlc_ldpc_tb;
       bit [63:0] random;
       int        stored;
       random = next_random(seed);
-      word   = {random[31:9], irq_enable_value, random[39:37], 5'(limit)};
+      word   = {random[31:10], apb_full_iter, irq_enable_value, random[39:37], 5'(limit)};
       stored = limit < 1 ? 1 : (limit > MAX_ITERATIONS ? MAX_ITERATIONS : limit);
       write_expect(ADDR_CTRL, word, 1'b0);
       if (apb_irq_enable != irq_enable_value)
@@ -899,7 +909,7 @@ module qlc_ldpc_tb;
       apb_irq_enable = irq_enable_value;
       open_limit_epoch(stored);
       wait_config();
-      read_expect(ADDR_CTRL, 32'hFFFF_FFFF, {23'h0, irq_enable_value, 3'b0, 5'(stored)}, 1'b0);
+      read_expect(ADDR_CTRL, 32'hFFFF_FFFF, {22'h0, apb_full_iter, irq_enable_value, 3'b0, 5'(stored)}, 1'b0);
     endtask
 
     // Opens the commit window at the write and resolves it once COMMIT_BUSY
@@ -990,6 +1000,7 @@ module qlc_ldpc_tb;
       table_quiet      = 1'b1;
       reload_unproven  = 1'b0;
       apb_irq_enable   = 1'b0;
+      apb_full_iter    = 1'b0;
       irq_enable       = 2;
       if (commit_open)
         resolve_commit(1'b0);
@@ -1356,6 +1367,8 @@ module qlc_ldpc_tb;
     // ========================================================================
     // Tests
     // ========================================================================
+
+    `include "qlc_full_iter_tests.svh"
 
     task automatic test_random();
       int count;
@@ -2662,9 +2675,11 @@ module qlc_ldpc_tb;
     epoch_from.delete();
     epoch_certain.delete();
     epoch_value.delete();
+    epoch_full.delete();
     epoch_from.push_back(0);
     epoch_certain.push_back(0);
     epoch_value.push_back(MAX_ITERATIONS);
+    epoch_full.push_back(1'b0);
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "random";
@@ -2719,6 +2734,12 @@ module qlc_ldpc_tb;
         "apb_reset_wait": tb.test_apb_reset_wait();
         "short_reset":    tb.test_short_reset();
         "reset_no_table": tb.test_reset_no_table();
+        "full_early":     tb.test_full_early();
+        "full_noisy":     tb.test_full_noisy();
+        "full_switch":    tb.test_full_switch();
+        "full_regs":      tb.test_full_regs();
+        "full_resets":    tb.test_full_resets();
+        "full_load":      tb.test_full_load();
         default:          tb.fail($sformatf("unknown test %s", cases[i]));
       endcase
     end

@@ -469,9 +469,12 @@ package qlc_model_pkg;
     // Stripe decode
     // ========================================================================
 
+    // With full_iter (CTRL.FULL_ITER) no page converges before the check
+    // pass, so every page runs to the limit.
     function void decode(input bin_t reads [CELLS], input metric_t metric [BINS][CANDIDATES],
                          input int limit, output word_t hard [PAGES],
-                         output bit [PAGES-1:0] converged, output int iterations [PAGES]);
+                         output bit [PAGES-1:0] converged, output int iterations [PAGES],
+                         input bit full_iter = 1'b0);
       bit [PAGES-1:0] parity_failed;
       bit [PAGES-1:0] decision_changed;
 
@@ -494,7 +497,7 @@ package qlc_model_pkg;
 
         // stop test and freeze
         for (int p = 0; p < PAGES; p++)
-          if (!converged[p] && !parity_failed[p] && !decision_changed[p]) begin
+          if (!full_iter && !converged[p] && !parity_failed[p] && !decision_changed[p]) begin
             converged[p]  = 1'b1;
             iterations[p] = iteration;
           end
@@ -551,14 +554,15 @@ package qlc_model_pkg;
                                 output beat_t data [PACKET_BEATS],
                                 output bit [PACKET_BEATS-1:0] user,
                                 output bit [PACKET_BEATS-1:0] last,
-                                output bit [PAGES-1:0] converged, output word_t hard [PAGES]);
+                                output bit [PAGES-1:0] converged, output word_t hard [PAGES],
+                                input bit full_iter = 1'b0);
       int iterations [PAGES];
       bit decoded;
       int beat;
 
       decoded = info.beats == STRIPE_BEATS;
       if (decoded) begin
-        decode(reads, metric, limit, hard, converged, iterations);
+        decode(reads, metric, limit, hard, converged, iterations, full_iter);
       end else begin
         converged = '0;
         for (int p = 0; p < PAGES; p++) begin

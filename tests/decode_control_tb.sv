@@ -54,6 +54,7 @@ module decode_control_tb;
   logic             decode_buffer;
   logic [7:0]       table_generation = 8'h5a;
   logic [4:0]       iter_limit = 5'(LIMIT);
+  logic             full_iter = 1'b0;
   logic             dm_start;
   logic             dm_first;
   logic [3:0]       dm_frozen;
@@ -327,7 +328,8 @@ module decode_control_tb;
   // ==========================================================================
 
   // The check pass at the limit reports a page converged when its hard
-  // decisions form a codeword, with the limit as its iteration count.
+  // decisions form a codeword, with the limit as its iteration count. With
+  // full set no page converges before it.
   qlc_model_pkg::qlc_model model;
   bit [3:0] model_converged;
   bit [3:0] model_by_check;
@@ -335,7 +337,7 @@ module decode_control_tb;
   int       model_passes;
   bit       model_check_pass;
 
-  task automatic run_model(input int limit);
+  task automatic run_model(input int limit, input bit full);
     bit [3:0] parity_failed;
     bit [3:0] decision_changed;
     qlc_model_pkg::word_t hard;
@@ -355,7 +357,7 @@ module decode_control_tb;
         end
       end
       for (int p = 0; p < 4; p++) begin
-        if (!model_converged[p] && !parity_failed[p] && !decision_changed[p]) begin
+        if (!full && !model_converged[p] && !parity_failed[p] && !decision_changed[p]) begin
           model_converged[p]  = 1'b1;
           model_iterations[p] = iteration;
         end
@@ -415,7 +417,8 @@ module decode_control_tb;
 
   // Checks one decoded stripe against the model: status, demapper and engine
   // passes, the iteration period and the posteriors.
-  task automatic check_stripe(input string name, input int limit, input int stripe, input int packet);
+  task automatic check_stripe(input string name, input int limit, input int stripe, input int packet,
+                              input bit full);
     int          period;
     int          period_max;
     int          normal;
@@ -426,7 +429,7 @@ module decode_control_tb;
     int          handover_back;
     bit          shown;
 
-    run_model(limit);
+    run_model(limit, full);
     normal = model_passes;
 
     period_max = 0;
@@ -509,8 +512,13 @@ module decode_control_tb;
         errors++;
       end
     end
-    for (int i = 1; i < demap_frozen_seen.size(); i++)
+    for (int i = 1; i < demap_frozen_seen.size(); i++) begin
       $display("%s: demapper pass %0d frozen %b", name, i, demap_frozen_seen[i]);
+      if (full && demap_frozen_seen[i] != 4'b0000) begin
+        $error("%s: demapper pass %0d has pages %b frozen with the full run set", name, i, demap_frozen_seen[i]);
+        errors++;
+      end
+    end
     if (model_check_pass && first_commands.size() == normal + 1) begin
       period = egress_cycles[packet] - first_commands[normal];
       $display("%s: FIGURE check_pass_cycles_%0d %0d", name, LANES, period);
@@ -588,7 +596,7 @@ module decode_control_tb;
       @(posedge clk);
     repeat (4) @(posedge clk);
 
-    check_stripe("limit 4", LIMIT, 7, 0);
+    check_stripe("limit 4", LIMIT, 7, 0, 1'b0);
     by_check = model_by_check;
     $display("FIGURE scoreboard_hold_cycles_%0d %0d", LANES, held_cycles);
 
@@ -612,7 +620,7 @@ module decode_control_tb;
     model = new();
     load_pages(seed, 1'b0);
     decode_stripe(9, 2);
-    check_stripe("limit 2", 2, 9, 2);
+    check_stripe("limit 2", 2, 9, 2, 1'b0);
     by_check |= model_by_check;
     if (!model_by_check[1]) begin
       $error("limit 2: page 1 did not converge in the check pass, so the case is not reached");
@@ -624,11 +632,46 @@ module decode_control_tb;
     model = new();
     load_pages(seed, 1'b1);
     decode_stripe(10, LIMIT);
-    check_stripe("all converge", LIMIT, 10, 3);
+    check_stripe("all converge", LIMIT, 10, 3, 1'b0);
     if (model_check_pass) begin
       $error("all converge: the model needed a check pass, so the case is not reached");
       errors++;
     end
+
+    // The same pages with the full run taken at the start. The input falls
+    // in the first iteration, and every page still runs to the limit and
+    // converges in the check pass.
+    clear_records();
+    model = new();
+    load_pages(seed, 1'b1);
+    full_iter <= 1'b1;
+    fork
+      decode_stripe(11, LIMIT);
+      begin
+        wait (first_commands.size() > 0);
+        full_iter <= 1'b0;
+      end
+    join
+    check_stripe("full run", LIMIT, 11, 4, 1'b1);
+    if (model_by_check != 4'b1111) begin
+      $error("full run: pages %b converged in the check pass, so the case is not reached", model_by_check);
+      errors++;
+    end
+
+    // The input rises in the first iteration of a decode taken without it,
+    // and the pages converge as before
+    clear_records();
+    model = new();
+    load_pages(seed, 1'b1);
+    fork
+      decode_stripe(12, LIMIT);
+      begin
+        wait (first_commands.size() > 0);
+        full_iter <= 1'b1;
+      end
+    join
+    full_iter <= 1'b0;
+    check_stripe("full run raised late", LIMIT, 12, 5, 1'b0);
 
     if (buf_full != 2'b00) begin
       $error("buffers not released: %b", buf_full);

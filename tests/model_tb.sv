@@ -96,6 +96,47 @@ module model_tb;
     end
   endtask
 
+  // With full_iter a stripe whose pages converge early runs every page to
+  // the limit, and each page's flag comes from the check pass.
+  task automatic run_full(input string name, input real sigma, input int limit, inout bit [63:0] state);
+    word_t          sent [PAGES];
+    word_t          hard [PAGES];
+    bit [3:0]       levels [CELLS];
+    bin_t           reads [CELLS];
+    real            sigmas [LEVELS];
+    real            offsets [LEVELS];
+    metric_t        metric [BINS][CANDIDATES];
+    bit [PAGES-1:0] converged;
+    int             iterations [PAGES];
+
+    for (int p = 0; p < PAGES; p++)
+      sent[p] = model.encode(random_data(state));
+    for (int v = 0; v < LEVELS; v++) begin
+      sigmas[v]  = sigma;
+      offsets[v] = 0.0;
+    end
+    model.map_levels(sent, levels);
+    model.read_cells(levels, offsets, sigmas, state, reads);
+    model.noise_metrics(sigma, 1.0, metric);
+
+    model.decode(reads, metric, limit, hard, converged, iterations);
+    for (int p = 0; p < PAGES; p++)
+      if (!converged[p] || iterations[p] >= limit) begin
+        $error("%s: page %0d does not converge before the limit without full_iter", name, p);
+        failures++;
+      end
+
+    model.decode(reads, metric, limit, hard, converged, iterations, 1'b1);
+    for (int p = 0; p < PAGES; p++) begin
+      $display("%s: page %0d converged %0d iterations %0d in the check pass %0d", name, p, converged[p],
+               iterations[p], model.check_pass_converged[p]);
+      if (iterations[p] != limit || !model.check_pass_converged[p] || hard[p] != sent[p]) begin
+        $error("%s: page %0d did not run to the limit and decode to the sent word in the check pass", name, p);
+        failures++;
+      end
+    end
+  endtask
+
   function automatic bit [PARITY_BITS-1:0] failed_set(input word_t word);
     bit [PARITY_BITS-1:0] parity;
     parity = '0;
@@ -152,6 +193,7 @@ module model_tb;
     run_stripe("noisy",    0.21, 16, 1'b1, state);
     run_stripe("heavy",    0.80, 16, 1'b0, state);
     run_stripe("limit1",   0.80, 1,  1'b0, state);
+    run_full("full_iter", 0.17, 6, state);
 
     if (failures == 0)
       $display("MODEL PASS");

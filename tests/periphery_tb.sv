@@ -63,6 +63,7 @@ module periphery_tb;
   logic         apb_pslverr;
 
   logic [4:0]   iter_limit;
+  logic         full_iter;
   logic         packet_done = 1'b0;
   logic         irq;
   logic         table_request;
@@ -106,6 +107,7 @@ module periphery_tb;
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
     .iter_limit       (iter_limit),
+    .full_iter_core   (full_iter),
     .packet_done      (packet_done),
     .irq              (irq),
     .table_request    (table_request),
@@ -555,7 +557,7 @@ module periphery_tb;
     // Reset values and the first access after the APB reset
     // ------------------------------------------------------------------------
 
-    apb_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h514C_4401);
+    apb_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h514C_4403);
     apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0000_0010);
     apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0);
     apb_write(ADDR_ID, 32'h0, 1'b0);
@@ -577,6 +579,33 @@ module periphery_tb;
     wait_status_clear(32'h1, 20);
     if (iter_limit !== 5'd5)
       fail($sformatf("core iteration limit %0d after two writes, expected 5", iter_limit));
+    if (full_iter !== 1'b0)
+      fail("core FULL_ITER set out of reset");
+
+    // FULL_ITER beside the other fields, and the last of two writes wins
+    apb_write(ADDR_CTRL, 32'hFFFF_FEE5, 1'b0);
+    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0000_0205);
+    wait_status_clear(32'h1, 20);
+    if (full_iter !== 1'b1 || iter_limit !== 5'd5 || u_regs.irq_enable_core !== 1'b0)
+      fail($sformatf("core FULL_ITER %b, limit %0d, IRQ_EN %b after a write of 0x205", full_iter, iter_limit,
+                     u_regs.irq_enable_core));
+    apb_write(ADDR_CTRL, 32'h0000_0005, 1'b0);
+    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0000_0005);
+    wait_status_clear(32'h1, 20);
+    if (full_iter !== 1'b0)
+      fail("core FULL_ITER still set after a write of 0");
+    apb_write(ADDR_CTRL, 32'h0000_0205, 1'b0);
+    apb_write(ADDR_CTRL, 32'h0000_0005, 1'b0);
+    wait_status_clear(32'h1, 20);
+    if (full_iter !== 1'b0)
+      fail("core FULL_ITER set after a write of 1 and a write of 0");
+    apb_write(ADDR_CTRL, 32'h0000_0005, 1'b0);
+    apb_write(ADDR_CTRL, 32'h0000_0205, 1'b0);
+    wait_status_clear(32'h1, 20);
+    if (full_iter !== 1'b1)
+      fail("core FULL_ITER clear after a write of 0 and a write of 1");
+    apb_write(ADDR_CTRL, 32'h0000_0005, 1'b0);
+    wait_status_clear(32'h1, 20);
 
     // ------------------------------------------------------------------------
     // No table: the stream is held off
@@ -680,8 +709,10 @@ module periphery_tb;
     // APB reset during a commit
     // ------------------------------------------------------------------------
 
-    apb_write(ADDR_CTRL, 32'h107, 1'b0);
+    apb_write(ADDR_CTRL, 32'h307, 1'b0);
     wait_status_clear(32'h1, 20);
+    if (full_iter !== 1'b1)
+      fail("core FULL_ITER clear before the APB reset");
     hold_release = 1'b1;
     plan(384, 1'b1);
     plan(384, 1'b1);
@@ -699,7 +730,7 @@ module periphery_tb;
     apb_expect(ADDR_STATUS, 32'h0000_FF0A, 32'h0);
     apb_expect(ADDR_METRIC + 12'd20, 32'hFFFF_FFFF, metric_word(metric_entry(4, 5)));
     wait_status_clear(32'h1, 20);
-    if (iter_limit !== 5'd16 || u_regs.irq_enable_core !== 1'b0)
+    if (iter_limit !== 5'd16 || u_regs.irq_enable_core !== 1'b0 || full_iter !== 1'b0)
       fail("core configuration not returned to reset values after the APB reset");
     if (table_request)
       fail("table request still high after the APB reset");
@@ -720,7 +751,7 @@ module periphery_tb;
     write_table(5);
     apb_write(ADDR_COMMIT, 32'h1, 1'b0);
     wait_status_clear(32'h2, 400);
-    apb_write(ADDR_CTRL, 32'h10B, 1'b0);
+    apb_write(ADDR_CTRL, 32'h30B, 1'b0);
     wait_status_clear(32'h1, 20);
     for (int i = 0; i < 4; i++)
       plan(384, 1'b1);
@@ -738,15 +769,17 @@ module periphery_tb;
     @(negedge clk_core);
     rst_core_port_n = 1'b1;
     core_cycles(3);
-    if (core_rst_n !== 1'b0 || irq !== 1'b0 || bank_valid !== 2'b00 || buf_full !== 2'b00)
+    if (core_rst_n !== 1'b0 || irq !== 1'b0 || bank_valid !== 2'b00 || buf_full !== 2'b00 || full_iter !== 1'b0)
       fail("core reset pulse not seen, or state not cleared");
     mark = cycle;
     wait_core(2000, PROBE_BANK0, "table reloaded after the core reset");
     if (u_shadow.generation[0] !== 8'd1 || u_shadow.bank[0] !== table_image(5))
       fail("reloaded table differs from the committed one");
     wait_status_clear(32'h3, 40);
-    if (iter_limit !== 5'd11)
-      fail($sformatf("core iteration limit %0d after the core reset, expected 11", iter_limit));
+    if (iter_limit !== 5'd11 || full_iter !== 1'b1)
+      fail($sformatf("core iteration limit %0d and FULL_ITER %b after the core reset, expected 11 and 1",
+                     iter_limit, full_iter));
+    apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0000_030B);
     apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0);
     wait_drained(60000);
     if (taken_gen[taken_gen.size() - 1] != 1)
@@ -790,6 +823,8 @@ module periphery_tb;
     core_cycles(2);
     if (irq)
       fail("irq high with IRQ_EN clear");
+    if (full_iter !== 1'b0)
+      fail("core FULL_ITER still set after a write of 0x00B");
 
     // ------------------------------------------------------------------------
     // Core reset while the next table is written
