@@ -20,8 +20,8 @@ PYTHON         ?= python3
 # Code table
 # ----------------------------------------------------------------------------
 
-# The committed package must equal the generator's output, and every planted
-# fault must make the generator's checks fail.
+# The committed package and table must equal the generator's output, and every
+# planted fault must make the generator's checks fail.
 CODE_FAULTS := four_cycle shift weight order rank
 
 .PHONY: code
@@ -29,6 +29,8 @@ code:
 	@mkdir -p $(BUILD)/code
 	$(PYTHON) scripts/gen_code.py --output $(BUILD)/code/qlc_code_pkg.sv
 	cmp $(BUILD)/code/qlc_code_pkg.sv rtl/qlc_code_pkg.sv
+	$(PYTHON) scripts/gen_code.py --table $(BUILD)/code/code_table.rst
+	cmp $(BUILD)/code/code_table.rst doc/code_table.rst
 	@for fault in $(CODE_FAULTS); do \
 	    if $(PYTHON) scripts/gen_code.py --plant $$fault > $(BUILD)/code/plant_$$fault.log; then \
 	        echo "code check missed the planted fault $$fault"; exit 1; \

@@ -113,9 +113,10 @@ Port edge             Behaviour at the ports
                       progress stops.
 ``rst_core_n`` rises  The internal core reset ends about seven ``clk_core``
                       cycles later (two synchroniser stages and five of
-                      stretch). The APB side then sends the configuration and
-                      the committed table again without any register access,
-                      and ``bin_tready`` rises once the table is loaded.
+                      stretch). The APB side then sends the configuration
+                      and, if ``TABLE_LOADED`` is set, the committed table
+                      again without any register access, and ``bin_tready``
+                      rises once the table is loaded.
 ``rst_apb_n`` falls   ``apb_pready`` is low, so no transfer completes. The core
                       keeps decoding with the configuration and tables it
                       holds.

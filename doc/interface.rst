@@ -111,11 +111,14 @@ Bits       Field              Meaning
 26         ``missing_tlast``  beat 384 had ``bin_tlast`` low
 27         ``decoded``        the stripe had 384 beats and was decoded
 28         ``converged``      the page's word that is sent is a codeword
-                              (specification, section 3.5)
+                              (specification, section 3.5), 0 when not
+                              decoded
 33:29      ``iterations``     iterations run for the page (1 to 16), 0 when
                               not decoded
 35:34      ``page``           page number
-43:36      ``generation``     generation of the metric table used
+43:36      ``generation``     generation of the metric table bound to the
+                              stripe (section 5.4), also when it was not
+                              decoded
 =========  =================  ==============================================
 
 4 Interrupt
@@ -169,8 +172,8 @@ Bits  Field           Access  Reset  Function
 ====  ==============  ======  =====  ==========================================
 
 ``ITER_LIMIT`` takes values 1 to 16. A write of 0 stores 1 and a write above 16
-stores 16. ``CORE_READY`` is high while the core holds the current
-configuration. ``TABLE_LOADED`` is high once a table has been committed since
+stores 16. ``CORE_READY`` is high while the core holds a configuration and
+``CFG_BUSY`` is low. ``TABLE_LOADED`` is high once a table has been committed since
 the APB reset. ``GENERATION`` counts commits since the APB reset, modulo 256,
 and is carried by the committed table. Reads of ``COMMIT`` and of unused fields
 return 0.
@@ -206,9 +209,10 @@ of ``METRIC`` return the words as written. ``COMMIT_BUSY`` is high from the
 write until the handshake has completed. The core loads the table into the bank
 of every buffer that holds no
 stripe and is not being filled, and acknowledges once one bank is loaded. A
-commit therefore applies to the first stripe that starts after it, and lands
-within one decode. A stripe already started, or waiting in a buffer, keeps the
-table it was bound to. The status beat names the generation used.
+commit lands within one decode. A commit applies to every stripe that starts
+after ``COMMIT_BUSY`` has fallen. A stripe that starts while it is high may
+get either table, and its status beat names the one used. A stripe already
+started, or waiting in a buffer, keeps the table it was bound to.
 
 The table must be committed before the first stripe: until then no bank is
 valid and ``bin_tready`` stays low.
@@ -248,7 +252,7 @@ dropped, the result packet in progress stops, the interrupt-pending bit is
 cleared and the stripe number restarts at 0. Both table banks become invalid.
 ``bin_tready`` and ``res_tvalid`` are low while the core is in reset, and
 ``irq`` is low. After the reset the APB side sends the configuration and,
-if a table has been committed, the committed table again, without any register
+if ``TABLE_LOADED`` is set, the committed table again, without any register
 access. This holds for a core reset of any length, and ``METRIC`` words written
 since the last commit are not sent. ``COMMIT_BUSY`` is high while the table is
 sent again, so ``METRIC`` writes in that time are refused as in section 5.2. The first stripe after the reset is decoded

@@ -67,6 +67,8 @@ any fails.
 * The processing order of every layer gives no scoreboard stall at 32 and at
   16 lanes (section 7.3).
 
+.. include:: code_table.rst
+
 2.2 Rank of the parity part
 ---------------------------
 
