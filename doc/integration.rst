@@ -117,9 +117,14 @@ Port edge             Behaviour at the ports
                       and, if ``TABLE_LOADED`` is set, the committed table
                       again without any register access, and ``bin_tready``
                       rises once the table is loaded.
-``rst_apb_n`` falls   ``apb_pready`` is low, so no transfer completes. The core
-                      keeps decoding with the configuration and tables it
-                      holds.
+``rst_apb_n`` falls   ``apb_pready`` falls after the third ``clk_apb`` edge
+                      that follows, or the fourth where the first edge meets
+                      the fall. A transfer that completes at one of those
+                      edges completes normally, and the reset then acts on it
+                      as on a transfer made before the fall. The core ignores
+                      the APB side's requests from about two ``clk_core``
+                      cycles after the fall, and keeps decoding with the
+                      configuration and tables it holds.
 ``rst_apb_n`` rises   The internal APB reset ends about six ``clk_apb`` cycles
                       later (two stages and four of stretch). The first
                       transfer after that completes normally, and the APB side

@@ -158,7 +158,8 @@ Offset  Name             Access  Reset       Fields
                                              to 31
 ======  ===============  ======  ==========  ===================================
 
-``ID`` reads ``0x514C4402`` in release 2.2 and ``0x514C4401`` in release 2.1.
+``ID`` reads ``0x514C4403`` in release 2.3, ``0x514C4402`` in release 2.2 and
+``0x514C4401`` in release 2.1.
 The fields of ``CTRL`` are listed in the following table. Its other bits read
 0.
 
@@ -168,7 +169,7 @@ Bits  Field           Access  Reset  Function
 4:0   ``ITER_LIMIT``  RW      16     iteration limit of a decode, 1 to 16
 8     ``IRQ_EN``      RW      0      enables ``irq`` (section 4)
 9     ``FULL_ITER``   RW      0      every page runs to the iteration limit
-                                     (section 5.5), release 2.2 only
+                                     (section 5.5), from release 2.2
 ====  ==============  ======  =====  ==========================================
 
 ``ITER_LIMIT`` takes values 1 to 16. A write of 0 stores 1 and a write above 16
@@ -220,8 +221,8 @@ valid and ``bin_tready`` stays low.
 5.5 Full iterations
 -------------------
 
-``CTRL.FULL_ITER`` exists in release 2.2 only. In release 2.1 bit 9 of
-``CTRL`` reads 0 and writes to it are ignored, and ``ID`` tells the two
+``CTRL.FULL_ITER`` exists from release 2.2. In release 2.1 bit 9 of
+``CTRL`` reads 0 and writes to it are ignored, and ``ID`` tells the
 releases apart.
 
 The core samples the bit with ``ITER_LIMIT`` when a stripe's decode starts,
@@ -255,9 +256,11 @@ cleared and the stripe number restarts at 0. Both table banks become invalid.
 if ``TABLE_LOADED`` is set, the committed table again, without any register
 access. This holds for a core reset of any length, and ``METRIC`` words written
 since the last commit are not sent. ``COMMIT_BUSY`` is high while the table is
-sent again, so ``METRIC`` writes in that time are refused as in section 5.2. The first stripe after the reset is decoded
-with the restored ``ITER_LIMIT`` and ``IRQ_EN``, and in release 2.2 with the
-restored ``FULL_ITER``.
+sent again, so ``METRIC`` writes in that time are refused as in section 5.2.
+Until the configuration arrives the core holds ``ITER_LIMIT`` 16, ``IRQ_EN`` 0
+and ``FULL_ITER`` 0, the reset values of ``CTRL``. The first stripe after the
+reset is decoded with the restored ``ITER_LIMIT`` and ``IRQ_EN``, and from
+release 2.2 with the restored ``FULL_ITER``.
 A stripe can then start as soon as the table is loaded. The first beat of a
 result packet can be accepted in the first cycle after it is offered.
 
@@ -267,14 +270,16 @@ result packet can be accepted in the first cycle after it is offered.
 An APB reset returns ``CTRL`` and ``GENERATION`` to their reset values and
 clears ``TABLE_LOADED``. ``IRQ_STATUS.DONE`` shows the core's pending bit,
 which an APB reset does not change. The ``METRIC`` words and the committed
-table have no reset and keep their values. ``apb_pready`` is low while the APB domain is in reset,
-so no transfer completes. The core keeps decoding with the configuration it
-holds, and its banks keep the tables they hold. A commit in flight is
-completed by the core if it has loaded a bank before it sees the request fall,
-and is otherwise dropped. In both cases no bank receives ``METRIC`` words
-written after the reset. After the reset the APB side sends its configuration
-again, which sets ``ITER_LIMIT`` to 16, ``IRQ_EN`` to 0 and, in release 2.2,
-``FULL_ITER`` to 0 in the core.
+table have no reset and keep their values. ``apb_pready`` is low while the APB
+domain is in reset, so no transfer completes (integration notes, section 4.2,
+gives the cycles). The core keeps decoding with the configuration it holds,
+and its banks keep the tables they hold. From about two core cycles after
+``rst_apb_n`` falls until about 65 after it rises (a two-stage synchroniser
+and a hold of 63 cycles), the core ignores both requests from the APB side. A commit in flight is completed by the core if it
+has loaded a bank before then, and is otherwise dropped. In both cases no bank
+receives ``METRIC`` words written after the reset. After the reset the APB
+side sends its configuration again, which sets ``ITER_LIMIT`` to 16,
+``IRQ_EN`` to 0 and, from release 2.2, ``FULL_ITER`` to 0 in the core.
 
 6.3 First access after a reset
 ------------------------------

@@ -248,7 +248,7 @@ A page's iteration count in its status beat is the iteration in which it
 converged, counted from 1, or the limit when it converged in the check pass or
 did not converge.
 
-In release 2.2, a decode that starts with ``CTRL.FULL_ITER`` set (interface,
+A decode that starts with ``CTRL.FULL_ITER`` set (interface,
 section 5.5) takes no page as converged at the end of an iteration, so no
 page is frozen and the decode ends only at the limit. Every page is then
 checked in the check pass, and reports the limit as its iteration count. The
@@ -456,7 +456,7 @@ is not decoded, and its result packet is sent at once. A full stripe runs the
 first demapper pass, then iterations of 16 layers on all pages, each followed
 by a demapper pass unless the decode ends. The result packet is sent, the
 buffer is released and the next full buffer is taken. The iteration limit,
-and in release 2.2 ``CTRL.FULL_ITER``, are sampled when a stripe's decode
+and ``CTRL.FULL_ITER``, are sampled when a stripe's decode
 starts.
 
 7.2 Engine schedule
@@ -602,6 +602,20 @@ four reset edges however short the pulse at the port. The APB reset is
 stretched by four cycles, so that an acknowledge still in flight from the core
 settles before the APB side can raise a new request.
 
+The APB registers take the APB reset only at the fourth or fifth ``clk_apb``
+edge after ``rst_apb_n`` falls, and until then they can hold their power-up
+values. At power-up the core reset can end about seven core cycles after
+``rst_core_n`` rises, before that edge, and a request among those values would
+load a table or a configuration that was never written. The core therefore
+takes ``rst_apb_n`` through a synchroniser of its own and ignores both requests
+while the port is low and for 63 core cycles (52.5 ns) after it rises. The
+registers are reset at most three ``clk_apb`` periods after the port rises, so
+the hold covers a ``clk_apb`` period of up to 16 ns. A legal request can start
+only when the APB reset ends, at least six ``clk_apb`` cycles after the port
+rises, after the hold. The core reset needs no such hold, because it reaches
+the core registers within four core cycles, before the APB side can leave its
+own reset.
+
 8.3 Clock gates
 ---------------
 
@@ -653,13 +667,15 @@ Every crossing between the domains is one of these kinds.
   and is captured in the core under the synchronised request.
 * A reset of one domain returns only that domain's request or acknowledge to 0.
   The other side then completes its four-phase cycle.
+* The APB reset port passes a two-stage synchroniser into the core, for the
+  hold of section 8.2.
 
 The core's ``need_table`` and ``cfg_valid`` are levels that hold from a core
 reset until the table and the configuration are restored, so the APB side sees
 a core reset of any length, however short against the APB period. Both
 restores take a few tens of core cycles, and a stripe takes at least 384 cycles
 to arrive, so the first stripe after a core reset is decoded with the restored
-``ITER_LIMIT``, ``IRQ_EN`` and, in release 2.2, ``FULL_ITER``. After an APB
+``ITER_LIMIT``, ``IRQ_EN`` and ``FULL_ITER``. After an APB
 reset the APB side accepts no transfer until its reset has ended and been
 stretched by four cycles. By then the core has seen a pending table request
 fall, so a table written after the reset can never reach a bank under that
@@ -677,6 +693,7 @@ Signal                   Direction    Kind
 ``cfg_valid``            core to APB  level: the core holds a configuration
 ``need_table``           core to APB  level: no bank is valid
 ``irq_pending``          core to APB  level
+``rst_apb_n``            to core      hold of the APB side's requests
 =======================  ===========  ======================================
 
 9 Floorplan
@@ -976,7 +993,8 @@ multiplexer, near the APB registers. Bits 6 and 7 are read by no other
 register, so their gate is an AND with the ``ID`` select at their output
 pins on the west edge, and their pairs stand there. One metal change per bit
 moves the bit's load to the other cell of its pair. The byte is 1 in release
-2.1 and 2 in release 2.2, whose change adds ``CTRL.FULL_ITER``.
+2.1, 2 in release 2.2, whose metal change adds ``CTRL.FULL_ITER``, and 3 in
+release 2.3, which has the bit in its RTL.
 
 12.4 Metal-only change stage
 ----------------------------

@@ -18,6 +18,7 @@ module apb_regs (
   // Core side
   input  logic         clk_core,
   input  logic         core_rst_n,
+  input  logic         apb_port_rst_n,
   output logic [4:0]   iter_limit,
   output logic         full_iter_core,
   input  logic         packet_done,
@@ -280,6 +281,8 @@ module apb_regs (
   // Core side
   // ==========================================================================
 
+  logic cfg_req_synced;
+  logic table_req_synced;
   logic cfg_req_core;
   logic cfg_capture;
   logic irq_enable_core;
@@ -289,14 +292,44 @@ module apb_regs (
   sync_cell u_cfg_req_sync (
     .clk (clk_core),
     .d   (cfg_req),
-    .q   (cfg_req_core)
+    .q   (cfg_req_synced)
   );
 
   sync_cell u_table_req_sync (
     .clk (clk_core),
     .d   (table_req),
-    .q   (table_request)
+    .q   (table_req_synced)
   );
+
+  // APB reset hold
+  // The APB registers take the APB reset only at the fourth or fifth clk_apb
+  // edge after rst_apb_n falls, and hold their power-up values until then,
+  // while the core may already be out of its own reset. The core therefore
+  // ignores both requests while the port is low and for 63 cycles after it
+  // rises, which covers three periods of a clk_apb as slow as 16 ns. The count
+  // has no reset of its own, since the port low loads it.
+  localparam logic [5:0] HOLD_CYCLES = 6'd63;
+
+  logic       apb_port_core;
+  logic [5:0] hold_count;
+  logic       apb_hold;
+
+  sync_cell u_apb_port_sync (
+    .clk (clk_core),
+    .d   (apb_port_rst_n),
+    .q   (apb_port_core)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (!apb_port_core)
+      hold_count <= HOLD_CYCLES;
+    else if (hold_count != 6'd0)
+      hold_count <= hold_count - 1'b1;
+  end
+
+  assign apb_hold      = ~apb_port_core | (hold_count != 6'd0);
+  assign cfg_req_core  = cfg_req_synced & ~apb_hold;
+  assign table_request = table_req_synced & ~apb_hold;
 
   // Configuration capture
   assign cfg_capture = cfg_req_core & ~cfg_ack;

@@ -214,6 +214,7 @@ module qlc_ldpc #(
     .apb_pslverr      (apb_pslverr),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .apb_port_rst_n   (rst_apb_n),
     .iter_limit       (iter_limit),
     .full_iter_core   (full_iter),
     .packet_done      (eg_done),

@@ -106,6 +106,7 @@ module periphery_tb;
     .apb_pslverr      (apb_pslverr),
     .clk_core         (clk_core),
     .core_rst_n       (core_rst_n),
+    .apb_port_rst_n   (rst_apb_port_n),
     .iter_limit       (iter_limit),
     .full_iter_core   (full_iter),
     .packet_done      (packet_done),
