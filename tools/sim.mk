@@ -89,6 +89,67 @@ random_start:
 	[ "$$(tail -1 $$report)" = PASS ]
 
 # ----------------------------------------------------------------------------
+# Power-up from random and all-ones starts
+# ----------------------------------------------------------------------------
+
+# Each power-up case of the bench runs alone, so the block starts from the
+# simulator's start values. A start is ones (every register and SRAM word at
+# 1) or a seed of random values. The runs go POWER_UP_JOBS side by side, one
+# thread each.
+POWER_UP_TESTS   ?= power_up_core power_up_skew
+POWER_UP_STARTS  ?= ones 1 2 3 4 5 6 7 8
+POWER_UP_RUNS    ?= rtl netlist
+POWER_UP_NETLIST ?= $(BUILD_DIR)/final.v
+POWER_UP_JOBS    ?= 4
+POWER_UP_WALL    ?= 1800
+POWER_UP_DIR      = $(BUILD_DIR)/power_up
+
+# A run passes only with exit status 0, a BENCH PASS line and no ERROR or
+# BENCH FAIL line. A time-out, a crash or a missing log fails it.
+.PHONY: power_up
+power_up:
+	@rm -rf $(POWER_UP_DIR) && mkdir -p $(POWER_UP_DIR) $(REPORT_DIR)
+	@report=$(REPORT_DIR)/power_up.txt; \
+	echo "two-state power-up runs, $(POWER_UP_TESTS), starts $(POWER_UP_STARTS)" > $$report; \
+	if echo "$(POWER_UP_RUNS)" | grep -qw netlist; then \
+	    [ -f $(POWER_UP_NETLIST) ] || { echo "FAIL missing $(POWER_UP_NETLIST)" | tee -a $$report; exit 1; }; \
+	    $(PYTHON) scripts/cell_models.py --liberty-dir $(CELL_LIBERTY) --output $(POWER_UP_DIR)/cells.v \
+	        $(POWER_UP_NETLIST) >> $$report 2>&1 || { echo "FAIL $$(tail -1 $$report)" | tee -a $$report; exit 1; }; \
+	fi; \
+	printf '%s\n' $(filter %_pkg.sv,$(CHECK_RTL)) $(call src,tb/qlc_model_pkg.sv) $(filter-out %_pkg.sv,$(CHECK_RTL)) \
+	    $(RTL_MODELS) $(call src,tb/qlc_ldpc_tb.sv) > $(POWER_UP_DIR)/rtl.f; \
+	printf '%s\n' $(call src,rtl/qlc_code_pkg.sv tb/qlc_model_pkg.sv) $(POWER_UP_DIR)/cells.v $(SRAM_MODELS) \
+	    $(POWER_UP_NETLIST) $(call src,tb/qlc_ldpc_tb.sv) > $(POWER_UP_DIR)/netlist.f; \
+	count=0; \
+	for run in $(POWER_UP_RUNS); do for test in $(POWER_UP_TESTS); do for start in $(POWER_UP_STARTS); do \
+	    name=$$run-$$test-$$start; \
+	    if [ $$start = ones ]; then state=1; else state=random:$$start; fi; \
+	    ( status=0; \
+	      timeout $(POWER_UP_WALL) $(SIM) -f $(POWER_UP_DIR)/$$run.f --top qlc_ldpc_tb --timescale 1ns/1ps -nospecify \
+	          --two-state=$$state --two-state-module $(DESIGN) --two-state-fast --seed 1 \
+	          --threads 1 --build-threads 1 +test=$$test > $(POWER_UP_DIR)/$$name.log 2>&1 || status=$$?; \
+	      echo $$status > $(POWER_UP_DIR)/$$name.status ) & \
+	    count=$$((count + 1)); [ $$((count % $(POWER_UP_JOBS))) -ne 0 ] || wait; \
+	done; done; done; \
+	wait; \
+	overall=""; \
+	for run in $(POWER_UP_RUNS); do for test in $(POWER_UP_TESTS); do for start in $(POWER_UP_STARTS); do \
+	    name=$$run-$$test-$$start; log=$(POWER_UP_DIR)/$$name.log; \
+	    status=$$(cat $(POWER_UP_DIR)/$$name.status 2>/dev/null || echo missing); \
+	    if [ "$$status" = 124 ]; then verdict="FAIL time-out after $(POWER_UP_WALL) s"; \
+	    elif [ ! -s $$log ]; then verdict="FAIL missing log, exit status $$status"; \
+	    elif grep -q 'ERROR\|BENCH FAIL' $$log; then verdict="FAIL $$(grep -c ERROR $$log) errors, first: $$(grep -m1 ERROR $$log | cut -c1-160)"; \
+	    elif ! grep -q '^BENCH PASS' $$log; then verdict="FAIL no BENCH PASS line, exit status $$status"; \
+	    elif [ "$$status" != 0 ]; then verdict="FAIL exit status $$status after BENCH PASS"; \
+	    else verdict=PASS; fi; \
+	    echo "$$run $$test start $$start: $$verdict" >> $$report; \
+	    [ "$$verdict" = PASS ] || overall="$$overall $$name;"; \
+	done; done; done; \
+	if [ -z "$$overall" ]; then echo PASS >> $$report; else echo "FAIL$$overall" >> $$report; fi; \
+	cat $$report; \
+	[ "$$(tail -1 $$report)" = PASS ]
+
+# ----------------------------------------------------------------------------
 # First bin beat after a core reset
 # ----------------------------------------------------------------------------
 
