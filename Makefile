@@ -56,11 +56,16 @@ signoff-early: $(BUILD_DIR)/placed.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS := code unit first_beat signoff-function place check_islands_placed \
+TEST_TARGETS := code unit first_beat power_up_rtl signoff-function place check_islands_placed \
                 check_floorplan xcheck latency equivalence signoff-early
 
 .PHONY: test print-test-targets
 test: $(TEST_TARGETS)
+
+# The power-up cases from all-ones and random starts need no layout on the RTL.
+.PHONY: power_up_rtl
+power_up_rtl:
+	$(MAKE) --no-print-directory power_up POWER_UP_RUNS=rtl THREADS=$(THREADS)
 
 print-test-targets:
 	@echo $(TEST_TARGETS)
@@ -111,7 +116,7 @@ signoff-function-changes:
 # command on it and then the project's own checks, and does the same for
 # each change on the rebuilt base. An own check that fails is open only
 # where signoff/pending lists its name, or CHANGE:NAME for a change's check.
-OWN_CHECKS := check_floorplan outline scan_sim xcheck random_start first_beat latency slvt_share idle_power clock_tree views check_islands
+OWN_CHECKS := check_floorplan outline scan_sim xcheck random_start power_up first_beat latency slvt_share idle_power clock_tree views check_islands
 
 # A change has no placement of its own, so its floorplan check reads the
 # final layout, whose chains hold the spliced spare flops.

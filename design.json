@@ -43,10 +43,10 @@
       "+test=backpressure,full_load",
       "+test=malformed",
       "+test=commit",
-      "+test=apb_reset",
+      "+test=power_up_skew,apb_reset",
       "+test=core_reset,reset_no_table,full_regs",
       "+test=pulse,full_switch",
-      "+test=limit1",
+      "+test=power_up_core,limit1",
       "+test=staggered,full_noisy",
       "+test=commit_banks,apb_reset_wait,short_reset",
       "+test=check_pass,reset_reload,full_early"

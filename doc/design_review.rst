@@ -200,3 +200,45 @@ R27    The island figures did not add   low       19 cells an island; 20 um reac
        30 um grid cannot keep the                 distances along the wires; a grid    (``runs/island-check.rst``)
        control units within 20 um                 offset by half a pitch
 =====  ===============================  ========  ===================================  ======================================
+
+6 Release 2.3 review
+====================
+
+The repair of the power-up fault (specification, section 8.2) was reviewed
+twice against the requirements and the plan by reviewers who had no part in
+it: first in a form that asserted the APB reset asynchronously and gated the
+requests with it, then in the form that was kept, the core's hold of the APB
+side's requests. The findings that bear on the kept form are listed in the
+following table. The first form drew three more, an ``apb_pready`` that fell
+without a clock edge, an untimed path from ``rst_apb_n`` through the cleared
+flops into the core's synchronisers, and two flops off the scan chains. That
+form was withdrawn for them and for a failure of sign-off's crossing check,
+which took the raw reset through the clear arcs to every APB register.
+
+=====  ===============================  ========  ===================================  ======================================
+#      Failing case                     Severity  Fix                                  Covered by
+=====  ===============================  ========  ===================================  ======================================
+R28    A ``DONE`` clear that completes  medium    Interface 6.2 states which           Documents only; no bench case
+       just before ``rst_apb_n``                  configuration transfers can be       measures the window
+       falls, or before ``apb_pready``            lost, and that firmware writes the
+       falls, never reaches the core              clear again
+R29    ``rst_apb_n`` asserted after     medium    Integration 4.2 makes both rules     The bench's power-up cases, which
+       ``rst_core_n`` rises, or a                 (``rst_apb_n`` low before            keep to them
+       ``clk_apb`` slower than 16 ns,             ``rst_core_n`` rises, ``clk_apb``
+       defeats the hold                           at most 16 ns)
+R30    The documents did not name the   medium    Specification 11 records the RTL     README and this record; the hand-off
+       release that carries the hold,             changes of release 2.3, and the      tables follow at 2.3's release run
+       and its chain lengths                      README names the releases
+R31    After a core reset and an APB    medium    Interface 6.1 gives the core's       The bench's core and APB reset cases
+       reset before the configuration             configuration until it arrives
+       arrives, the core's values were            (``CTRL``'s reset values)
+       not given
+R32    "Ignores" read as if a legal     low       Interface 6.2: a request still       The bench's APB reset cases
+       request raised during the hold             raised when the hold ends is taken
+       were dropped
+R33    A pulse on ``rst_apb_n``         low       Integration 4.2 forbids pulses       Rule for the parent; no bench case
+       shorter than two periods can               shorter than two periods
+       drop a configuration transfer
+R34    The hold was stated three        low       Stated once, in interface 6.2, with  Documents
+       times with different figures               its bounds in core cycles
+=====  ===============================  ========  ===================================  ======================================

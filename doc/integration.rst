@@ -99,10 +99,13 @@ corner is listed in section 7.4, and the port budgets in section 7.5.
 time, without regard to either clock. Each enters its domain through a
 two-stage synchroniser on its own clock, and the registers behind it are reset
 on clock edges. Both clocks must therefore run while a reset is low, and a
-reset must be held low for at least two periods of its clock to be seen. Each
-domain can be reset alone. The sequence at the ports is listed in the
-following table (interface, section 6). Its cycle counts are read from the
-RTL and were not measured by a testbench.
+reset must be held low for at least two periods of its clock. A shorter pulse
+on ``rst_apb_n`` is not allowed: the APB side can miss it while the core holds
+off its requests, which can drop a configuration transfer. That hold is timed
+for a ``clk_apb`` period of at most 16 ns (specification, section 8.2). Each
+domain can be reset alone. The sequence at the ports is listed in the following
+table (interface, section 6). Its cycle counts are read from the RTL and were
+not measured by a testbench.
 
 ====================  ==========================================================
 Port edge             Behaviour at the ports
@@ -120,11 +123,10 @@ Port edge             Behaviour at the ports
 ``rst_apb_n`` falls   ``apb_pready`` falls after the third ``clk_apb`` edge
                       that follows, or the fourth where the first edge meets
                       the fall. A transfer that completes at one of those
-                      edges completes normally, and the reset then acts on it
-                      as on a transfer made before the fall. The core ignores
-                      the APB side's requests from about two ``clk_core``
-                      cycles after the fall, and keeps decoding with the
-                      configuration and tables it holds.
+                      edges completes normally, and the reset then acts on
+                      it. The core keeps decoding with the configuration and
+                      tables it holds, and holds off the APB side's requests
+                      (interface, section 6.2).
 ``rst_apb_n`` rises   The internal APB reset ends about six ``clk_apb`` cycles
                       later (two stages and four of stretch). The first
                       transfer after that completes normally, and the APB side
@@ -136,11 +138,11 @@ In the bench's core reset runs, ``bin_tready`` rose 20 to 37 ``clk_core``
 cycles after ``rst_core_n`` rose, and a beat offered from the first cycle was
 held until then (``make first_beat``, on the RTL at 32 lanes).
 
-At power-up both resets are asserted together and can be released in either
-order. A table must then be committed before the first stripe, because
-``bin_tready`` stays low until a bank holds a table (interface, section 5.4).
-While ``scan_mode`` is 1 the synchronisers are bypassed and each reset port
-acts on its registers directly.
+At power-up both resets must be asserted together, ``rst_apb_n`` before
+``rst_core_n`` rises, and can be released in either order. A table must then be
+committed before the first stripe, because ``bin_tready`` stays low until a
+bank holds a table (interface, section 5.4). While ``scan_mode`` is 1 the
+synchronisers are bypassed and each reset port acts on its registers directly.
 
 5 Power
 =======

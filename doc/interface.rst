@@ -272,14 +272,20 @@ clears ``TABLE_LOADED``. ``IRQ_STATUS.DONE`` shows the core's pending bit,
 which an APB reset does not change. The ``METRIC`` words and the committed
 table have no reset and keep their values. ``apb_pready`` is low while the APB
 domain is in reset, so no transfer completes (integration notes, section 4.2,
-gives the cycles). The core keeps decoding with the configuration it holds,
-and its banks keep the tables they hold. From about two core cycles after
-``rst_apb_n`` falls until about 65 after it rises (a two-stage synchroniser
-and a hold of 63 cycles), the core ignores both requests from the APB side. A commit in flight is completed by the core if it
-has loaded a bank before then, and is otherwise dropped. In both cases no bank
-receives ``METRIC`` words written after the reset. After the reset the APB
-side sends its configuration again, which sets ``ITER_LIMIT`` to 16,
-``IRQ_EN`` to 0 and, from release 2.2, ``FULL_ITER`` to 0 in the core.
+gives the cycles). The core keeps decoding with the configuration it holds, and
+its banks keep the tables they hold. From one to three core cycles after
+``rst_apb_n`` falls until 64 to 66 core cycles after it rises (a two-stage
+synchroniser and a hold of 63 cycles), the core takes neither request from the
+APB side, and a core reset neither starts nor ends this hold. A request still
+raised when the hold ends is then taken. A configuration transfer whose request
+rises less than about three core cycles before the fall, or at one of the
+``clk_apb`` edges before ``apb_pready`` falls, can therefore be lost, and
+firmware writes a ``DONE`` clear again after an APB reset where it matters. A
+commit in flight is completed by the core if it has loaded a bank before then,
+and is otherwise dropped. In both cases no bank receives ``METRIC`` words
+written after the reset. After the reset the APB side sends its configuration
+again, which sets ``ITER_LIMIT`` to 16, ``IRQ_EN`` to 0 and, from release 2.2,
+``FULL_ITER`` to 0 in the core.
 
 6.3 First access after a reset
 ------------------------------

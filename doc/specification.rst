@@ -607,14 +607,14 @@ edge after ``rst_apb_n`` falls, and until then they can hold their power-up
 values. At power-up the core reset can end about seven core cycles after
 ``rst_core_n`` rises, before that edge, and a request among those values would
 load a table or a configuration that was never written. The core therefore
-takes ``rst_apb_n`` through a synchroniser of its own and ignores both requests
-while the port is low and for 63 core cycles (52.5 ns) after it rises. The
-registers are reset at most three ``clk_apb`` periods after the port rises, so
-the hold covers a ``clk_apb`` period of up to 16 ns. A legal request can start
-only when the APB reset ends, at least six ``clk_apb`` cycles after the port
-rises, after the hold. The core reset needs no such hold, because it reaches
-the core registers within four core cycles, before the APB side can leave its
-own reset.
+takes ``rst_apb_n`` through a synchroniser of its own and holds off both
+requests while the port is low and for 63 core cycles (52.5 ns) after it
+rises (interface, section 6.2). The registers are reset at most three
+``clk_apb`` periods after the port rises, so the hold covers a ``clk_apb``
+period of up to 16 ns. The hold's counter has no reset, because the port low
+loads it, and it runs on the free-running clock. The core reset needs no such
+hold, because it reaches the core registers within four core cycles, before
+the APB side can leave its own reset.
 
 8.3 Clock gates
 ---------------
@@ -893,6 +893,15 @@ first full pass with the spare-cell islands routed and passed sign-off timing
 the RTL was frozen again at commit ``259d718`` (``runs/spare-cells.rst``).
 The later changes of release 2.1, the pins of release 2.0 and a wider
 ingress zone, are in the layout scripts only.
+
+For release 2.3 the RTL changed twice, at commits ``d16ef82`` and
+``7d4799f``. The first takes ``CTRL.FULL_ITER`` into the RTL, which release
+2.2 had as a metal change on release 2.1's base (section 12.4), with the
+version byte set to 3. The second adds the core's hold of the APB side's
+requests (section 8.2), for a power-up fault that the bench's power-up cases
+show on the earlier RTL. Both need a new synthesis and layout, so release 2.3
+has new masks in every layer. Its first layout (commit ``7d4799f``) met
+sign-off timing, with +11.7 ps setup at SS and +8.5 ps hold.
 
 12 Spare cells and metal-only changes
 =====================================

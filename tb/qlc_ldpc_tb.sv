@@ -1369,6 +1369,7 @@ module qlc_ldpc_tb;
     // ========================================================================
 
     `include "qlc_full_iter_tests.svh"
+    `include "qlc_power_up_tests.svh"
 
     task automatic test_random();
       int count;
@@ -2740,6 +2741,8 @@ module qlc_ldpc_tb;
         "full_regs":      tb.test_full_regs();
         "full_resets":    tb.test_full_resets();
         "full_load":      tb.test_full_load();
+        "power_up_core":  tb.test_power_up_core();
+        "power_up_skew":  tb.test_power_up_skew();
         default:          tb.fail($sformatf("unknown test %s", cases[i]));
       endcase
     end
