@@ -137,7 +137,7 @@ set clock_sink_slew     60
 # macros in time, and the register tree waits behind a buffer at its root.
 set macro_clock_advance 64
 set macro_clock_buffers {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L}
-set macro_clock_chain   7
+set macro_clock_chain   10
 set macro_clock_pitch   100
 set tree_delay_buffer   BUFx4_ASAP7_75t_L
 set tree_delay_count    1
