@@ -100,6 +100,11 @@ if {$scan_held eq ""} {
     # Scan mode is static while a test runs and only steers the reset bypass
     # into both domains, so the flow bounds it like a reset, not on one clock.
     set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports scan_mode] -to [all_registers -data_pins]
+    # scan_en reaches the clk_apb registers only while shifting, when both
+    # clocks run at the APB period, so the flow bounds it there by that
+    # period, as the shift mode does, and not by the crossing bound of one
+    # core period, which no mode asks for and no repair can meet.
+    set_max_delay $apb_period -ignore_clock_latency -from [get_ports scan_en] -to [all_registers -clock clk_apb -data_pins]
     # The hold side of the static scan mode is not timed.
     set_false_path -hold -from [get_ports scan_mode]
 } else {
