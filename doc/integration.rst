@@ -13,6 +13,10 @@ specification. The outline is fixed at 324.540 x 217.620 um (specification,
 section 9.1). The measured figures in section 7 are generated from the views
 and reports of one build, which that section names with its run and commit.
 
+Release 2.3 is a new synthesis and layout with ``CTRL.FULL_ITER`` in its RTL
+and the repair of a power-up fault, on the footprint and pins of release 2.1
+(section 11).
+
 Release 2.2 is release 2.1 with one change in the metal and via layers,
 ``CTRL.FULL_ITER``, so both share every base layer (section 10).
 
@@ -45,7 +49,7 @@ File                       Contents
 =========================  =================================================
 ``qlc_ldpc.lef``           abstract: outline, M4 signal pins, M9 supply pins,
                            every layer in use blocked over the outline
-``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 11)
+``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 12)
 ``qlc_ldpc_ss.lib``        timing model at SS, functional mode
 ``qlc_ldpc_ff.lib``        timing model at FF, functional mode
 ``qlc_ldpc.v``             netlist without filler cells
@@ -77,7 +81,8 @@ again.
 The model keeps no exception that ends on a register pin. The reset ports
 ``rst_core_n`` and ``rst_apb_n`` therefore have a plain setup arc and no hold
 arc, in place of their bound of one core period into the first synchroniser
-stage. ``scan_en`` and ``scan_mode`` have no arc in the functional model. The
+stage. From release 2.3 ``rst_apb_n`` also has such an arc against
+``clk_core``, into the core's synchroniser of the APB reset. ``scan_en`` and ``scan_mode`` have no arc in the functional model. The
 shift mode is given by ``qlc_ldpc_shift.sdc`` with the netlist and the SPEF.
 
 4 Clocks and resets
@@ -344,7 +349,48 @@ sequencer's converged flags) no AND2 or AO22. A later change to ``CTRL`` or
 to the converged flags takes the next islands, ``spare_r478_c3797`` and
 those within 30 um of the registers that it copies.
 
-11 Limits of the views
+10.6 Power-up fault
+-------------------
+
+Releases 2.1 and 2.2 have a power-up fault that release 2.3 repairs
+(section 11). Their APB registers take the APB reset only at the fourth or
+fifth ``clk_apb`` edge after ``rst_apb_n`` falls, and can hold power-up values
+until then. Where the core's reset ends before that, a power-up value of the
+table or configuration request loads a table that was never committed, or an
+``ITER_LIMIT`` outside 1 to 16, and ``bin_tready`` rises before any
+``COMMIT``. The bench's power-up cases on release 2.2's RTL showed it from a
+start of all ones and from 10 of 16 random starts with ``rst_core_n``
+released two core periods after the fall. A parent that uses release 2.1 or
+2.2 avoids it by asserting ``rst_apb_n`` no later than ``rst_core_n`` and
+keeping ``rst_core_n`` low until at least 60 ns (six ``clk_apb`` periods)
+after ``rst_apb_n`` has fallen.
+
+11 Release 2.3
+==============
+
+Release 2.3 is a new synthesis and layout of the RTL with ``CTRL.FULL_ITER``
+(section 10.1) and the core's hold of the APB side's requests, which repairs
+the power-up fault of section 10.6 (interface, section 6.2). ``ID`` reads
+``0x514C4403``. The outline, the pin positions (``make check_floorplan``
+compares them with release 2.0's table), the ports, clocks, modes and
+latencies are those of releases 2.1 and 2.2, and the LEF is the same
+abstract. Every mask is new, the timing models, netlist and SPEF are new,
+and the scan chains have other orders and lengths, listed in the following
+table from the layout of the recorded run (commit ``e800540``).
+
+==========  ============  ==============  ==============
+Chains      Clock         2.1 flops       2.3 flops
+==========  ============  ==============  ==============
+0 to 14     ``clk_core``  1,284 to 1,285  1,285 to 1,286
+15          ``clk_apb``   1,203           1,205
+==========  ============  ==============  ==============
+
+The parent's rules for power-up and for ``rst_apb_n`` are those of section
+4.2, and the workaround of section 10.6 is not needed. Release 2.3 is in
+preparation and not yet released: the figures of section 7 are release
+2.1's, and release 2.3's recorded run is ``runs/signoff-23-record.rst``.
+
+12 Limits of the views
 ======================
 
 The views leave out or estimate the following.

@@ -588,7 +588,9 @@ Clock port      func      shift    Domain
 The two clocks are asynchronous. In sign-off's shift mode ``scan_en`` and
 ``scan_mode`` are 1 by case analysis. The flow's own constraints leave both
 free, so that the chain hops behind the clock gates are timed and get hold
-repair.
+repair. They bound ``scan_en`` into the ``clk_apb`` registers by the APB
+period, as the shift mode does, because with the core period there no repair
+could meet it and the misses drew the repair away from functional paths.
 
 8.2 Resets
 ----------
@@ -900,8 +902,9 @@ For release 2.3 the RTL changed twice, at commits ``d16ef82`` and
 version byte set to 3. The second adds the core's hold of the APB side's
 requests (section 8.2), for a power-up fault that the bench's power-up cases
 show on the earlier RTL. Both need a new synthesis and layout, so release 2.3
-has new masks in every layer. Its first layout (commit ``7d4799f``) met
-sign-off timing, with +11.7 ps setup at SS and +8.5 ps hold.
+has new masks in every layer. Its recorded run (commit ``e800540``) passed
+sign-off with +57.3 ps setup at SS and +9.4 ps hold
+(``runs/signoff-23-record.rst``).
 
 12 Spare cells and metal-only changes
 =====================================

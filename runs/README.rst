@@ -84,7 +84,30 @@ of full_run                    sign-off,
 recorded            bc060d4    metal change,  +14.5     0       +5.2     0         0      14,528      ``signoff-22-record.rst``
 FULL_ITER                      sign-off,
                                record
+release 2.2         bc060d4    metal change,  +14.5     0       +5.2     0         0      14,528      ``signoff-22-release.rst``
+                               sign-off,
+                               clean clone,
+                               release
+APB reset           6293f92    sign-off,      -         -       -        -         -      14,427      ``power-up.rst``
+asserted at once               partial
+power-up hold       7d4799f    sign-off,      +11.7     0       +8.5     -         -      14,685      ``power-up.rst``
+                               partial
+2.3, first whole    7d4799f    sign-off,      -         -       -        -         -      14,685      ``signoff-23-record.rst``
+                               stopped
+SRAM chains of 11   7d4799f    sign-off,      -28.6     -28.6   -        -         -      -           ``signoff-23-record.rst``
+                               stopped
+scan_en bound       7d4799f    sign-off,      +57.3     0       +9.4     -         -      14,352      ``signoff-23-record.rst``
+                               partial
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
+
+The runs of release 2.3 have the RTL of commit ``7d4799f``. The first
+whole sign-off on its first layout was stopped at 1,303 s, when the machine
+ran out of memory beside release 2.2's release run, and its own checks then
+failed ``clock_tree`` (an SRAM clock 75.9 ps ahead at FF). The run with SRAM
+clock chains of up to 11 buffers (commit ``9ee98f4``) was stopped after its
+slack check failed, and the partial run after it has the flow's bound on
+``scan_en`` (commit ``e800540``). The release run of release 2.2 ran on
+commit ``7c300fb``.
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the
 first with the floorplan of ``2544171`` (73 islands) and the second with

@@ -18,21 +18,34 @@ the band between the macro rows, each engine with its rotator and lanes sits
 in the channel between its posterior and edge macros, and the results leave
 the east edge. The short mint-green bars are the islands of spare cells.
 
-**Release 2.2 is in preparation and not yet released.** It is release 2.1
-with one change in the metal and via layers alone, `CTRL.FULL_ITER` (bit 9
-of `CTRL`), which makes every page of a stripe run to the iteration limit,
-and the version byte of `ID` set to 2 (`0x514C4402`; interface, section
-5.5). The change is laid on spare cells of the rebuilt 2.1 base by
-`eco/full_iter/` (specification, section 12.4), so the silicon of 2.1 and
-2.2 shares every base layer, and 12 masks are new (M2 to M7, V1 to V6;
-integration notes, section 10). Its recorded run on commit `bc060d4`
-(`runs/signoff-22-record.rst`) passed 28 of the sign-off command's 29
-checks and all twelve own checks, and the base passed all 29 and its twelve
-own checks on the same build. The `rtl` check could not pair the four
-registers that stand on spare flops; the change script now names the nets
-that carry them after the RTL registers, and a whole sign-off run of the
-change on that layout (commit `94605d3`) ended SIGNOFF PASS with 30 checks.
-The release run of base and change on one clean build has not been made.
+**Release 2.3 is in preparation and not yet released.** It is a new
+synthesis and layout of the RTL with `CTRL.FULL_ITER` (bit 9 of `CTRL`),
+which release 2.2 has as a metal change, and with a repair of a power-up
+fault of releases 2.1 and 2.2: the core now holds off the APB side's
+requests until the APB reset has reached its registers, so a power-up value
+of a request can no longer load a table that was never committed
+(interface, section 6.2; specification, section 8.2; `runs/power-up.rst`).
+`ID` reads `0x514C4403`. The outline, pins, ports, clocks, modes and
+latencies are those of release 2.1, every mask is new, and the scan chains
+differ (integration notes, section 11). Its recorded run on commit
+`e800540` (`runs/signoff-23-record.rst`) ended SIGNOFF PASS with 28 checks,
+and all 13 own checks passed, among them `power_up`, the bench's power-up
+cases from all-ones and random starts on the RTL and the final netlist. The
+release run on a clean build has not been made.
+
+**Release 2.2 is commit `7c300fb`** (`runs/signoff-22-release.rst`: the
+base and the change each SIGNOFF PASS with the release bars, all twelve own
+checks passed on each). It is release 2.1 with one change in the metal and
+via layers alone, `CTRL.FULL_ITER`, which makes every page of a stripe run
+to the iteration limit, and the version byte of `ID` set to 2
+(`0x514C4402`). The change is laid on spare cells of the rebuilt 2.1 base
+by `eco/full_iter/` (specification, section 12.4), so 2.1 and 2.2 share
+every base layer and 12 masks are new (integration notes, section 10). From
+release 2.3 the RTL holds the change, so `eco/full_iter/`,
+`signoff/qlc_ldpc-full_iter.toml` and `eco/base.digest` (release 2.1's base)
+stay in the tree, but neither make nor CI runs them: `make signoff` at
+commit `7c300fb` builds and signs off release 2.2 with them. Releases 2.1
+and 2.2 need the power-up workaround of integration notes section 10.6.
 
 **Release 2.1 is commit `3f22731`** (`runs/signoff-21-release.rst`: SIGNOFF
 PASS with the release bars, all twelve own checks passed). It keeps release
@@ -58,89 +71,75 @@ signed off against the present limits.
 
 ## Targets and results
 
-The specification's targets against the measured results of release 2.1's
-release run (`signoff-21-release`, commit `3f22731`), with the recorded run
-of the 2.2 change (`signoff-22-record`, commit `bc060d4`) and release 2.0's
-release run beside them, are listed below. The worst paths and the own
-checks' details are in the records (`runs/signoff-21-record.rst`, whose
-figures are those of 2.1's release run, and `runs/signoff-22-record.rst`).
+The specification's targets against the measured results of release 2.3's
+recorded run (`signoff-23-record`, commit `e800540`), release 2.2's release
+run (`signoff-22-release`, commit `7c300fb`) and release 2.1's release run
+(`signoff-21-release`, commit `3f22731`) are listed below. The worst paths
+and the own checks' details are in the records in `runs/`.
 
-| Target | Specification | 2.1 measured | 2.2 change, recorded | 2.0 |
+| Target | Specification | 2.3, recorded | 2.2, release | 2.1, release |
 |---|---|---|---|---|
-| Core clock, setup at SS and FF, both modes | 833 ps | +14.6 ps worst slack on extracted parasitics | +14.5 ps | +32.3 ps |
-| Hold at SS and FF, both modes | met | +9.3 ps (FF), +26.8 ps (SS) | +5.2 ps (FF), +24.0 ps (SS) | +8.7 ps, +26.6 ps |
-| Shift mode setup at SS | met | +901 ps | +902 ps | +1,010 ps |
+| Core clock, setup at SS and FF, both modes | 833 ps | +57.3 ps worst slack on extracted parasitics | +14.5 ps | +14.6 ps |
+| Hold at SS and FF, both modes | met | +9.4 ps (FF), +22.8 ps (SS) | +5.2 ps, +24.0 ps | +9.3 ps, +26.8 ps |
+| Shift mode setup at SS | met | +1,092 ps | +902 ps | +901 ps |
 | Cycles an iteration | at most 3,000 | 2,900 | 2,900 | 2,900 |
-| Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | the same | 70,626 um2 |
-| Pin positions | those of release 2.0 | all 326 signal pins as in release 2.0 (floorplan check) | those of 2.1 (frozen check) | - |
-| Placed cells | about 48,000, at most 96,000 | 91,173 in the final layout, 1,463 of them spare (78,446 synthesised) | 91,173, none added, removed, moved or resized | 88,539 |
-| Spare cells | islands within 30 um of every register, 20 um of the control units' | 77 islands of 19 cells; 25.3 um and 17.8 um at most | 23 used in 3 islands, 1,440 left | none |
+| Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | the same | the same |
+| Pin positions | those of release 2.0 | all 326 signal pins as in release 2.0 (floorplan check) | those of 2.1 (frozen check) | as in release 2.0 |
+| Placed cells | about 48,000, at most 96,000 | 91,043, 1,463 of them spare (78,238 synthesised) | 91,173, none added, removed, moved or resized | 91,173 (78,446 synthesised) |
+| Spare cells | islands within 30 um of every register, 20 um of the control units' | 77 islands of 19 cells; 25.9 um and 17.6 um at most | 23 used in 3 islands, 1,440 left | 77 islands; 25.3 um, 17.8 um |
 | Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads | 7 | 7 |
 | Demapper latency | at most 12 cycles | 11 | 11 | 11 |
-| SLVT share | at most 35% | 4.48% of cells, 3.12% of cell area | 4.48% of cells | 3.63% |
-| Idle standard-cell power | at most 15% of full load | 13.45% at the worst of three seeds | 13.44% | 12.05% |
-| Static IR drop | 2% per rail | 1.42% VDD, 1.29% VSS | 1.42%, 1.29% | 1.36%, 1.21% |
-| Power at full load | none | 118.4 mW at TT, SRAMs estimated | 118.4 mW | 117.4 mW |
-| Layer-control fan-out after placement | at most 32 sinks | 28 at most, on 2,490 registers | the base's placement | 27 |
-| Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,284 to 1,285 flops, chain 15 of 1,203 on `clk_apb`, 0 bits missed | chains 9 and 10 of 1,286 flops (in phase), chain 15 of 1,205, 0 bits missed | the same |
-| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 22.0 ps at SS, insertion 312.8 ps, SRAM lead 57.2 to 63.4 ps | 22.0 ps, 312.8 ps, 57.2 to 63.4 ps | 16.0, 299.8, 56.2 to 63.5 ps |
-| Port register skew | 41.7 ps | 11.2 ps at SS | 11.2 ps | 7.1 ps |
-| Signal layers | M1 to M7 | M2 to M7, power on M8 and M9 | the same, 12 masks new | the same |
+| SLVT share | at most 35% | 4.65% of cells | 4.48% | 4.48% |
+| Idle standard-cell power | at most 15% of full load | 14.26% at the worst of three seeds | 13.44% | 13.45% |
+| Static IR drop | 2% per rail | 1.42% VDD, 1.23% VSS | 1.42%, 1.29% | 1.42%, 1.29% |
+| Power at full load | none | 118.3 mW at TT, SRAMs estimated | 118.4 mW | 118.4 mW |
+| Layer-control fan-out after placement | at most 32 sinks | 27 at most, on 2,490 registers | the base's placement | 28 |
+| Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,285 to 1,286 flops, chain 15 of 1,205 on `clk_apb`, 0 bits missed | chains 9 and 10 of 1,286 flops (in phase), chain 15 of 1,205, 0 bits missed | chains of 1,284 to 1,285 flops and 1,203 |
+| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 22.0 ps at SS, insertion 329.1 ps, SRAM lead 55.3 to 59.6 ps | 22.0 ps, 312.8 ps, 57.2 to 63.4 ps | the same as 2.2 |
+| Port register skew | 41.7 ps | 9.0 ps at SS | 11.2 ps | 11.2 ps |
+| Signal layers | M1 to M7 | M2 to M7, power on M8 and M9, every mask new | the same, 12 masks new against 2.1 | the same |
 | DRC beyond a stock block's | none | none | none | none |
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | the same |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | 99.8% and 99.4% | the same |
-| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 12 own checks passed | 28 of 29 passed, `rtl` failed; PASS with 30 checks after a fix of net names; 12 own checks passed | PASS, 11 own checks |
+| Power-up with no commit | `bin_tready` low until a commit | held low from all-ones and random starts (`power_up`) | fault, with a workaround at the parent | fault |
+| Sign-off (all checks) | SIGNOFF PASS | PASS with 28 checks (recorded, not the release bars), 13 own checks passed | PASS with the release bars for base and change, 12 own checks each | PASS with the release bars, 12 own checks |
 
 ## Closed and open
 
 Closed: the specification, interface, integration and review documents, the
-code table generator with its checks, the reference model and the
-self-checking testbench (twelve runs, bit-exact), the RTL at full size with
-32 lanes an engine and all ten macros, the floorplan with a fixed outline
-and release 2.0's pin table, the power grid and the spare-cell islands, scan
-swap and 16 chains, the clock tree with the SRAM clocks ahead of the
-registers, routing, the ECO stage on extracted wires, fill, GDS, the
-hand-off views, the base digest and the metal-only change stage with its
-trial on the release base. Release 2.1's islands, version field and passes
-are recorded in `runs/spare-cells.rst` and `runs/island-check.rst`, the
-change stage in `runs/metal-change.rst`, the trial in
-`runs/trial-full-iter.rst`, the worst path against releases 1.0 and 2.0 in
-`runs/worst-path.rst`, and the review cases R23 to R27 in
-`doc/design_review.rst`.
+code table generator with its checks and the base matrix in the
+specification, the reference model and the self-checking testbench (twelve
+runs, bit-exact), the RTL at full size with 32 lanes an engine and all ten
+macros, the floorplan with a fixed outline and release 2.0's pin table, the
+power grid and the spare-cell islands, scan swap and 16 chains, the clock
+tree with the SRAM clocks ahead of the registers, routing, the ECO stage on
+extracted wires, fill, GDS, the hand-off views, the base digest and the
+metal-only change stage. Release 2.2, the change `CTRL.FULL_ITER` on
+release 2.1's base, is released (`runs/signoff-22-release.rst`,
+`runs/full-iter-change.rst`). For release 2.3: `CTRL.FULL_ITER` in the RTL,
+the repair of the power-up fault with the bench's power-up cases and the
+`power_up` check (`runs/power-up.rst`, review cases R28 to R34 in
+`doc/design_review.rst`), the flow's bound on `scan_en` into the APB
+registers and longer SRAM clock chains, and the recorded run
+(`runs/signoff-23-record.rst`).
 
-Closed for release 2.2 (commit `bc060d4`, recorded run
-`runs/signoff-22-record.rst`): `CTRL.FULL_ITER` in the interface and the
-specification, the change's patch with the model, the unit benches and six
-new top-level cases, the base bench's first-beat check after each core
-reset (`runs/mutants-22.rst`), the change script with the reset of
-`full_run` and its checks on cells found by name (`runs/full-iter-change.rst`),
-the mask and view comparisons, the change's full sign-off and own checks,
-and `make signoff` for base and change.
-
-Open for release 2.2: the release run, with the base and the change
-signed off on one clean build, and the hand-off views and tables of 2.2 from
-it, have not been made. The `rtl` check failed in the recorded run, and the
-layout with the renamed nets passed a whole sign-off run of the change, on
-which the own checks were not run again (`runs/signoff-22-record.rst`).
-
-Open: nothing is listed in `signoff/pending`. The weaknesses that remain are
-written down in the run records: five mutants survive the top-level bench,
-which the records argue no port can show, and no mutant of the draw falls in
-the change's logic, and two of them only the unit
-benches catch (`runs/mutants-32.rst`, `runs/mutants-22.rst`), the top-level
-bench times a beat taken before the table after a core reset only where its
-ports show that no table transfer was in flight, the SRAM timing and power
-rest on typical-only views and the specification's estimates, the placed
-cell count is far above the 48,000-cell estimate (specification, section
-7.5), the worst setup slack is +14.6 ps, which fell from +32.3 ps by
-synthesis and placement rather than the islands themselves
-(`runs/worst-path.rst`), the idle ratio rose by 1.4 points with the spares'
-clock pins, the change's worst hold is +5.2 ps at FF on a splice of a spare
-flop at the far end of its clock leaf, and the change reaches its page-side nets and the version
-ties by the names that synthesis gave their cells, which the base digest
-fixes for this base, so a new synthesis would stop it there before its first
-edit (`runs/trial-full-iter.rst`, `runs/full-iter-change.rst`,
-specification, section 12.4).
+Open: release 2.3's release run on a clean build, and its hand-off tables,
+views and base digest (`eco/base.digest` is still release 2.1's, so `make
+metal_change` stops on the new base until the digest of release 2.3 is
+committed with its release). Nothing is listed in `signoff/pending`. The
+weaknesses that remain are written down in the run records: five mutants
+survive the top-level bench, which the records argue no port can show, and
+two of them only the unit benches catch (`runs/mutants-32.rst`,
+`runs/mutants-22.rst`), the top-level bench times a beat taken before the
+table after a core reset only where its ports show that no table transfer
+was in flight, the power-up cases run at one clock phase and one reset
+timing each, and no bench case times the 63-cycle hold or a `DONE` clear
+lost to it (`runs/power-up.rst`), the SRAM timing and power rest on
+typical-only views and the specification's estimates, the placed cell count
+is far above the 48,000-cell estimate (specification, section 7.5), and the
+idle ratio of release 2.3 is 14.26% against the limit of 15%, up 0.8 points
+with longer SRAM clock chains, not measured apart
+(`runs/signoff-23-record.rst`).
 
 ## Using the repository
 
@@ -151,7 +150,7 @@ and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: code table, unit benches of the base and of each change's patched copy, the first-beat probe, sign-off function checks with mutants on the base and on each change's patched copy, placement with its gates, the island check of the placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make test` | the checks that CI runs: code table, unit benches, the first-beat probe, the power-up cases on the RTL, sign-off function checks with mutants, placement with its gates, the island check of the placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make place` | synthesis, floorplan and placement at 32 lanes |
 | `make place LANES=16` | the same at 16 lanes with the release 1.0 outline, in `build/qlc_ldpc-lanes16` (not signed off) |
 | `make congestion` | a global route of the placement, without saving, drawn on the placed picture |
@@ -168,11 +167,12 @@ and GNU make.
 | `make change-own-checks CHANGE=NAME` | the own checks on the change's patched copy and layout; a failure is open where `signoff/pending` has a row `NAME:CHECK` |
 | `make change-unit CHANGE=NAME`, `make change-signoff-function CHANGE=NAME` | the unit benches and the sign-off function checks on the change's patched copy |
 | `make random_start` | the RTL and the final netlist from random register and SRAM contents |
+| `make power_up` | the bench's two power-up cases alone, on the RTL and the final netlist, from all-ones and eight random starts |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make handoff_tables HANDOFF_RUN=NAME` | the figures of the integration notes from one build (`doc/handoff_figures.rst`) |
 | `make views` | the hand-off views (LEF, SS and FF timing models, netlist, SPEF, GDS, SDC of each mode) in `build/qlc_ldpc/views` |
 | `make signoff` | every stage to the GDS, the sign-off command and the project's own checks on the base, then for each change in `CHANGES` the change stage, its sign-off run and its own checks; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars to both |
-| `make code` | regenerates the code table and compares it with the committed one |
+| `make code` | regenerates the code table and its table in the specification, and compares them with the committed ones |
 
 The documents are in `doc/`: the specification (`specification.rst`), the
 interface (`interface.rst`), the integration notes (`integration.rst`) and
