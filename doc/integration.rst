@@ -231,9 +231,9 @@ alone, ``CTRL.FULL_ITER``. Its base layers, footprint, pins, LEF, clocks,
 modes and latencies are those of release 2.1, so a parent laid out for
 release 2.1 takes it with new timing models and scan listings, and the
 silicon of both releases shares every base layer. The figures of this
-section come from the change's recorded run (``runs/signoff-22-record.rst``).
-The release run, which signs off the base and the change on one build, has
-not been made, so release 2.2 is not yet released.
+section come from the change's recorded run (``runs/signoff-22-record.rst``),
+and the release run, which signed off the base and the change on one build
+with the release bars, gave the same (``runs/signoff-22-release.rst``).
 
 10.1 Register change
 --------------------
@@ -376,7 +376,7 @@ compares them with release 2.0's table), the ports, clocks, modes and
 latencies are those of releases 2.1 and 2.2, and the LEF is the same
 abstract. Every mask is new, the timing models, netlist and SPEF are new,
 and the scan chains have other orders and lengths, listed in the following
-table from the layout of the recorded run (commit ``e800540``).
+table from the release run's layout.
 
 ==========  ============  ==============  ==============
 Chains      Clock         2.1 flops       2.3 flops
@@ -386,9 +386,9 @@ Chains      Clock         2.1 flops       2.3 flops
 ==========  ============  ==============  ==============
 
 The parent's rules for power-up and for ``rst_apb_n`` are those of section
-4.2, and the workaround of section 10.6 is not needed. Release 2.3 is in
-preparation and not yet released: the figures of section 7 are release
-2.1's, and release 2.3's recorded run is ``runs/signoff-23-record.rst``.
+4.2, and the workaround of section 10.6 is not needed. The figures of
+section 7 are release 2.3's, from its release run
+(``runs/signoff-23-release.rst``).
 
 12 Limits of the views
 ======================

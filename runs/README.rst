@@ -98,6 +98,11 @@ SRAM chains of 11   7d4799f    sign-off,      -28.6     -28.6   -        -      
                                stopped
 scan_en bound       7d4799f    sign-off,      +57.3     0       +9.4     -         -      14,352      ``signoff-23-record.rst``
                                partial
+recorded 2.3        7d4799f    sign-off,      +57.3     0       +9.4     0         0      14,363      ``signoff-23-record.rst``
+                               record
+release 2.3         7d4799f    sign-off,      +57.3     0       +9.4     0         0      14,363      ``signoff-23-release.rst``
+                               clean clone,
+                               release
 ==================  =========  =============  ========  ======  =======  ========  =====  ==========  ======================
 
 The runs of release 2.3 have the RTL of commit ``7d4799f``. The first
@@ -106,8 +111,9 @@ ran out of memory beside release 2.2's release run, and its own checks then
 failed ``clock_tree`` (an SRAM clock 75.9 ps ahead at FF). The run with SRAM
 clock chains of up to 11 buffers (commit ``9ee98f4``) was stopped after its
 slack check failed, and the partial run after it has the flow's bound on
-``scan_en`` (commit ``e800540``). The release run of release 2.2 ran on
-commit ``7c300fb``.
+``scan_en`` (commit ``e800540``), on which the recorded run ran too. The
+release runs of release 2.2 and 2.3 ran on commits ``7c300fb`` and
+``6dfc3fc``.
 
 The runs with spare-cell islands have the RTL of commit ``259d718``, the
 first with the floorplan of ``2544171`` (73 islands) and the second with

@@ -9,43 +9,43 @@ converges or the iteration limit is reached. The block is a flat hard macro on
 ASAP7 at 1.2 GHz with ten single-port SRAMs, an AXI4-Stream input and output,
 an APB4 register port and one interrupt.
 
-![Final layout coloured by unit](runs/qlc_ldpc_units.png)
+![Final layout coloured by unit](runs/qlc_ldpc_units_23.png)
 
-The final layout of release 2.1 (commit `3f22731`), at 32 lanes an engine,
+The final layout of release 2.3 (commit `6dfc3fc`), at 32 lanes an engine,
 with its cells coloured by unit over the ten SRAM macros and the pin groups
 (`make picture_units`). The bins enter on the west edge, the demapper fills
 the band between the macro rows, each engine with its rotator and lanes sits
 in the channel between its posterior and edge macros, and the results leave
 the east edge. The short mint-green bars are the islands of spare cells.
 
-**Release 2.3 is in preparation and not yet released.** It is a new
-synthesis and layout of the RTL with `CTRL.FULL_ITER` (bit 9 of `CTRL`),
+**Release 2.3 is commit `6dfc3fc`** (`runs/signoff-23-release.rst`:
+SIGNOFF PASS with the release bars, all thirteen own checks passed). It is a
+new synthesis and layout of the RTL with `CTRL.FULL_ITER` (bit 9 of `CTRL`),
 which release 2.2 has as a metal change, and with a repair of a power-up
 fault of releases 2.1 and 2.2: the core now holds off the APB side's
 requests until the APB reset has reached its registers, so a power-up value
 of a request can no longer load a table that was never committed
 (interface, section 6.2; specification, section 8.2; `runs/power-up.rst`).
-`ID` reads `0x514C4403`. The outline, pins, ports, clocks, modes and
+`ID` reads `0x514C4403`. The outline, pins, LEF, ports, clocks, modes and
 latencies are those of release 2.1, every mask is new, and the scan chains
-differ (integration notes, section 11). Its recorded run on commit
-`e800540` (`runs/signoff-23-record.rst`) ended SIGNOFF PASS with 28 checks,
-and all 13 own checks passed, among them `power_up`, the bench's power-up
-cases from all-ones and random starts on the RTL and the final netlist. The
-release run on a clean build has not been made.
+differ (integration notes, section 11). The worst setup slack is +57.3 ps,
+up from +14.6 ps, since the flow no longer holds `scan_en` into the APB
+registers to one core period (`runs/signoff-23-record.rst`).
 
-**Release 2.2 is commit `7c300fb`** (`runs/signoff-22-release.rst`: the
-base and the change each SIGNOFF PASS with the release bars, all twelve own
+**Release 2.2 is commit `7c300fb`** (`runs/signoff-22-release.rst`: the base
+and the change each SIGNOFF PASS with the release bars, all twelve own
 checks passed on each). It is release 2.1 with one change in the metal and
 via layers alone, `CTRL.FULL_ITER`, which makes every page of a stripe run
 to the iteration limit, and the version byte of `ID` set to 2
-(`0x514C4402`). The change is laid on spare cells of the rebuilt 2.1 base
-by `eco/full_iter/` (specification, section 12.4), so 2.1 and 2.2 share
-every base layer and 12 masks are new (integration notes, section 10). From
-release 2.3 the RTL holds the change, so `eco/full_iter/`,
-`signoff/qlc_ldpc-full_iter.toml` and `eco/base.digest` (release 2.1's base)
-stay in the tree, but neither make nor CI runs them: `make signoff` at
-commit `7c300fb` builds and signs off release 2.2 with them. Releases 2.1
-and 2.2 need the power-up workaround of integration notes section 10.6.
+(`0x514C4402`). The change is laid on spare cells of the rebuilt 2.1 base by
+`eco/full_iter/` (specification, section 12.4), so 2.1 and 2.2 share every
+base layer and 12 masks are new (integration notes, section 10). From
+release 2.3 the RTL holds the change, so `eco/full_iter/` and
+`signoff/qlc_ldpc-full_iter.toml` stay in the tree, but neither make nor CI
+runs them: `make signoff` at commit `7c300fb` builds and signs off release
+2.2 with them and with release 2.1's base digest, while `eco/base.digest` is
+now release 2.3's. Releases 2.1 and 2.2 need the power-up workaround of
+integration notes section 10.6.
 
 **Release 2.1 is commit `3f22731`** (`runs/signoff-21-release.rst`: SIGNOFF
 PASS with the release bars, all twelve own checks passed). It keeps release
@@ -72,12 +72,13 @@ signed off against the present limits.
 ## Targets and results
 
 The specification's targets against the measured results of release 2.3's
-recorded run (`signoff-23-record`, commit `e800540`), release 2.2's release
-run (`signoff-22-release`, commit `7c300fb`) and release 2.1's release run
+release run (`signoff-23-release`, commit `6dfc3fc`, whose figures are those
+of its recorded run `signoff-23-record`), release 2.2's release run
+(`signoff-22-release`, commit `7c300fb`) and release 2.1's release run
 (`signoff-21-release`, commit `3f22731`) are listed below. The worst paths
 and the own checks' details are in the records in `runs/`.
 
-| Target | Specification | 2.3, recorded | 2.2, release | 2.1, release |
+| Target | Specification | 2.3, release | 2.2, release | 2.1, release |
 |---|---|---|---|---|
 | Core clock, setup at SS and FF, both modes | 833 ps | +57.3 ps worst slack on extracted parasitics | +14.5 ps | +14.6 ps |
 | Hold at SS and FF, both modes | met | +9.4 ps (FF), +22.8 ps (SS) | +5.2 ps, +24.0 ps | +9.3 ps, +26.8 ps |
@@ -102,7 +103,7 @@ and the own checks' details are in the records in `runs/`.
 | Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | the same |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | 99.8% and 99.4% | the same |
 | Power-up with no commit | `bin_tready` low until a commit | held low from all-ones and random starts (`power_up`) | fault, with a workaround at the parent | fault |
-| Sign-off (all checks) | SIGNOFF PASS | PASS with 28 checks (recorded, not the release bars), 13 own checks passed | PASS with the release bars for base and change, 12 own checks each | PASS with the release bars, 12 own checks |
+| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 13 own checks passed | PASS with the release bars for base and change, 12 own checks each | PASS with the release bars, 12 own checks |
 
 ## Closed and open
 
@@ -120,26 +121,24 @@ release 2.1's base, is released (`runs/signoff-22-release.rst`,
 the repair of the power-up fault with the bench's power-up cases and the
 `power_up` check (`runs/power-up.rst`, review cases R28 to R34 in
 `doc/design_review.rst`), the flow's bound on `scan_en` into the APB
-registers and longer SRAM clock chains, and the recorded run
-(`runs/signoff-23-record.rst`).
+registers and longer SRAM clock chains, the recorded run
+(`runs/signoff-23-record.rst`), and the release run
+(`runs/signoff-23-release.rst`) with the hand-off tables of the integration
+notes and the base digest in `eco/base.digest`.
 
-Open: release 2.3's release run on a clean build, and its hand-off tables,
-views and base digest (`eco/base.digest` is still release 2.1's, so `make
-metal_change` stops on the new base until the digest of release 2.3 is
-committed with its release). Nothing is listed in `signoff/pending`. The
-weaknesses that remain are written down in the run records: five mutants
-survive the top-level bench, which the records argue no port can show, and
-two of them only the unit benches catch (`runs/mutants-32.rst`,
-`runs/mutants-22.rst`), the top-level bench times a beat taken before the
-table after a core reset only where its ports show that no table transfer
-was in flight, the power-up cases run at one clock phase and one reset
-timing each, and no bench case times the 63-cycle hold or a `DONE` clear
-lost to it (`runs/power-up.rst`), the SRAM timing and power rest on
-typical-only views and the specification's estimates, the placed cell count
-is far above the 48,000-cell estimate (specification, section 7.5), and the
-idle ratio of release 2.3 is 14.26% against the limit of 15%, up 0.8 points
-with longer SRAM clock chains, not measured apart
-(`runs/signoff-23-record.rst`).
+Open: nothing is listed in `signoff/pending`. The weaknesses that remain are
+written down in the run records: five mutants survive the top-level bench,
+which the records argue no port can show, and two of them only the unit
+benches catch (`runs/mutants-32.rst`, `runs/mutants-22.rst`), the top-level
+bench times a beat taken before the table after a core reset only where its
+ports show that no table transfer was in flight, the power-up cases run at
+one clock phase and one reset timing each, and no bench case times the
+63-cycle hold or a `DONE` clear lost to it (`runs/power-up.rst`), the SRAM
+timing and power rest on typical-only views and the specification's
+estimates, the placed cell count is far above the 48,000-cell estimate
+(specification, section 7.5), and the idle ratio of release 2.3 is 14.26%
+against the limit of 15%, up 0.8 points with longer SRAM clock chains, not
+measured apart (`runs/signoff-23-record.rst`).
 
 ## Using the repository
 
