@@ -226,9 +226,9 @@ R29    ``rst_apb_n`` asserted after     medium    Integration 4.2 makes both rul
        ``rst_core_n`` rises, or a                 (``rst_apb_n`` low before            keep to them
        ``clk_apb`` slower than 16 ns,             ``rst_core_n`` rises, ``clk_apb``
        defeats the hold                           at most 16 ns)
-R30    The documents did not name the   medium    Specification 11 records the RTL     README and this record; the hand-off
-       release that carries the hold,             changes of release 2.3, and the      tables follow at 2.3's release run
-       and its chain lengths                      README names the releases
+R30    The documents did not name the   medium    Specification 11 records the RTL     README, integration notes section
+       release that carries the hold,             changes of release 2.3, and the      11 and the hand-off tables of 2.3's
+       and its chain lengths                      README names the releases            release run
 R31    After a core reset and an APB    medium    Interface 6.1 gives the core's       The bench's core and APB reset cases
        reset before the configuration             configuration until it arrives
        arrives, the core's values were            (``CTRL``'s reset values)
