@@ -105,12 +105,17 @@ and on the final netlist.
 
 * The idle ratio rose by 0.8 points, to 14.26% against the limit of 15%:
   the idle standard-cell power went from 6.78 to 7.18 mW at an equal full
-  load of 50.4 mW. The SRAM clock chains, which run while the block is
-  idle and are now up to three buffers longer, are the likely cause; the
-  share of each net was not measured.
+  load of 50.4 mW. The idle power check splits it by net class, and the
+  clock network took nearly all of the rise, 3.04 to 3.43 mW, while the
+  sequential and combinational parts stayed within 0.05 mW. The SRAM clock
+  chains, which run while the block is idle and are now up to three buffers
+  longer, and the register tree's 16 ps more insertion are in that network;
+  the share of each net was not measured.
 * The DRC markers in rules that sign-off counts as broken by stock blocks
-  rose from 70,245 to 74,985; the check passed, and the markers were not
-  examined one by one.
+  rose from 70,237 (release 2.1) to 74,985, in the same 14 rules. The
+  largest rises are ``V5.M6.AUX.2`` (9,774 to 11,790), ``M1.S.2`` (8,882 to
+  9,993), ``LIG.S.4-5`` (8,612 to 9,699) and ``M4.S.5`` (1,910 to 2,425).
+  The check passed, and the markers were not examined one by one.
 * This is not the release run: the checkout was not a fresh clone.
 
 The final layout of this run, coloured by unit (``make picture_units``), is

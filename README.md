@@ -137,8 +137,9 @@ one clock phase and one reset timing each, and no bench case times the
 timing and power rest on typical-only views and the specification's
 estimates, the placed cell count is far above the 48,000-cell estimate
 (specification, section 7.5), and the idle ratio of release 2.3 is 14.26%
-against the limit of 15%, up 0.8 points with longer SRAM clock chains, not
-measured apart (`runs/signoff-23-record.rst`).
+against the limit of 15%, up 0.8 points, nearly all of it in the idle power
+of the clock network, where the SRAM clock chains grew
+(`runs/signoff-23-record.rst`).
 
 ## Using the repository
 
