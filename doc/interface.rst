@@ -143,7 +143,7 @@ following table.
 ======  ===============  ======  ==========  ===================================
 Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  ===================================
-0x000   ``ID``           RO      0x514C4402  block identifier [31:8], version
+0x000   ``ID``           RO      0x514C4403  block identifier [31:8], version
                                              [7:0], set in the metal
 0x004   ``CTRL``         RW      0x00000010  ``ITER_LIMIT`` [4:0], ``IRQ_EN`` [8],
                                              ``FULL_ITER`` [9]
