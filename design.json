@@ -41,7 +41,7 @@
       "+test=random,full_resets",
       "+test=workload +stripes=1",
       "+test=backpressure,full_load",
-      "+test=malformed",
+      "+test=malformed,apb_reset_clear",
       "+test=commit",
       "+test=power_up_skew,apb_reset",
       "+test=core_reset,reset_no_table,full_regs",

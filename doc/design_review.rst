@@ -218,10 +218,12 @@ which took the raw reset through the clear arcs to every APB register.
 =====  ===============================  ========  ===================================  ======================================
 #      Failing case                     Severity  Fix                                  Covered by
 =====  ===============================  ========  ===================================  ======================================
-R28    A ``DONE`` clear that completes  medium    Interface 6.2 states which           Documents only; no bench case
-       just before ``rst_apb_n``                  configuration transfers can be       measures the window
-       falls, or before ``apb_pready``            lost, and that firmware writes the
-       falls, never reaches the core              clear again
+R28    A ``DONE`` clear that completes  medium    From release 2.4 ``apb_pready``      The bench case ``apb_reset_clear``:
+       just before ``rst_apb_n``                  falls one cycle before the APB       clears at the first, second and
+       falls, or before ``apb_pready``            registers are reset, an APB reset    third edge after the fall, one
+       falls, never reaches the core              alone starts no hold, and a waiting  period before it, and behind a
+                                                  clear is kept through the reset      ``CTRL`` write, at two phases
+                                                  (specification 8.2)
 R29    ``rst_apb_n`` asserted after     medium    Integration 4.2 makes both rules     The bench's power-up cases, which
        ``rst_core_n`` rises, or a                 (``rst_apb_n`` low before            keep to them
        ``clk_apb`` slower than 16 ns,             ``rst_core_n`` rises, ``clk_apb``

@@ -105,9 +105,9 @@ time, without regard to either clock. Each enters its domain through a
 two-stage synchroniser on its own clock, and the registers behind it are reset
 on clock edges. Both clocks must therefore run while a reset is low, and a
 reset must be held low for at least two periods of its clock. A shorter pulse
-on ``rst_apb_n`` is not allowed: the APB side can miss it while the core holds
-off its requests, which can drop a configuration transfer. That hold is timed
-for a ``clk_apb`` period of at most 16 ns (specification, section 8.2). Each
+on ``rst_apb_n`` is not allowed, because the APB side can miss it. The core's
+power-up hold of the APB side's requests is timed for a ``clk_apb`` period of
+at most 16 ns (specification, section 8.2). Each
 domain can be reset alone. The sequence at the ports is listed in the following
 table (interface, section 6). Its cycle counts are read from the RTL and were
 not measured by a testbench.
@@ -125,13 +125,14 @@ Port edge             Behaviour at the ports
                       and, if ``TABLE_LOADED`` is set, the committed table
                       again without any register access, and ``bin_tready``
                       rises once the table is loaded.
-``rst_apb_n`` falls   ``apb_pready`` falls after the third ``clk_apb`` edge
-                      that follows, or the fourth where the first edge meets
-                      the fall. A transfer that completes at one of those
-                      edges completes normally, and the reset then acts on
-                      it. The core keeps decoding with the configuration and
-                      tables it holds, and holds off the APB side's requests
-                      (interface, section 6.2).
+``rst_apb_n`` falls   ``apb_pready`` falls after the second ``clk_apb``
+                      edge that follows, or the third where the first edge
+                      meets the fall, and the APB registers are reset one
+                      edge later. A transfer that completes at one of those
+                      edges takes effect, and a transfer that has not
+                      completed waits until the reset ends (interface,
+                      section 6.2). The core keeps decoding with the
+                      configuration and tables it holds.
 ``rst_apb_n`` rises   The internal APB reset ends about six ``clk_apb`` cycles
                       later (two stages and four of stretch). The first
                       transfer after that completes normally, and the APB side

@@ -143,7 +143,7 @@ following table.
 ======  ===============  ======  ==========  ===================================
 Offset  Name             Access  Reset       Fields
 ======  ===============  ======  ==========  ===================================
-0x000   ``ID``           RO      0x514C4403  block identifier [31:8], version
+0x000   ``ID``           RO      0x514C4404  block identifier [31:8], version
                                              [7:0], set in the metal
 0x004   ``CTRL``         RW      0x00000010  ``ITER_LIMIT`` [4:0], ``IRQ_EN`` [8],
                                              ``FULL_ITER`` [9]
@@ -158,8 +158,8 @@ Offset  Name             Access  Reset       Fields
                                              to 31
 ======  ===============  ======  ==========  ===================================
 
-``ID`` reads ``0x514C4403`` in release 2.3, ``0x514C4402`` in release 2.2 and
-``0x514C4401`` in release 2.1.
+``ID`` reads ``0x514C4404`` in release 2.4, ``0x514C4403`` in release 2.3,
+``0x514C4402`` in release 2.2 and ``0x514C4401`` in release 2.1.
 The fields of ``CTRL`` are listed in the following table. Its other bits read
 0.
 
@@ -270,22 +270,36 @@ result packet can be accepted in the first cycle after it is offered.
 An APB reset returns ``CTRL`` and ``GENERATION`` to their reset values and
 clears ``TABLE_LOADED``. ``IRQ_STATUS.DONE`` shows the core's pending bit,
 which an APB reset does not change. The ``METRIC`` words and the committed
-table have no reset and keep their values. ``apb_pready`` is low while the APB
-domain is in reset, so no transfer completes (integration notes, section 4.2,
-gives the cycles). The core keeps decoding with the configuration it holds, and
-its banks keep the tables they hold. From one to three core cycles after
-``rst_apb_n`` falls until 64 to 66 core cycles after it rises (a two-stage
-synchroniser and a hold of 63 cycles), the core takes neither request from the
-APB side, and a core reset neither starts nor ends this hold. A request still
-raised when the hold ends is then taken. A configuration transfer whose request
-rises less than about three core cycles before the fall, or at one of the
-``clk_apb`` edges before ``apb_pready`` falls, can therefore be lost, and
-firmware writes a ``DONE`` clear again after an APB reset where it matters. A
-commit in flight is completed by the core if it has loaded a bank before then,
-and is otherwise dropped. In both cases no bank receives ``METRIC`` words
-written after the reset. After the reset the APB side sends its configuration
-again, which sets ``ITER_LIMIT`` to 16, ``IRQ_EN`` to 0 and, from release 2.2,
-``FULL_ITER`` to 0 in the core.
+table have no reset and keep their values. ``apb_pready`` falls one
+``clk_apb`` cycle before the APB registers are reset and stays low until the
+reset ends (integration notes, section 4.2, gives the cycles). A transfer
+that has not completed by then waits and completes after the reset.
+
+Every transfer that completes before ``apb_pready`` falls takes effect. Its
+request to the core rises before the registers are reset and stays up for at
+least one ``clk_apb`` period, and the core takes it. A ``DONE`` clear that
+waits behind a configuration transfer in flight when the registers are reset
+is kept, and is sent with the configuration after the reset unless the
+core's pending bit is 0 by then. No ``DONE`` clear that completes is
+therefore lost, however close to the fall of ``rst_apb_n``. A ``CTRL`` value
+that waits in the same way is replaced by the reset values without reaching
+the core. This can happen to a ``CTRL`` write that completes while
+``CFG_BUSY`` reads 1, up to three ``clk_apb`` periods before ``rst_apb_n``
+falls. A commit that completes before ``apb_pready`` falls is a commit in
+flight. The core completes it if it loads a bank while the request is up,
+and otherwise drops it. In both cases no bank receives ``METRIC`` words
+written after the reset.
+
+The core keeps decoding with the configuration it holds, and its banks keep
+the tables they hold. After the reset the APB side sends its configuration
+again, which sets ``ITER_LIMIT`` to 16, ``IRQ_EN`` to 0 and ``FULL_ITER`` to
+0 in the core.
+
+At power-up, where a core reset meets ``rst_apb_n`` low, the core takes
+neither request from the APB side from then until 64 to 66 core cycles after
+``rst_apb_n`` rises (a two-stage synchroniser and a hold of 63 cycles). A
+request still raised when the hold ends is then taken. An APB reset alone
+starts no hold.
 
 6.3 First access after a reset
 ------------------------------

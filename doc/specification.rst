@@ -609,12 +609,23 @@ edge after ``rst_apb_n`` falls, and until then they can hold their power-up
 values. At power-up the core reset can end about seven core cycles after
 ``rst_core_n`` rises, before that edge, and a request among those values would
 load a table or a configuration that was never written. The core therefore
-takes ``rst_apb_n`` through a synchroniser of its own and holds off both
-requests while the port is low and for 63 core cycles (52.5 ns) after it
-rises (interface, section 6.2). The registers are reset at most three
-``clk_apb`` periods after the port rises, so the hold covers a ``clk_apb``
-period of up to 16 ns. The hold's counter has no reset, because the port low
-loads it, and it runs on the free-running clock. The core reset needs no such
+takes ``rst_apb_n`` through a synchroniser of its own, and a core reset that
+meets the port low starts a hold of both requests, which lasts while the port
+is low and for 63 core cycles (52.5 ns) after it rises (interface, section
+6.2). The registers are reset at most three ``clk_apb`` periods after the
+port rises, so the hold covers a ``clk_apb`` period of up to 16 ns. The
+hold's counter has no reset, because the core reset loads it, and it runs on
+the free-running clock. An APB reset alone starts no hold, because its
+requests then hold valid values throughout.
+
+``apb_pready`` and the transfer strobe are taken from the APB reset
+synchroniser's second stage as well as from the stretched reset, so the port
+stops completing transfers one cycle before its registers are reset. A request
+raised by a completed transfer therefore rises before the reset and stays up
+for at least one ``clk_apb`` period, which the core's synchroniser always
+samples. A ``DONE`` clear still waiting for a handshake keeps its flag through
+the APB reset while the core's pending bit reads 1, and is sent with the
+configuration after the reset. The core reset needs no such
 hold, because it reaches the core registers within four core cycles, before
 the APB side can leave its own reset.
 
@@ -905,6 +916,14 @@ show on the earlier RTL. Both need a new synthesis and layout, so release 2.3
 has new masks in every layer. Its recorded run (commit ``e800540``) passed
 sign-off with +57.3 ps setup at SS and +9.4 ps hold
 (``runs/signoff-23-record.rst``).
+
+For release 2.4 the RTL changed once more, for a ``DONE`` clear that the APB
+port completed after ``rst_apb_n`` fell and that never reached the core, which
+the bench case ``apb_reset_clear`` shows on release 2.3's RTL. ``apb_pready``
+falls one cycle before the APB registers are reset, an APB reset alone starts
+no hold of the requests, and a waiting clear is kept through the reset
+(section 8.2). The version byte is set to 4. The change needs a new synthesis
+and layout.
 
 12 Spare cells and metal-only changes
 =====================================

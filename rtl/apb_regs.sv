@@ -6,6 +6,7 @@ module apb_regs (
   // APB side
   input  logic         clk_apb,
   input  logic         apb_rst_n,
+  input  logic         apb_ready,
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -143,7 +144,7 @@ module apb_regs (
   logic commit_write;
   logic metric_write;
 
-  assign transfer     = apb_psel & apb_penable & apb_rst_n;
+  assign transfer     = apb_psel & apb_penable & apb_ready;
   assign write        = transfer & apb_pwrite;
   assign refused      = (select_metric | select_commit) & commit_busy;
   assign ctrl_write   = write & select_ctrl;
@@ -151,13 +152,13 @@ module apb_regs (
   assign commit_write = write & select_commit & ~commit_busy & apb_pwdata[0];
   assign metric_write = write & select_metric & ~commit_busy;
 
-  assign apb_pready  = apb_rst_n;
+  assign apb_pready  = apb_ready;
   assign apb_pslverr = transfer & (~in_map | (apb_pwrite & refused));
 
   // Version byte
   logic [7:0] version;
 
-  version_id #(.VALUE(8'd3)) u_version (
+  version_id #(.VALUE(8'd4)) u_version (
     .version (version)
   );
 
@@ -199,6 +200,10 @@ module apb_regs (
   assign table_start = ~table_req & ~table_ack_apb & ~commit_write & (commit_pending | (table_loaded & need_table_apb));
 
   // Control and status
+  // A DONE clear that still waits for a handshake in flight when the APB
+  // reset arrives is kept, and is sent with the configuration after the
+  // reset. It is dropped once the core's pending bit reads 0, which also
+  // gives the bit a known value after a power-up reset.
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
       limit          <= LIMIT_DEFAULT;
@@ -207,7 +212,7 @@ module apb_regs (
       generation     <= '0;
       table_loaded   <= 1'b0;
       cfg_pending    <= 1'b1;
-      clear_pending  <= 1'b0;
+      clear_pending  <= clear_pending & irq_pending_apb;
       cfg_req        <= 1'b0;
       commit_pending <= 1'b0;
       table_req      <= 1'b0;
@@ -301,13 +306,15 @@ module apb_regs (
     .q   (table_req_synced)
   );
 
-  // APB reset hold
-  // The APB registers take the APB reset only at the fourth or fifth clk_apb
-  // edge after rst_apb_n falls, and hold their power-up values until then,
-  // while the core may already be out of its own reset. The core therefore
-  // ignores both requests while the port is low and for 63 cycles after it
-  // rises, which covers three periods of a clk_apb as slow as 16 ns. The count
-  // has no reset of its own, since the port low loads it.
+  // Power-up hold
+  // At power-up the APB registers take the APB reset only at the fourth or
+  // fifth clk_apb edge after rst_apb_n falls, and hold their power-up values
+  // until then, while the core may already be out of its own reset. A core
+  // reset that meets the port low therefore starts a hold of both requests,
+  // which lasts while the port is low and for 63 cycles after it rises, and
+  // covers three periods of a clk_apb as slow as 16 ns. An APB reset alone
+  // starts none, because the requests then hold valid values throughout. The
+  // count has no reset of its own, since the core reset loads it.
   localparam logic [5:0] HOLD_CYCLES = 6'd63;
 
   logic       apb_port_core;
@@ -321,13 +328,13 @@ module apb_regs (
   );
 
   always_ff @(posedge clk_core) begin
-    if (!apb_port_core)
+    if (!core_rst_n && !apb_port_core)
       hold_count <= HOLD_CYCLES;
-    else if (hold_count != 6'd0)
+    else if (apb_port_core && hold_count != 6'd0)
       hold_count <= hold_count - 1'b1;
   end
 
-  assign apb_hold      = ~apb_port_core | (hold_count != 6'd0);
+  assign apb_hold      = hold_count != 6'd0;
   assign cfg_req_core  = cfg_req_synced & ~apb_hold;
   assign table_request = table_req_synced & ~apb_hold;
 

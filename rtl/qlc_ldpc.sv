@@ -57,19 +57,22 @@ module qlc_ldpc #(
   // flight from the core has settled before a new request can start.
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_ready;
 
   reset_sync #(.STRETCH(5)) u_core_reset (
     .clk       (clk_core),
     .scan_mode (scan_mode),
     .rst_in_n  (rst_core_n),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .ready     ()
   );
 
   reset_sync #(.STRETCH(4)) u_apb_reset (
     .clk       (clk_apb),
     .scan_mode (scan_mode),
     .rst_in_n  (rst_apb_n),
-    .rst_n     (apb_rst_n)
+    .rst_n     (apb_rst_n),
+    .ready     (apb_ready)
   );
 
   // ==========================================================================
@@ -204,6 +207,7 @@ module qlc_ldpc #(
   apb_regs u_regs (
     .clk_apb          (clk_apb),
     .apb_rst_n        (apb_rst_n),
+    .apb_ready        (apb_ready),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),

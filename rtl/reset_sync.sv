@@ -8,7 +8,8 @@ module reset_sync #(
   input  logic clk,
   input  logic scan_mode,
   input  logic rst_in_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic ready
 );
 
   localparam int COUNT_BITS = $clog2(STRETCH + 1);
@@ -38,5 +39,11 @@ module reset_sync #(
 
   // Scan bypass
   assign rst_n = scan_mode ? rst_in_n : released;
+
+  // Port ready
+  // A port behind this reset stops completing transfers one cycle before the
+  // reset reaches its registers, so that every request that a completed
+  // transfer raises is up before the registers are reset.
+  assign ready = scan_mode ? rst_in_n : (synced_n & released);
 
 endmodule

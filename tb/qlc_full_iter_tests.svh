@@ -196,8 +196,8 @@
       wait_packets(case_packets + 1);
 
       apb_read(ADDR_ID, data, error);
-      if (error || data[31:8] != 24'h514C44 || data[7:0] != 8'd3)
-        fail($sformatf("full_regs: ID reads 0x%08h, expected 0x514C44 with version byte 3", data));
+      if (error || data[31:8] != 24'h514C44 || data[7:0] != 8'd4)
+        fail($sformatf("full_regs: ID reads 0x%08h, expected 0x514C44 with version byte 4", data));
 
       set_full_iter(1'b1, 5, 1'b0);
       set_full_iter(1'b1, 16, 1'b1);

@@ -22,6 +22,7 @@ module periphery_tb;
   logic scan_en         = 1'b0;
   logic core_rst_n;
   logic apb_rst_n;
+  logic apb_ready;
 
   int errors = 0;
   int cycle  = 0;
@@ -39,14 +40,16 @@ module periphery_tb;
     .clk       (clk_core),
     .scan_mode (scan_mode),
     .rst_in_n  (rst_core_port_n),
-    .rst_n     (core_rst_n)
+    .rst_n     (core_rst_n),
+    .ready     ()
   );
 
   reset_sync #(.STRETCH(4)) u_apb_reset (
     .clk       (clk_apb),
     .scan_mode (scan_mode),
     .rst_in_n  (rst_apb_port_n),
-    .rst_n     (apb_rst_n)
+    .rst_n     (apb_rst_n),
+    .ready     (apb_ready)
   );
 
   // ==========================================================================
@@ -96,6 +99,7 @@ module periphery_tb;
   apb_regs u_regs (
     .clk_apb          (clk_apb),
     .apb_rst_n        (apb_rst_n),
+    .apb_ready        (apb_ready),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
@@ -558,7 +562,7 @@ module periphery_tb;
     // Reset values and the first access after the APB reset
     // ------------------------------------------------------------------------
 
-    apb_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h514C_4403);
+    apb_expect(ADDR_ID, 32'hFFFF_FFFF, 32'h514C_4404);
     apb_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0000_0010);
     apb_expect(ADDR_IRQ, 32'hFFFF_FFFF, 32'h0);
     apb_write(ADDR_ID, 32'h0, 1'b0);
