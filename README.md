@@ -18,6 +18,18 @@ the band between the macro rows, each engine with its rotator and lanes sits
 in the channel between its posterior and edge macros, and the results leave
 the east edge. The short mint-green bars are the islands of spare cells.
 
+**The main branch holds the RTL of release 2.4, which is not yet signed
+off.** It changes the APB reset so that every transfer the port completes
+after `rst_apb_n` falls takes effect: `apb_pready` falls one cycle before the
+APB registers are reset, an APB reset alone no longer starts the core's hold
+of the APB side's requests, and a `DONE` clear that waits for a handshake is
+kept through the reset (interface, section 6.2; specification, section 8.2).
+The bench case `apb_reset_clear` fails on release 2.3's RTL and passes on
+this one. `ID` reads `0x514C4404`. The change needs a new synthesis and
+layout. The layout builds from the committed files, but its sign-off run
+and own checks have not been run, so the figures, tables and picture below
+are still release 2.3's.
+
 **Release 2.3 is commit `6dfc3fc`** (`runs/signoff-23-release.rst`:
 SIGNOFF PASS with the release bars, all thirteen own checks passed). It is a
 new synthesis and layout of the RTL with `CTRL.FULL_ITER` (bit 9 of `CTRL`),
