@@ -86,7 +86,7 @@
         open_limit_epoch(5);
       end
 
-      for (int edge_index = -3; edge_index <= 200; edge_index++) begin
+      for (int edge_index = -3; edge_index <= 200 && !(done && edge_index > rise_edge); edge_index++) begin
         @(posedge clk_apb);
         if (edge_index == 0)
           phase = core_phase_ps();
@@ -114,6 +114,9 @@
             apb_penable <= 1'b0;
             apb_pwdata  <= 32'(next_random(seed));
           end else begin
+            if (edge_index <= fall_edge)
+              fail($sformatf("%s: the DONE clear has a wait state at edge n+%0d, before rst_apb_n falls", name,
+                             edge_index));
             waits++;
           end
         end
@@ -129,9 +132,6 @@
           rst_apb_n = 1'b1;
           rise_time = $realtime;
         end
-
-        if (done && edge_index >= rise_edge)
-          break;
       end
 
       // completion
