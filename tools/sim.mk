@@ -203,3 +203,54 @@ first_beat:
 	if [ -z "$$overall" ]; then echo PASS >> $$report; else echo "FAIL$$overall" >> $$report; fi; \
 	cat $$report; \
 	[ "$$(tail -1 $$report)" = PASS ]
+
+# ----------------------------------------------------------------------------
+# APB reset probe
+# ----------------------------------------------------------------------------
+
+# The bench case apb_reset_clear_probe at each lane count, side by side. It
+# runs here and not in the sign-off bench, whose runs together must stay
+# under 40 s. Each run gets its lane count from a second top that holds a
+# defparam and prints the count that the design took.
+RESET_PROBE_LANES ?= 32 16
+RESET_PROBE_WALL  ?= 900
+RESET_PROBE_DIR    = $(BUILD_DIR)/reset_probe
+
+# A run passes only with exit status 0, a BENCH PASS line and no ERROR or
+# BENCH FAIL line. A time-out or a missing log fails it.
+.PHONY: reset_probe
+reset_probe:
+	@rm -rf $(RESET_PROBE_DIR) && mkdir -p $(RESET_PROBE_DIR) $(REPORT_DIR)
+	@report=$(REPORT_DIR)/reset_probe.txt; \
+	echo "bench case apb_reset_clear_probe, lanes $(RESET_PROBE_LANES)" > $$report; \
+	printf '%s\n' $(filter %_pkg.sv,$(CHECK_RTL)) $(call src,tb/qlc_model_pkg.sv) $(filter-out %_pkg.sv,$(CHECK_RTL)) \
+	    $(RTL_MODELS) $(call src,tb/qlc_ldpc_tb.sv) > $(RESET_PROBE_DIR)/files.f; \
+	for lanes in $(RESET_PROBE_LANES); do \
+	    printf 'module lanes_%s;\n  defparam qlc_ldpc_tb.dut.LANES = %s;\n  initial $$display("LANES %%0d", qlc_ldpc_tb.dut.LANES);\nendmodule\n' \
+	        $$lanes $$lanes \
+	        > $(RESET_PROBE_DIR)/lanes_$$lanes.sv; \
+	    ( status=0; start=$$(date +%s); \
+	      timeout $(RESET_PROBE_WALL) $(SIM) -f $(RESET_PROBE_DIR)/files.f $(RESET_PROBE_DIR)/lanes_$$lanes.sv \
+	          --top qlc_ldpc_tb --top lanes_$$lanes --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 2 \
+	          +test=apb_reset_clear_probe > $(RESET_PROBE_DIR)/lanes_$$lanes.log 2>&1 || status=$$?; \
+	      echo "$$(( $$(date +%s) - start )) s" > $(RESET_PROBE_DIR)/lanes_$$lanes.time; \
+	      echo $$status > $(RESET_PROBE_DIR)/lanes_$$lanes.status ) & \
+	done; \
+	wait; \
+	overall=""; \
+	for lanes in $(RESET_PROBE_LANES); do \
+	    log=$(RESET_PROBE_DIR)/lanes_$$lanes.log; \
+	    status=$$(cat $(RESET_PROBE_DIR)/lanes_$$lanes.status 2>/dev/null || echo missing); \
+	    if [ "$$status" = 124 ]; then verdict="FAIL time-out after $(RESET_PROBE_WALL) s"; \
+	    elif [ ! -s $$log ]; then verdict="FAIL missing log, exit status $$status"; \
+	    elif grep -q 'ERROR\|BENCH FAIL' $$log; then verdict="FAIL $$(grep -c ERROR $$log) errors, first: $$(grep -m1 ERROR $$log | cut -c1-160)"; \
+	    elif ! grep -q '^BENCH PASS' $$log; then verdict="FAIL no BENCH PASS line, exit status $$status"; \
+	    elif ! grep -q "LANES $$lanes\b" $$log; then verdict="FAIL the log does not show LANES $$lanes"; \
+	    elif [ "$$status" != 0 ]; then verdict="FAIL exit status $$status after BENCH PASS"; \
+	    else verdict=PASS; fi; \
+	    echo "$$lanes lanes: $$verdict, $$(cat $(RESET_PROBE_DIR)/lanes_$$lanes.time 2>/dev/null || echo 'no time')" >> $$report; \
+	    [ "$$verdict" = PASS ] || overall="$$overall $$lanes;"; \
+	done; \
+	if [ -z "$$overall" ]; then echo PASS >> $$report; else echo "FAIL$$overall" >> $$report; fi; \
+	cat $$report; \
+	[ "$$(tail -1 $$report)" = PASS ]
