@@ -56,7 +56,7 @@ signoff-early: $(BUILD_DIR)/placed.def
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-TEST_TARGETS := code unit first_beat power_up_rtl signoff-function place check_islands_placed \
+TEST_TARGETS := code unit first_beat power_up_rtl reset_probe signoff-function place check_islands_placed \
                 check_floorplan xcheck latency equivalence signoff-early
 
 .PHONY: test print-test-targets

@@ -222,8 +222,10 @@ R28    A ``DONE`` clear that completes  medium    From release 2.4 ``apb_pready`
        just before ``rst_apb_n``                  falls one cycle before the APB       clears at the first, second and
        falls, or before ``apb_pready``            registers are reset, an APB reset    third edge after the fall, one
        falls, never reaches the core              alone starts no hold, and a waiting  period before it, and behind a
-                                                  clear is kept through the reset      ``CTRL`` write, at two phases
-                                                  (specification 8.2)
+                                                  clear is kept through the reset      ``CTRL`` write, at two phases, and
+                                                  (specification 8.2)                  ``apb_reset_clear_probe``: eight
+                                                                                       phases, packet ends and both resets
+                                                                                       (``runs/apb-reset-clear.rst``)
 R29    ``rst_apb_n`` asserted after     medium    Integration 4.2 makes both rules     The bench's power-up cases, which
        ``rst_core_n`` rises, or a                 (``rst_apb_n`` low before            keep to them
        ``clk_apb`` slower than 16 ns,             ``rst_core_n`` rises, ``clk_apb``

@@ -109,8 +109,10 @@ on ``rst_apb_n`` is not allowed, because the APB side can miss it. The core's
 power-up hold of the APB side's requests is timed for a ``clk_apb`` period of
 at most 16 ns (specification, section 8.2). Each
 domain can be reset alone. The sequence at the ports is listed in the following
-table (interface, section 6). Its cycle counts are read from the RTL and were
-not measured by a testbench.
+table (interface, section 6). The cycles of ``apb_pready`` were measured by
+the bench case ``apb_reset_clear_probe`` with every fall at least 0.5 ns from
+a ``clk_apb`` edge (``runs/apb-reset-clear.rst``). The other cycle counts are
+read from the RTL and were not measured by a testbench.
 
 ====================  ==========================================================
 Port edge             Behaviour at the ports

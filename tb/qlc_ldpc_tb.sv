@@ -1371,6 +1371,7 @@ module qlc_ldpc_tb;
     `include "qlc_full_iter_tests.svh"
     `include "qlc_power_up_tests.svh"
     `include "qlc_reset_clear_tests.svh"
+    `include "qlc_reset_probe_tests.svh"
 
     task automatic test_random();
       int count;
@@ -2720,32 +2721,33 @@ module qlc_ldpc_tb;
         tb.wait_cycles(300);
       end
       case (cases[i])
-        "random":          tb.test_random();
-        "workload":        tb.test_workload();
-        "backpressure":    tb.test_backpressure();
-        "malformed":       tb.test_malformed();
-        "commit":          tb.test_commit();
-        "apb_reset":       tb.test_apb_reset();
-        "core_reset":      tb.test_core_reset();
-        "pulse":           tb.test_pulse();
-        "limit1":          tb.test_limit1();
-        "staggered":       tb.test_staggered();
-        "commit_banks":    tb.test_commit_banks();
-        "check_pass":      tb.test_check_pass();
-        "reset_reload":    tb.test_reset_reload();
-        "apb_reset_wait":  tb.test_apb_reset_wait();
-        "short_reset":     tb.test_short_reset();
-        "reset_no_table":  tb.test_reset_no_table();
-        "full_early":      tb.test_full_early();
-        "full_noisy":      tb.test_full_noisy();
-        "full_switch":     tb.test_full_switch();
-        "full_regs":       tb.test_full_regs();
-        "full_resets":     tb.test_full_resets();
-        "full_load":       tb.test_full_load();
-        "power_up_core":   tb.test_power_up_core();
-        "power_up_skew":   tb.test_power_up_skew();
-        "apb_reset_clear": tb.test_apb_reset_clear();
-        default:           tb.fail($sformatf("unknown test %s", cases[i]));
+        "random":                tb.test_random();
+        "workload":              tb.test_workload();
+        "backpressure":          tb.test_backpressure();
+        "malformed":             tb.test_malformed();
+        "commit":                tb.test_commit();
+        "apb_reset":             tb.test_apb_reset();
+        "core_reset":            tb.test_core_reset();
+        "pulse":                 tb.test_pulse();
+        "limit1":                tb.test_limit1();
+        "staggered":             tb.test_staggered();
+        "commit_banks":          tb.test_commit_banks();
+        "check_pass":            tb.test_check_pass();
+        "reset_reload":          tb.test_reset_reload();
+        "apb_reset_wait":        tb.test_apb_reset_wait();
+        "short_reset":           tb.test_short_reset();
+        "reset_no_table":        tb.test_reset_no_table();
+        "full_early":            tb.test_full_early();
+        "full_noisy":            tb.test_full_noisy();
+        "full_switch":           tb.test_full_switch();
+        "full_regs":             tb.test_full_regs();
+        "full_resets":           tb.test_full_resets();
+        "full_load":             tb.test_full_load();
+        "power_up_core":         tb.test_power_up_core();
+        "power_up_skew":         tb.test_power_up_skew();
+        "apb_reset_clear":       tb.test_apb_reset_clear();
+        "apb_reset_clear_probe": tb.test_apb_reset_clear_probe();
+        default:                 tb.fail($sformatf("unknown test %s", cases[i]));
       endcase
     end
     tb.finish_run();

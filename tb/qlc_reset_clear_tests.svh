@@ -8,13 +8,18 @@
 
     // Phase of the current time after the last clk_core rising edge
     function automatic int core_phase_ps();
+      real    now_ns;
       longint now_ps;
       int     period_ps;
       int     high_ps;
       int     phase;
       period_ps = int'($floor(period_ns * 1000.0 + 0.5));
       high_ps   = int'($floor(period_ns * 500.0 + 0.5));
-      now_ps    = longint'($floor($realtime * 1000.0 + 0.5));
+
+      // Scaled from a variable, because one simulator drops the fraction of
+      // a nanosecond when $realtime itself is multiplied
+      now_ns    = $realtime;
+      now_ps    = longint'($floor(now_ns * 1000.0 + 0.5));
       phase     = int'((now_ps - longint'(period_ps - high_ps)) % longint'(period_ps));
       return phase < 0 ? phase + period_ps : phase;
     endfunction

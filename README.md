@@ -162,7 +162,7 @@ and GNU make.
 
 | Command | What it does |
 |---|---|
-| `make test` | the checks that CI runs: code table, unit benches, the first-beat probe, the power-up cases on the RTL, sign-off function checks with mutants, placement with its gates, the island check of the placement, floorplan check, equivalence of the placed netlist, early sign-off |
+| `make test` | the checks that CI runs: code table, unit benches, the first-beat probe, the power-up cases on the RTL, the APB reset probe at both lane counts, sign-off function checks with mutants, placement with its gates, the island check of the placement, floorplan check, equivalence of the placed netlist, early sign-off |
 | `make place` | synthesis, floorplan and placement at 32 lanes |
 | `make place LANES=16` | the same at 16 lanes with the release 1.0 outline, in `build/qlc_ldpc-lanes16` (not signed off) |
 | `make congestion` | a global route of the placement, without saving, drawn on the placed picture |
@@ -179,6 +179,7 @@ and GNU make.
 | `make change-own-checks CHANGE=NAME` | the own checks on the change's patched copy and layout; a failure is open where `signoff/pending` has a row `NAME:CHECK` |
 | `make change-unit CHANGE=NAME`, `make change-signoff-function CHANGE=NAME` | the unit benches and the sign-off function checks on the change's patched copy |
 | `make random_start` | the RTL and the final netlist from random register and SRAM contents |
+| `make reset_probe` | the bench case `apb_reset_clear_probe` on the RTL at 32 and 16 lanes (`runs/apb-reset-clear.rst`) |
 | `make power_up` | the bench's two power-up cases alone, on the RTL and the final netlist, from all-ones and eight random starts |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make handoff_tables HANDOFF_RUN=NAME` | the figures of the integration notes from one build (`doc/handoff_figures.rst`) |
