@@ -13,6 +13,11 @@ specification. The outline is fixed at 324.540 x 217.620 um (specification,
 section 9.1). The measured figures in section 7 are generated from the views
 and reports of one build, which that section names with its run and commit.
 
+Release 2.4 is a new synthesis and layout of an RTL whose APB port
+completes transfers only before its registers are reset, so that no
+``DONE`` clear is lost to an APB reset, on the footprint and pins of release
+2.1 (section 12).
+
 Release 2.3 is a new synthesis and layout with ``CTRL.FULL_ITER`` in its RTL
 and the repair of a power-up fault, on the footprint and pins of release 2.1
 (section 11).
@@ -49,7 +54,7 @@ File                       Contents
 =========================  =================================================
 ``qlc_ldpc.lef``           abstract: outline, M4 signal pins, M9 supply pins,
                            every layer in use blocked over the outline
-``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 12)
+``qlc_ldpc.gds``           layout, SRAM cells as outlines only (section 13)
 ``qlc_ldpc_ss.lib``        timing model at SS, functional mode
 ``qlc_ldpc_ff.lib``        timing model at FF, functional mode
 ``qlc_ldpc.v``             netlist without filler cells
@@ -389,11 +394,39 @@ Chains      Clock         2.1 flops       2.3 flops
 ==========  ============  ==============  ==============
 
 The parent's rules for power-up and for ``rst_apb_n`` are those of section
-4.2, and the workaround of section 10.6 is not needed. The figures of
-section 7 are release 2.3's, from its release run
-(``runs/signoff-23-release.rst``).
+4.2, and the workaround of section 10.6 is not needed. Release 2.3's figures
+are in its release run (``runs/signoff-23-release.rst``).
 
-12 Limits of the views
+12 Release 2.4
+==============
+
+Release 2.4 is a new synthesis and layout of an RTL in which ``apb_pready``
+falls one ``clk_apb`` cycle before the APB registers are reset, an APB reset
+alone starts no hold of the APB side's requests, and a ``DONE`` clear that
+waits for a handshake is kept through the APB reset (interface, section 6.2).
+Releases 2.1 to 2.3 can lose a ``DONE`` clear, or a ``CTRL`` write, that
+completes at one of the first three ``clk_apb`` edges after ``rst_apb_n``
+falls (``runs/apb-reset-clear.rst``). ``ID`` reads ``0x514C4404``. The
+outline, the pin positions, the ports, clocks, modes and latencies are those
+of release 2.3, and the parent's rules of section 4.2 are unchanged. Every
+mask, the timing models, netlist and SPEF are new, and the scan chains have
+other orders, with the lengths listed in the following table from the
+release run's layout.
+
+==========  ============  ==============  ==============
+Chains      Clock         2.3 flops       2.4 flops
+==========  ============  ==============  ==============
+0 to 14     ``clk_core``  1,285 to 1,286  1,285 to 1,286
+15          ``clk_apb``   1,205           1,205
+==========  ============  ==============  ==============
+
+The register tree is shorter than release 2.3's. At SS the mean arrival at
+the ``clk_core`` registers is 264.9 ps, against 313.7 ps (section 7.4), so a
+parent must take release 2.4's timing models and check its own paths to and
+from the block again. The figures of section 7 are release 2.4's, from its
+release run (``runs/signoff-24-release.rst``).
+
+13 Limits of the views
 ======================
 
 The views leave out or estimate the following.

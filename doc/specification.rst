@@ -923,7 +923,11 @@ the bench case ``apb_reset_clear`` shows on release 2.3's RTL. ``apb_pready``
 falls one cycle before the APB registers are reset, an APB reset alone starts
 no hold of the requests, and a waiting clear is kept through the reset
 (section 8.2). The version byte is set to 4. The change needs a new synthesis
-and layout.
+and layout, and the first full pass routed without a further RTL change. Its
+recorded run (commit ``149b88e``) passed sign-off with +58.8 ps setup at SS
+and +9.0 ps hold (``runs/signoff-24-record.rst``), and the release run of
+commit ``86bee2c`` passed with the release bars on the same layout
+(``runs/signoff-24-release.rst``).
 
 12 Spare cells and metal-only changes
 =====================================

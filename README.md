@@ -9,26 +9,30 @@ converges or the iteration limit is reached. The block is a flat hard macro on
 ASAP7 at 1.2 GHz with ten single-port SRAMs, an AXI4-Stream input and output,
 an APB4 register port and one interrupt.
 
-![Final layout coloured by unit](runs/qlc_ldpc_units_23.png)
+![Final layout coloured by unit](runs/qlc_ldpc_units_24.png)
 
-The final layout of release 2.3 (commit `6dfc3fc`), at 32 lanes an engine,
+The final layout of release 2.4 (commit `86bee2c`), at 32 lanes an engine,
 with its cells coloured by unit over the ten SRAM macros and the pin groups
 (`make picture_units`). The bins enter on the west edge, the demapper fills
 the band between the macro rows, each engine with its rotator and lanes sits
 in the channel between its posterior and edge macros, and the results leave
 the east edge. The short mint-green bars are the islands of spare cells.
 
-**The main branch holds the RTL of release 2.4, which is not yet signed
-off.** It changes the APB reset so that every transfer the port completes
-after `rst_apb_n` falls takes effect: `apb_pready` falls one cycle before the
-APB registers are reset, an APB reset alone no longer starts the core's hold
-of the APB side's requests, and a `DONE` clear that waits for a handshake is
+**Release 2.4 is commit `86bee2c`** (`runs/signoff-24-release.rst`:
+SIGNOFF PASS with the release bars, all thirteen own checks passed). It
+changes the APB reset so that every transfer the port completes after
+`rst_apb_n` falls takes effect: `apb_pready` falls one cycle before the APB
+registers are reset, an APB reset alone no longer starts the core's hold of
+the APB side's requests, and a `DONE` clear that waits for a handshake is
 kept through the reset (interface, section 6.2; specification, section 8.2).
-The bench case `apb_reset_clear` fails on release 2.3's RTL and passes on
-this one. `ID` reads `0x514C4404`. The change needs a new synthesis and
-layout. The layout builds from the committed files, but its sign-off run
-and own checks have not been run, so the figures, tables and picture below
-are still release 2.3's.
+Releases 2.1 to 2.3 can lose a `DONE` clear or a `CTRL` write that
+completes in the first three `clk_apb` cycles after the fall. The bench
+cases `apb_reset_clear` and `apb_reset_clear_probe` fail on release 2.3's
+RTL and pass on this one (`runs/apb-reset-clear.rst`). `ID` reads
+`0x514C4404`. It is a new synthesis and layout on the outline and pins of
+release 2.1 (integration notes, section 12). The worst setup slack is
++58.8 ps and the idle power 12.94% of full load, down from 14.26%
+(`runs/signoff-24-record.rst`).
 
 **Release 2.3 is commit `6dfc3fc`** (`runs/signoff-23-release.rst`:
 SIGNOFF PASS with the release bars, all thirteen own checks passed). It is a
@@ -56,7 +60,7 @@ release 2.3 the RTL holds the change, so `eco/full_iter/` and
 `signoff/qlc_ldpc-full_iter.toml` stay in the tree, but neither make nor CI
 runs them: `make signoff` at commit `7c300fb` builds and signs off release
 2.2 with them and with release 2.1's base digest, while `eco/base.digest` is
-now release 2.3's. Releases 2.1 and 2.2 need the power-up workaround of
+now release 2.4's. Releases 2.1 and 2.2 need the power-up workaround of
 integration notes section 10.6.
 
 **Release 2.1 is commit `3f22731`** (`runs/signoff-21-release.rst`: SIGNOFF
@@ -83,39 +87,40 @@ signed off against the present limits.
 
 ## Targets and results
 
-The specification's targets against the measured results of release 2.3's
-release run (`signoff-23-release`, commit `6dfc3fc`, whose figures are those
-of its recorded run `signoff-23-record`), release 2.2's release run
+The specification's targets against the measured results of release 2.4's
+release run (`signoff-24-release`, commit `86bee2c`, whose figures are those
+of its recorded run `signoff-24-record`), release 2.3's release run
+(`signoff-23-release`, commit `6dfc3fc`), release 2.2's release run
 (`signoff-22-release`, commit `7c300fb`) and release 2.1's release run
 (`signoff-21-release`, commit `3f22731`) are listed below. The worst paths
 and the own checks' details are in the records in `runs/`.
 
-| Target | Specification | 2.3, release | 2.2, release | 2.1, release |
-|---|---|---|---|---|
-| Core clock, setup at SS and FF, both modes | 833 ps | +57.3 ps worst slack on extracted parasitics | +14.5 ps | +14.6 ps |
-| Hold at SS and FF, both modes | met | +9.4 ps (FF), +22.8 ps (SS) | +5.2 ps, +24.0 ps | +9.3 ps, +26.8 ps |
-| Shift mode setup at SS | met | +1,092 ps | +902 ps | +901 ps |
-| Cycles an iteration | at most 3,000 | 2,900 | 2,900 | 2,900 |
-| Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | the same | the same |
-| Pin positions | those of release 2.0 | all 326 signal pins as in release 2.0 (floorplan check) | those of 2.1 (frozen check) | as in release 2.0 |
-| Placed cells | about 48,000, at most 96,000 | 91,043, 1,463 of them spare (78,238 synthesised) | 91,173, none added, removed, moved or resized | 91,173 (78,446 synthesised) |
-| Spare cells | islands within 30 um of every register, 20 um of the control units' | 77 islands of 19 cells; 25.9 um and 17.6 um at most | 23 used in 3 islands, 1,440 left | 77 islands; 25.3 um, 17.8 um |
-| Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads | 7 | 7 |
-| Demapper latency | at most 12 cycles | 11 | 11 | 11 |
-| SLVT share | at most 35% | 4.65% of cells | 4.48% | 4.48% |
-| Idle standard-cell power | at most 15% of full load | 14.26% at the worst of three seeds | 13.44% | 13.45% |
-| Static IR drop | 2% per rail | 1.42% VDD, 1.23% VSS | 1.42%, 1.29% | 1.42%, 1.29% |
-| Power at full load | none | 118.3 mW at TT, SRAMs estimated | 118.4 mW | 118.4 mW |
-| Layer-control fan-out after placement | at most 32 sinks | 27 at most, on 2,490 registers | the base's placement | 28 |
-| Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,285 to 1,286 flops, chain 15 of 1,205 on `clk_apb`, 0 bits missed | chains 9 and 10 of 1,286 flops (in phase), chain 15 of 1,205, 0 bits missed | chains of 1,284 to 1,285 flops and 1,203 |
-| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 22.0 ps at SS, insertion 329.1 ps, SRAM lead 55.3 to 59.6 ps | 22.0 ps, 312.8 ps, 57.2 to 63.4 ps | the same as 2.2 |
-| Port register skew | 41.7 ps | 9.0 ps at SS | 11.2 ps | 11.2 ps |
-| Signal layers | M1 to M7 | M2 to M7, power on M8 and M9, every mask new | the same, 12 masks new against 2.1 | the same |
-| DRC beyond a stock block's | none | none | none | none |
-| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | the same |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% | 99.8% and 99.4% | the same |
-| Power-up with no commit | `bin_tready` low until a commit | held low from all-ones and random starts (`power_up`) | fault, with a workaround at the parent | fault |
-| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 13 own checks passed | PASS with the release bars for base and change, 12 own checks each | PASS with the release bars, 12 own checks |
+| Target | Specification | 2.4, release | 2.3, release | 2.2, release | 2.1, release |
+|---|---|---|---|---|---|
+| Core clock, setup at SS and FF, both modes | 833 ps | +58.8 ps worst slack on extracted parasitics | +57.3 ps worst slack on extracted parasitics | +14.5 ps | +14.6 ps |
+| Hold at SS and FF, both modes | met | +9.0 ps (FF), +21.5 ps (SS) | +9.4 ps (FF), +22.8 ps (SS) | +5.2 ps, +24.0 ps | +9.3 ps, +26.8 ps |
+| Shift mode setup at SS | met | +1,075 ps | +1,092 ps | +902 ps | +901 ps |
+| Cycles an iteration | at most 3,000 | 2,900 | 2,900 | 2,900 | 2,900 |
+| Die area | 69,500 to 72,000 um2 | 70,626 um2 (324.540 x 217.620 um, fixed) | 70,626 um2 (324.540 x 217.620 um, fixed) | the same | the same |
+| Pin positions | those of release 2.0 | all 326 signal pins as in release 2.0 (floorplan check) | all 326 signal pins as in release 2.0 (floorplan check) | those of 2.1 (frozen check) | as in release 2.0 |
+| Placed cells | about 48,000, at most 96,000 | 91,435, 1,463 of them spare (78,382 synthesised) | 91,043, 1,463 of them spare (78,238 synthesised) | 91,173, none added, removed, moved or resized | 91,173 (78,446 synthesised) |
+| Spare cells | islands within 30 um of every register, 20 um of the control units' | 77 islands of 19 cells; 25.7 um and 17.5 um at most | 77 islands of 19 cells; 25.9 um and 17.6 um at most | 23 used in 3 islands, 1,440 left | 77 islands; 25.3 um, 17.8 um |
+| Engine latency | 7 cycles | 7 on each of 8,064 pass-2 reads | 7 on each of 8,064 pass-2 reads | 7 | 7 |
+| Demapper latency | at most 12 cycles | 11 | 11 | 11 | 11 |
+| SLVT share | at most 35% | 6.47% of cells | 4.65% of cells | 4.48% | 4.48% |
+| Idle standard-cell power | at most 15% of full load | 12.94% at the worst of three seeds | 14.26% at the worst of three seeds | 13.44% | 13.45% |
+| Static IR drop | 2% per rail | 1.37% VDD, 1.21% VSS | 1.42% VDD, 1.23% VSS | 1.42%, 1.29% | 1.42%, 1.29% |
+| Power at full load | none | 118.0 mW at TT, SRAMs estimated | 118.3 mW at TT, SRAMs estimated | 118.4 mW | 118.4 mW |
+| Layer-control fan-out after placement | at most 32 sinks | 27 at most, on 2,490 registers | 27 at most, on 2,490 registers | the base's placement | 28 |
+| Scan | 16 chains, shift through every chain | chains 0 to 14 of 1,285 to 1,286 flops, chain 15 of 1,205 on `clk_apb`, 0 bits missed | chains 0 to 14 of 1,285 to 1,286 flops, chain 15 of 1,205 on `clk_apb`, 0 bits missed | chains 9 and 10 of 1,286 flops (in phase), chain 15 of 1,205, 0 bits missed | chains of 1,284 to 1,285 flops and 1,203 |
+| Clock tree (own targets) | spread 41.7 ps, insertion 350 ps, SRAM lead 45 to 75 ps at FF | spread 21.1 ps at SS, insertion 282.0 ps, SRAM lead 54.6 to 62.7 ps | spread 22.0 ps at SS, insertion 329.1 ps, SRAM lead 55.3 to 59.6 ps | 22.0 ps, 312.8 ps, 57.2 to 63.4 ps | the same as 2.2 |
+| Port register skew | 41.7 ps | 9.8 ps at SS | 9.0 ps at SS | 11.2 ps | 11.2 ps |
+| Signal layers | M1 to M7 | M2 to M7, power on M8 and M9, every mask new | M2 to M7, power on M8 and M9, every mask new | the same, 12 masks new against 2.1 | the same |
+| DRC beyond a stock block's | none | none | none | none | none |
+| Mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | 28 of 30, 17 of 20 | the same |
+| Coverage, lines and branches | 90% | 99.8% and 99.1% | 99.8% and 99.4% | 99.8% and 99.4% | the same |
+| Power-up with no commit | `bin_tready` low until a commit | held low from all-ones and random starts (`power_up`) | held low from all-ones and random starts (`power_up`) | fault, with a workaround at the parent | fault |
+| Sign-off (all checks) | SIGNOFF PASS | PASS with the release bars, 13 own checks passed | PASS with the release bars, 13 own checks passed | PASS with the release bars for base and change, 12 own checks each | PASS with the release bars, 12 own checks |
 
 ## Closed and open
 
@@ -136,6 +141,12 @@ the repair of the power-up fault with the bench's power-up cases and the
 registers and longer SRAM clock chains, the recorded run
 (`runs/signoff-23-record.rst`), and the release run
 (`runs/signoff-23-release.rst`) with the hand-off tables of the integration
+notes. For release 2.4: the APB port's ready and strobe one cycle ahead of
+its reset, the hold started only at power-up and the kept `DONE` clear, with
+the bench cases `apb_reset_clear` and `apb_reset_clear_probe`
+(`runs/apb-reset-clear.rst`, review case R28), the recorded run
+(`runs/signoff-24-record.rst`), and the release run
+(`runs/signoff-24-release.rst`) with the hand-off tables of the integration
 notes and the base digest in `eco/base.digest`.
 
 Open: nothing is listed in `signoff/pending`. The weaknesses that remain are
@@ -147,11 +158,15 @@ ports show that no table transfer was in flight, the power-up cases run at
 one clock phase and one reset timing each, and no bench case times the
 63-cycle hold or a `DONE` clear lost to it (`runs/power-up.rst`), the SRAM
 timing and power rest on typical-only views and the specification's
-estimates, the placed cell count is far above the 48,000-cell estimate
-(specification, section 7.5), and the idle ratio of release 2.3 is 14.26%
-against the limit of 15%, up 0.8 points, nearly all of it in the idle power
-of the clock network, where the SRAM clock chains grew
-(`runs/signoff-23-record.rst`).
+estimates, and the placed cell count is far above the 48,000-cell estimate
+(specification, section 7.5). The APB reset probe runs on the RTL only, with
+every fall of `rst_apb_n` at least 0.5 ns from a `clk_apb` edge, it leaves a
+packet end between a clear's completion and its arrival in the core
+unjudged, since the interface fixes no order there, and the bound on a lost
+`CTRL` value comes from reasoning alone (`runs/apb-reset-clear.rst`). The
+idle ratio is 12.94% against the limit of 15% (release 2.3: 14.26%), and
+the DRC markers in the rules that stock blocks break were not examined one
+by one (`runs/signoff-24-record.rst`).
 
 ## Using the repository
 
